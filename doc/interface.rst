@@ -486,7 +486,7 @@ own clock by the block.
        transferred in the cycle that ``fetch_req_ready`` rises is served
        normally.
    * - ``fab_rst_n`` asserted
-     - ``ahb_hreadyout`` is high and ``ahb_irq`` low. A register access that
+     - Within four ``fab_clk`` cycles ``ahb_hreadyout`` is high and ``ahb_irq`` low. A register access that
        was crossing is abandoned: it has taken effect or not, and the
        ``gpu_clk`` side is left consistent. The cache keeps serving fetches.
    * - ``fab_rst_n`` released
