@@ -1,0 +1,217 @@
+Implementation plan
+===================
+
+The block is the shared instruction cache of one GPU cluster. Eight shader
+cores fetch 16-byte blocks by virtual address and ASID from a 32 KB,
+virtually tagged, 4-way cache of four address-interleaved banks. A miss is
+translated by a 16-entry TLB and two page walkers with a walk cache, and the
+line is read from the cluster L2 over the fill port. Faulting fetches are
+parked in a replay queue until the driver replays or aborts them over an
+AHB-Lite slave. The block is built in ASAP7 at 850 MHz under the product's DFM
+rules, in two levels: the partition ``icache_bank``, placed four times
+(``u_bank0`` to ``u_bank3``, west to east), and the top ``icache``.
+
+The ports and registers are defined in the interface specification and the
+units and their buses in the microarchitecture document. The flow and the
+derivation of the floorplan's sizes are in the implementation flow document.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - ``gpu_clk``
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, in functional mode
+   * - ``fab_clk``
+     - 400 MHz (2.5 ns), asynchronous, AHB-Lite only
+   * - Scan shift
+     - both clocks at 100 MHz, full scan, with clock gating
+   * - Uncertainty
+     - setup 35 ps on ``gpu_clk`` and 75 ps on ``fab_clk``; hold 8 ps, at SS and FF
+   * - Port budgets, from the mean clock arrival at the registers
+     - fetch ports 410 ps, fill port 650 ps, AHB-Lite 1,250 ps
+   * - Hit latency
+     - at most 9 cycles port to port (8 planned); allocation in one cycle
+   * - Sustained rate, eight cores hitting across the banks
+     - at least 3.2 fetch blocks per cycle
+   * - Partition utilization
+     - 52%; channels between partitions at most 12 um
+   * - SLVT cells
+     - at most 32% at each level
+   * - ``gpu_clk`` tree
+     - skew at most 100 ps, insertion delay at most 600 ps, over both levels
+   * - Static IR drop
+     - 2.5% per rail, shared as 1.0% in a partition and 1.5% at the top, with 6 mW per
+       256x128, 2.5 mW per 128x64 and 1.2 mW per 32x46 macro
+   * - DFM rules
+     - no wire on a reserved track, no clock trunk off its layers, padding on every qualifying cell
+   * - Size
+     - about 23,000 cells per partition and 18,000 for the top's own logic; 26 SRAM macros
+
+Levels and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Macros
+     - Routing layers
+   * - ``icache_bank``
+     - tag pipeline, LRU, MSHR file and target pool, fill sequencer, sweeps
+     - four ``fakeram_32x46`` (tags), two ``fakeram_256x128`` (data)
+     - M1 to M6
+   * - ``icache``
+     - request buffers, allocator, crossbars, translation, fill unit, replay
+       queue, AHB-Lite slave, registers
+     - one ``fakeram7_128x64`` (walk cache), one ``fakeram_32x46`` (replay
+       queue), and the four partitions
+     - M1 to M7, with M8 and M9 for power
+
+The macros have a typical view only, so their timing carries a 10% derate and
+every figure that rests on it is an estimate. The line entries per bank
+(``MSHR_ENTRIES``, 16 planned, 8 to 20 accepted) move the size most, and the
+target pool holds ``max(64, 4 * MSHR_ENTRIES)`` fetches.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, setup and hold
+     - Domain
+   * - ``gpu_clk``
+     - 1.176 ns
+     - 10 ns
+     - 35 ps, 8 ps
+     - everything but the AHB-Lite slave
+   * - ``fab_clk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 8 ps
+     - the AHB-Lite slave and its side of the crossing
+
+The clocks keep these names in both modes. The modes are ``func`` and
+``shift`` (``scan_en`` and ``test_mode`` high). The two clocks are
+asynchronous. Every crossing is a four-phase handshake or a two-flop
+synchronizer behind a wrapper, timed by ``set_max_delay -ignore_clock_latency``
+with ``set_false_path -hold``.
+
+Each reset is asserted asynchronously and released by a synchronizer of two
+flops in its own domain, followed by two plain flops, so that every register
+behind it sees both edges of the reset synchronously. The kit's scan flops have
+no asynchronous reset, so every other register resets synchronously. Each
+partition gets its reset from its own register in the top.
+
+Full scan uses nine chains: chains 0 to 7 on ``gpu_clk``, each through one of
+the two chains of a partition, and chain 8 on ``fab_clk``. The flops are
+swapped to scan flops after the floorplan and stitched by location after the
+first global placement. No chain ends on a synchronizer's first stage. Clock
+gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The die is a strip about four times as long as it is tall, between the two
+rows of shader cores. Each long edge carries its row's fetch ports in core
+order, and the east edge the fill port and the AHB-Lite slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Partition row
+     - ``u_bank0`` to ``u_bank3``, west to east, centred on the strip
+   * - North band
+     - port stages 0 to 3 and their response muxes, the north response and
+       request buses, the miss buses to the east end
+   * - South band
+     - the same for ports 4 to 7, and the fill bus
+   * - Centre
+     - request buffers and allocator, in the channel between ``u_bank1`` and
+       ``u_bank2`` and the bands beside it
+   * - East end
+     - translation unit, walk cache, replay queue, fill unit, AHB-Lite slave
+       and registers
+   * - West end
+     - scan and test logic, decap
+
+The partitions own M1 to M6, so the top's long horizontal wires run in the
+bands. Inside a partition the two data macros stand against the west and east
+edges with their pins facing inward, the four tag macros sit at the centre of
+the north edge next to the request pins, and the MSHR file and the compare lie
+between them. The response pins are on both long edges at the centre, and the
+miss and fill pins face the bands.
+
+The reserved tracks are the same tracks in both levels: partition origins sit
+on multiples of 0.32 um in y (five M6 pitches) and 0.256 um in x (four M7
+pitches) from the die's track origin, and both levels choose the reserved
+tracks by their index in the die.
+
+Power grid
+----------
+
+M1 and M2 rails; M5 and M6 straps in a partition; M7, M8 and M9 at the top. A
+strap on M6 or M7 must leave the reserved tracks empty and keep 0.072 um to a
+wire on them, which only the minimum width (0.032 um) does, so the straps on
+those layers are groups of minimum-width wires on free tracks. The bulk of the
+grid is on M5 in a partition and on M8 and M9 at the top. M7 straps drop the
+top grid onto the partitions' M6 pins.
+
+Clock tree
+----------
+
+``gpu_clk`` enters at the middle of the north edge and feeds a balanced trunk
+on M6 and M7 to the four partition clock pins, each at the middle of its
+partition's north edge, and to the top's own regions. Each partition builds its
+own tree with its trunk on M5 and M6. The SRAM clock pins are hung on the
+register tree. Insertion delay and skew are measured over both levels, to
+every register and macro clock pin.
+
+Hit pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Distance covered before it
+   * - 1
+     - request buffer at the centre
+     - up to half the strip after the 410 ps input budget
+   * - 2
+     - grant and selected request
+     - allocation, in one cycle
+   * - 3
+     - bank input register
+     - from the centre to the partition, up to about 300 um
+   * - 4
+     - tag macros capture the set
+     - inside the partition
+   * - 5
+     - hit way and tag result
+     - tag compare
+   * - 6
+     - data macro captures the block address
+     - MSHR match and miss handling in parallel
+   * - 7
+     - bank output registers, north and south copies
+     - data macro read
+   * - 8
+     - the core samples the response
+     - up to the whole strip, then the 410 ps output budget
+
+That is eight cycles against the limit of nine. The ninth is kept for a
+register stage on the response path if the routed strip needs it.

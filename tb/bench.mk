@@ -1,0 +1,46 @@
+include tools/sim.mk
+
+RTL_FILES := $(shell cat rtl/files.f)
+BENCH_FILES := $(shell cat tb/files.f)
+MODEL_FILES := $(wildcard tb/models/*.sv)
+BENCH_TESTS := workload latency misses walks faults invalidate l2_error reset_gpu reset_fab review
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+SIM_THREADS ?= 4
+
+.PHONY: lint sim bench-all unit reset-check bench
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module icache $(MODEL_FILES) $(RTL_FILES)
+
+build/sim/icache_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
+	mkdir -p build/sim
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --Mdir build/sim/obj --top-module icache_tb -o ../icache_tb $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES)
+
+sim: build/sim/icache_tb
+	build/sim/icache_tb +test=$(TEST) +period_ns=1.176
+
+bench-all: build/sim/icache_tb
+	for test in $(BENCH_TESTS); do build/sim/icache_tb +test=$$test +period_ns=1.176 | tail -1; done
+
+unit:
+	@mkdir -p build/unit
+	@for unit in $(UNIT_BENCHES); do \
+	  verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir build/unit/$$unit \
+	    --top-module $$unit -o $$unit $(MODEL_FILES) $(RTL_FILES) tb/unit/$$unit.sv >build/unit/$$unit.build.log 2>&1 \
+	    || { echo "$$unit: build failed"; exit 1; }; \
+	  build/unit/$$unit/$$unit | tail -1 | tee build/unit/$$unit.result; \
+	  grep -q "BENCH PASS" build/unit/$$unit.result || exit 1; \
+	done
+
+# four-state reset simulation: no control output unknown after reset
+reset-check:
+	mkdir -p build/reset_check
+	cd build/reset_check && $(FOUR_STATE_SIM) $(FOUR_STATE_SIM_FLAGS) --top reset_check_tb \
+	  $(addprefix $(CURDIR)/,$(MODEL_FILES) $(RTL_FILES) tb/reset_check_tb.sv) >log.txt 2>&1; \
+	  status=$$?; tail -3 log.txt; grep -q "RESET CHECK PASS" log.txt && test $$status -eq 0
+
+# the sign-off tool's function checks, each level in its own folder
+bench:
+	signoff run signoff/icache_bank.toml --only lock,design,bench --out build/signoff/icache_bank.bench
+	signoff run signoff/icache.toml --only lock,design,bench --out build/signoff/icache.bench
