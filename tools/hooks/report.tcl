@@ -1,0 +1,2 @@
+# failing paths by register, with the share of logic, wire and skew in each
+report_failing_paths -format tsv -max_count 200 -file $::build/reports/$::stage_name.failing.tsv
