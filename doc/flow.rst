@@ -1,0 +1,487 @@
+Implementation flow
+===================
+
+The block is built in two levels. The partition ``icache_bank`` is synthesized and laid out alone and placed
+four times at the top. The top ``icache`` is synthesized with ``icache_bank`` as a black box (instances
+``u_bank0`` to ``u_bank3``). Each level goes through the same stages, driven by its own settings, and every
+stage saves a database and a DEF in ``build/LEVEL/``. The tools that run each step are listed in
+``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Stage
+     - Script
+     - Result
+   * - Synthesis
+     - ``tools/synth.tcl``
+     - ``synth/LEVEL.v`` at the slow corner, with reports and the inner stages for the equivalence check
+   * - Floorplan
+     - ``flow/common/floorplan.tcl``
+     - outline, tracks, macros, pins, rows and taps, routing blockages on the reserved tracks (``1_floorplan``)
+   * - Power grid
+     - ``flow/common/pdn.tcl``
+     - rails, straps, macro connections and the supply pins (``2_pdn``)
+   * - Scan swap
+     - ``flow/common/scan_swap.tcl``
+     - every flop replaced by its scan twin, scan enable connected (``3_scan``)
+   * - Placement
+     - ``flow/common/place.tcl``
+     - timing-driven global placement, chain stitching, port buffers, repair, detailed placement (``4_place``,
+       with ``4_place.v``)
+
+A stage script reads ``flow/LEVEL/settings.tcl`` and the level's own parts (``macros.tcl``, ``pins.tcl``,
+``grid.tcl``). The procedures shared by both levels are in ``flow/common/`` (``dfm.tcl`` for the yield
+rules, ``power.tcl``, ``scan.tcl``, ``report.tcl``).
+
+Each stage is keyed on the content of its inputs: the stage before, the scripts and settings it reads, the
+constraints, and the tool versions. A stage is redone when that hash changes, and a stage that produces the
+same database leaves the later stages alone. Every tool call uses exactly 6 threads.
+
+.. list-table:: Make targets (``LEVEL`` is ``icache_bank`` or ``icache``)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Action
+   * - ``LEVEL-synth``, ``-floorplan``, ``-pdn``, ``-scan``, ``-place``
+     - runs the flow up to that stage
+   * - ``LEVEL-check``
+     - holds the placed DEF and the settings to the floorplan and scan targets (``scripts/check_layout.tcl``)
+   * - ``LEVEL-equiv``
+     - proves the placed netlist equal to the RTL in functional mode
+   * - ``LEVEL-images``
+     - pictures of the placed level (``images/4_place.png``, ``4_place_grid.png``)
+   * - ``ci-flow``
+     - the partition through placement, its check and its equivalence
+
+A stage fails on an unconstrained endpoint or any other fault that ``check_setup`` lists, on a constraint
+that names nothing, on an illegal placement or macro, and on a supply shape that is not connected.
+
+Synthesis
+---------
+
+Both levels are synthesized at the slow corner (SS, 0.63 V, 100 C) from the kit's LVT, RVT and SLVT
+libraries, with the macros' Liberty read last. Flops are held to LVT, which is fast enough for the
+1,176 ps clock and leaks far less than SLVT. Every LVT flop has a scan twin of the same threshold, and
+the tree stage builds the clock tree of LVT buffers for the same reason (``clock_tree_buffers``). The
+tiny ``xp`` cells are barred, as the kit does, and so are DFFHQx4 (no scan twin), the falling-edge flops
+and the latches. The flop with a clear is left for the release stages of the two reset synchronizers at
+the top, which stay out of the chains.
+
+.. list-table:: First synthesis of each level
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Plan
+     - Ceiling
+     - SLVT share
+     - Estimated slack
+   * - ``icache_bank``
+     - 21,145
+     - 6,627
+     - 23,000
+     - 46,000
+     - 8.3%
+     - -11 ps (output ``rsp_s_data``)
+   * - ``icache``
+     - 20,728
+     - 5,403
+     - 18,000
+     - 36,000
+     - 2.2%
+     - -36 ps (``gpu_rst_n`` into its synchronizer)
+
+Constraints
+-----------
+
+Each level has one SDC for each mode (``func.sdc``, ``shift.sdc``) and a second file for the scan ports
+(``scan.sdc``), read after the mode's file. Times are in ps and loads in fF. The clocks keep their names in
+both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Uncertainty, setup and hold
+   * - ``gpu_clk``
+     - 1,176 ps
+     - 10,000 ps
+     - 35 ps, 8 ps
+   * - ``fab_clk``
+     - 2,500 ps
+     - 10,000 ps
+     - 75 ps, 8 ps
+
+Cells and nets carry a 5% derate early and late. The macros have a typical view only, so they carry 10%,
+and every figure that rests on their timing is an estimate. Inputs are driven by BUFx4_ASAP7_75t_R and
+outputs load 4 fF. Every port budget counts from the mean clock arrival at the registers
+(``at_mean_arrival``). In scan shift the enable is held high by case analysis and every port has 40% of
+the period on each side. The scan ports have 40% of the period in both modes.
+
+The top's crossings are the register handshake between ``fab_clk`` and ``gpu_clk`` and the two resets. Each
+is bounded by ``set_max_delay -ignore_clock_latency`` to one period and has no hold check, with its reason
+beside it in the SDC. There is no false path between the clocks as a whole.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets follow from where each port's other end lies in the strip. A repeated M6 wire is
+taken to cost 1.36 ps/um at the slow corner (610 ps over 450 um), and a register's clock-to-output 60 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 12 32
+
+   * - Ports
+     - Other end
+     - Budget
+     - Arithmetic
+   * - ``req_*``, ``bank_rst``, ``slot_replay_credit``
+     - a register at the centre, up to 300 um away
+     - input 470 ps
+     - 60 + 300 x 1.36 = 468, leaving 671 ps to the S0 registers
+   * - ``miss_ready``, ``xlat_*``, ``fill_*``, ``inv_start``, ``inv_asid``, ``inv_window``
+     - a register at the east end, up to 450 um away
+     - input 680 ps
+     - 60 + 450 x 1.36 = 672, leaving 461 ps inside the bank
+   * - ``rsp_n_*``, ``rsp_s_*``
+     - the farthest core, across 450 um and the 4:1 AND-OR response mux
+     - output 1,060 ps
+     - 610 + 40 + 410 (fetch port budget), leaving 81 ps for the output register and its port buffer
+   * - ``slot_*`` outputs, ``miss_*`` outputs, ``inv_sweep_busy``, ``inv_stale_busy``
+     - logic at the centre or the east end
+     - output 1,020 ps
+     - 1,176 - 35 - 120, where 120 ps covers the output register, its port buffer and 45 um of wire
+
+Every output of the partition leaves a register. The signoff configuration of the partition states these
+budgets as its ``[[timing.port]]`` entries (input or output, in ns, with the driver and load above).
+
+Partition floorplan
+-------------------
+
+Size
+~~~~
+
+The partition is sized from its first synthesis for a utilization of 52%, counted as the area of the
+standard cells (after the scan swap, with one padding site on each side of every cell with five or more
+signal pins) over the core less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Cells after the scan swap (6,627 SDFHx1 in place of DFFHQNx1)
+     - 3,981 um2
+   * - Padding
+     - 400 um2
+   * - Macros (2 x 16.72 x 84 and 4 x 6.08 x 11.2)
+     - 3,081 um2
+   * - Core at 52%: 3,081 + (3,981 + 400) / 0.52
+     - 11,506 um2
+
+The height is set by the data macros (84 um) and the tag row above them: 350 rows of 0.27 um plus one row
+of margin at the top and at the bottom gives 95.04 um, a multiple of 0.32 um. The core width is then
+11,506 / 94.5 = 121.8 um, and the die width the next multiple of 0.256 um above it with the margins,
+122.368 um. The core holds 2,258 sites of 0.054 um from x = 0.216 um and 350 rows from y = 0.27 um, so
+the utilization comes to 51.9%. This is wider than the plan's first cut of about 95 x 94 um, whose cell
+area was an estimate.
+
+Macros
+~~~~~~
+
+The fakeram macros have all their pins on the left edge of their own frame, on M4. The two data macros
+stand against the west and east core edges, flush with the south edge. The west one is mirrored (MY) and
+the east one is R0, so both face their pins inward. The four tag macros sit at the centre of the north
+edge, flush with it, in two pairs (MY then R0) whose pins face a 4 um channel of their own. Rows end 3 um
+from a macro on either side and 1 um above and below it. The channels and every row piece shorter than
+6 um are left without rows. Each macro's y is a multiple of 0.048 um, so its pins lie on M4 tracks.
+
+.. list-table:: Macro places (lower left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - ``u_data0`` (ways 0 and 1)
+     - 0.216, 0.288
+     - MY
+   * - ``u_data1`` (ways 2 and 3)
+     - 105.428, 0.288
+     - R0
+   * - ``u_tag0`` to ``u_tag3``
+     - 45.024, 55.104, 61.184, 71.264 at y 83.568
+     - MY, R0, MY, R0
+
+Pins
+~~~~
+
+North and south pins are on M5, west pins on M4. The clock pin is at the middle of the north edge, where
+the top's trunk ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - North, centre
+     - ``gpu_clk``, ``bank_rst``, ``req_*``
+     - 59
+   * - North, west part
+     - ``rsp_n_*``
+     - 136
+   * - North, east part (toward the allocator and the east end)
+     - ``slot_*``, ``miss_*``, ``xlat_*``, ``inv_*``
+     - 89
+   * - South
+     - ``rsp_s_*`` to the west, ``fill_*`` to the east
+     - 272
+   * - West, above the west data macro
+     - ``scan_*``
+     - 5
+
+Tracks and origins
+------------------
+
+M6 tracks lie at y = 0.016 + 0.064k and M7 tracks at x = 0.016 + 0.064k in the frame of each level. The
+reserved tracks are chosen by their index in the die: every fifth M6 track (k divisible by 5) and, at the
+top, every fourth M7 track. A partition whose origin sits on a multiple of 0.32 um in y (five M6 pitches)
+and 0.256 um in x (four M7 pitches) keeps the same tracks reserved in both levels. Its rows and sites also
+line up with the top's when the origin is a multiple of 0.27 and 0.054 um, so partition origins sit on
+multiples of 8.64 um in y and 6.912 um in x. The partition's width and height are multiples of 0.256 and
+0.32 um for the same reason.
+
+Each reserved M6 track of the partition carries a routing blockage of its own width across the die (297 of
+1,485 tracks). Global routing does not derate M6 for these blockages, so the routing stages take a fifth
+off its capacity (``reserved_track_adjustment``).
+
+The clock trunk rule (``clock_trunk_layers``) binds the clock nets that reach no register clock pin, which
+are the trunk from the root to the last buffer above the flops, to M5 and M6. The tree stage calls it
+ahead of global routing.
+
+Power grid
+----------
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails along the rows, 0.018 um
+   * - M5
+     - the bulk: VDD and VSS straps of 0.12 um, 0.6 um apart, every 5.4 um
+   * - M5 over the tag macros
+     - straps of 0.12 um every 0.72 um, to the macros' M4 pin stripes
+   * - M6
+     - groups of four minimum-width wires (VDD, VSS, VDD, VSS) on the four free tracks after a reserved
+       track, every 5.12 um; these are the partition's supply pins
+
+A strap wider than the minimum (0.032 um) needs 0.072 um to a later wire on a reserved track, which no gap
+between two reserved tracks leaves, so M6 carries groups of minimum-width wires only. The macros take their
+supply from the M5 straps that cross their M4 pins. The M6 groups and their vias to M5 are drawn by
+``add_strap_groups`` from the database, since pdngen builds no via between a minimum-width M6 wire and a
+wider M5 strap. The grid ends at M6, the partition's top routing layer, and the top reaches it from M7.
+
+The static IR drop limit of 2.5% per rail is shared as 1.0% in the partition (7.0 mV at 0.70 V) and 1.5% at
+the top (10.5 mV), since the drops add. With the partition fed at its M6 pins, the drop is what the M5
+straps, the vias and the rails add below them. The M6 groups put a feed within 2.6 um of every row,
+and the M5 straps one within 2.7 um along it. The macros draw most of the power (6 mW for each data macro
+and 1.2 mW for each tag macro), and the narrow tag macros need straps of their own: with the core straps
+alone, each took its current through one or two straps and dropped 16.5 mV.
+
+.. list-table:: Static drop of the placed partition (estimate: slow corner, sources at the M6 pins, Liberty powers, 22.4 mW in all)
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of 0.63 V
+   * - VDD
+     - 4.8 mV
+     - 0.76%
+   * - VSS
+     - 4.4 mV
+     - 0.69%
+
+Scan
+----
+
+After the power grid every DFFHQNx1, x2 and x3 is replaced by SDFHx1, x2 and x3 of the same threshold,
+keeping its name, place and connections, and its SE pin is tied to ``scan_en``. After the first global
+placement the flops are stitched into the chains by place. Each chain takes the flops of one clock
+(``scan_chain_clocks``). The flops of a clock are cut into its chains from the north down, and each chain
+is a snake over horizontal bands that starts and ends on the west side, near the scan pins. No chain ends
+on the first stage of a synchronizer. SDFH has QN only, so the data inverts at every stage. A hop longer
+than 10 um gets a buffer beside the flop that drives it, so that the chain wire never loads a functional
+net. The scan outputs, tied low in the RTL, are connected to the last flop of each chain, and repair builds
+the buffer tree of ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Hop buffers
+   * - 0 (north half)
+     - ``gpu_clk``
+     - 3,313
+     - 4
+   * - 1 (south half)
+     - ``gpu_clk``
+     - 3,314
+     - 1
+
+Placement
+---------
+
+Placement runs with the functional constraints, the scan enable left free so that shift paths are timed
+and repaired too. The padding is set again in every session, since the database does not keep it. Global
+placement is timing-driven at a density of 0.62. The chains are stitched, every port gets a buffer, and
+repair fixes slew, capacitance and fanout and then setup, before detailed placement.
+
+.. list-table:: Placed partition (slow corner, ideal clocks, 5% derates, uncertainty)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - -44.8 ps (target: no worse than -59 ps)
+   * - Total negative slack
+     - -4,322 ps
+   * - Worst hold slack
+     - +18.5 ps
+   * - Slew, capacitance and fanout faults
+     - 0
+   * - Utilization (padded cells over core less macros)
+     - 54.1%
+   * - SLVT share of cells
+     - 10.1%
+   * - Global route, not part of the flow (M6 derated by a fifth)
+     - overflow of 10 tracks on M6, worst setup slack -43.1 ps
+
+Every failing endpoint is an output of the partition. Inside the partition every register-to-register path
+meets the clock.
+
+.. list-table:: Worst failing outputs, by register
+   :header-rows: 1
+
+   * - Output
+     - Slack
+     - Clock to QN
+     - QN inverter
+     - Port buffer
+     - Wire
+   * - ``rsp_n_data``
+     - -44.8 ps
+     - 62 ps
+     - 12 ps
+     - 25 ps
+     - 27 ps
+   * - ``rsp_n_valid``, ``rsp_s_id``, ``rsp_n_fault``, ``rsp_s_data``
+     - -15 to -17 ps
+     - 57 ps
+     - 11 ps
+     - 23 ps
+     - 5 to 7 ps
+   * - ``slot_busy``, ``slot_replay_port``
+     - -5 ps
+     - 57 to 66 ps
+     - 13 ps
+     - 28 to 34 ps
+     - 19 to 22 ps
+
+A response output needs at least 90 ps at the slow corner: the flop's clock to QN, the inverter that
+restores the RTL's polarity behind the QN-only flop, and the port buffer. The pipeline leaves it 81 ps. The
+inverter goes if the RTL keeps the complement in these output registers and drives the port with its
+inverse, since synthesis then puts the inverter ahead of the flop, where there is slack. The rest needs
+about 20 ps more of the response budget than the plan gives the partition.
+
+Top level
+---------
+
+Band heights
+~~~~~~~~~~~~
+
+Each band is sized from the wires that cross it at the centre of the strip, at no more than 85% of the
+horizontal supply that global routing gives there. M4 has 20.8 tracks per um and M6 12.5 once every fifth
+track is reserved. With a quarter taken off for vias and pin access that is 25 tracks per um.
+
+.. list-table:: Wires crossing a cut beside the centre
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bus
+     - North band
+     - South band
+   * - Responses of four banks (136 wires each)
+     - 544
+     - 544
+   * - Requests to two banks (57) and from two ports (53)
+     - 220
+     - 106 (ports only)
+   * - Slots of two banks (14)
+     - 28
+     -
+   * - Miss, translation and invalidation of two banks (75)
+     - 150
+     -
+   * - Fill bus (shared data, a valid, entry, last and error per bank)
+     -
+     - 160
+   * - Total
+     - 942
+     - 810
+   * - Least height, wires / (0.85 x 25)
+     - 44.3 um
+     - 38.1 um
+
+The south band's height is the partition origin in y, so it goes up to the next multiple of 8.64 um,
+43.20 um. The north band goes up to the next multiple of 0.32 um, 44.48 um. The die is then
+43.20 + 95.04 + 44.48 = 182.72 um tall, and four times as long, 730.88 um (a multiple of 0.256 um).
+Partition origins step by 131.328 um (19 x 6.912 um), which leaves channels of 8.96 um, and the row of four
+starts at x = 110.592, 241.920, 373.248 and 504.576 um. The farthest core is then about 470 um from a bank.
+The first global route of the top confirms the band heights.
+
+Checks
+------
+
+``scripts/check_layout.tcl`` reads the placed DEF and the level's settings and fails on any of these:
+
+- a die that differs from the settings or is off the 0.256 and 0.32 um phase, or a core origin off the
+  site and row grid;
+- a macro that is not fixed, lies outside the core, overlaps another, has its M4 pins off the tracks, or
+  is not in its place and orientation with its pins facing inward;
+- a cell in a macro's keep-out, a padded cell that touches a neighbour, or a cell more than 30 um from a
+  tap along its rows;
+- a utilization outside the target less 2 or plus 8 points, or an SLVT share over 32%;
+- a port on another edge than its settings give, a pin off the pin layers, a supply pin off M6, or a clock
+  pin away from the middle of the north edge;
+- a wire above the top routing layer, a reserved track without its blockage, a supply wire on a reserved
+  track or wider than the minimum on M6, or a macro without a via on its supply pins;
+- a chain that breaks, passes a flop twice, leaves a flop out, holds a flop of another clock or ends on a
+  synchronizer's first stage, or a scan flop whose SE does not come from ``scan_en``.
+
+The check was seen to fail on a copy of the placed DEF with the west data macro turned to R0. The
+equivalence check was seen to fail (exit 1) on a copy of the placed netlist with one AND2 turned into an
+OR2. A constraint naming a port that does not exist stopped both synthesis and the floorplan, and an SDC
+without the output delays of the miss port stopped placement on its unconstrained endpoints.
+
+Not yet covered
+---------------
+
+The flow ends at placement. The clock tree, routing, extraction and the hold repair that scan shift needs
+follow. Placement timing uses ideal clocks, and the timing of the macros rests on their typical view. The
+drop figures are estimates from the layout tool at the slow corner with the macros' Liberty power, not the
+specification's macro powers at the typical corner that sign-off uses. The top's floorplan, grid and
+placement are not built yet.

@@ -1,0 +1,239 @@
+# swap flops for scan flops
+# The new cell keeps the instance name, place and connections, so register names still pair with the RTL.
+proc swap_scan_flops {} {
+  set block [block]
+  set enable [$block findNet $::scan_enable]
+  set swaps [dict create {*}$::scan_flops]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $swaps $name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster [dict get $swaps $name]]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    set inst_name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block $master $inst_name]
+    foreach {pin net} $connections {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable
+    if {$status ne "NONE"} {
+      $scan setLocation {*}$location
+      $scan setOrient $orient
+      $scan setPlacementStatus $status
+    }
+    incr swapped
+  }
+  puts "swapped $swapped flops for scan flops"
+}
+
+proc scan_cells {} {
+  set masters [dict values [dict create {*}$::scan_flops]]
+  set cells {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# order cells as a snake over horizontal bands that starts and ends on the west side
+proc snake_order {cells bands} {
+  set ys [lsort -integer [lmap cell $cells { lindex [cell_centre $cell] 1 }]]
+  set low [lindex $ys 0]
+  set span [expr {max(1, [lindex $ys end] - $low + 1)}]
+  set rows [lrepeat $bands {}]
+  foreach cell $cells {
+    lassign [cell_centre $cell] x y
+    set band [expr {min($bands - 1, ($y - $low) * $bands / $span)}]
+    lset rows $band [concat [lindex $rows $band] [list [list $x $cell]]]
+  }
+
+  set order {}
+  for {set band [expr {$bands - 1}]} {$band >= 0} {incr band -1} {
+    set row [lsort -integer -index 0 [lindex $rows $band]]
+    if {($bands - 1 - $band) % 2} {
+      set row [lreverse $row]
+    }
+    foreach entry $row {
+      lappend order [lindex $entry 1]
+    }
+  }
+  return $order
+}
+
+# A chain may not end on the first stage of a synchronizer, whose output must feed its second stage only.
+proc keep_end_off_synchronizer {chain} {
+  for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+    if {![string match $::scan_no_end_pattern [[lindex $chain $last] getName]]} {
+      break
+    }
+  }
+  if {$last == [llength $chain] - 1} {
+    return $chain
+  }
+  set tail [lrange $chain $last+1 end]
+  return [concat [lrange $chain 0 $last-1] $tail [list [lindex $chain $last]]]
+}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc hop_length {from to} {
+  lassign [cell_centre $from] x1 y1
+  lassign [cell_centre $to] x2 y2
+  return [microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+
+# A long hop gets a buffer beside the flop that drives it, so the chain wire never loads a functional net.
+proc hop_buffer {driver net name} {
+  set block [block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_hop_buffer] $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# the clock port that a flop takes its clock from, through clock gates and buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port found for [$inst getName]"
+}
+
+proc stitch_chain {chain order} {
+  set block [block]
+  set source [port_net "$::scan_in_port\[$chain\]"]
+  set previous ""
+  set buffers 0
+  foreach inst $order {
+    if {$previous ne "" && [hop_length $previous $inst] > $::scan_hop_limit} {
+      set source [hop_buffer $previous $source "scan_hop_${chain}_$buffers"]
+      incr buffers
+    }
+    [$inst findITerm SI] connect $source
+    set source [[$inst findITerm QN] getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      [$inst findITerm QN] connect $source
+    }
+    set previous $inst
+  }
+
+  set bterm [$block findBTerm "$::scan_out_port\[$chain\]"]
+  set tied [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $source
+  remove_tie $tied
+  puts "scan chain $chain: [llength $order] flops, $buffers hop buffers, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+
+# stitch chains by place
+# Each chain holds the flops of one clock, as scan_chain_clocks lists. The flops of a clock are cut
+# into its chains from the north down, each as its own snake, so every chain starts and ends on the west
+# side. SDFH has QN only, so the data inverts at every stage.
+proc stitch_scan_chains {} {
+  set domains {}
+  foreach cell [scan_cells] {
+    dict lappend domains [clock_source $cell] $cell
+  }
+  foreach clock [dict keys $domains] {
+    if {$clock ni $::scan_chain_clocks} {
+      error "[llength [dict get $domains $clock]] scan flops on $clock, which no chain takes"
+    }
+  }
+
+  foreach clock [lsort -unique $::scan_chain_clocks] {
+    set chains [lsearch -all -exact $::scan_chain_clocks $clock]
+    set cells [dict get $domains $clock]
+    set sorted [lsort -integer -decreasing -index 1 [lmap cell $cells { list $cell [lindex [cell_centre $cell] 1] }]]
+    set count [llength $sorted]
+    set bands [expr {2 * max(1, round(sqrt($count / [llength $chains]) / 12.0))}]
+    set part 0
+    foreach chain $chains {
+      set first [expr {$part * $count / [llength $chains]}]
+      set last [expr {($part + 1) * $count / [llength $chains] - 1}]
+      set members [lmap entry [lrange $sorted $first $last] { lindex $entry 0 }]
+      stitch_chain $chain [keep_end_off_synchronizer [snake_order $members $bands]]
+      incr part
+    }
+  }
+}
+
+# drop the tie cell, and the buffers behind it, that held a scan output low in the RTL
+proc remove_tie {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_tie $input
+  }
+}
