@@ -89,7 +89,8 @@ Hit pipeline
 ------------
 
 Edges are counted from the edge at which ``fetch_req_valid`` and
-``fetch_req_ready`` are both high (edge 0).
+``fetch_req_ready`` are both high (edge 0), which writes the request into its
+buffer.
 
 .. list-table::
    :header-rows: 1
@@ -97,27 +98,30 @@ Edges are counted from the edge at which ``fetch_req_valid`` and
    * - Edge
      - Register written
      - Where
-   * - 1
+   * - 0
      - request buffer entry
      - centre of the strip
-   * - 2
+   * - 1
      - grant and selected request of each bank
      - centre
-   * - 3
+   * - 2
      - bank input register (stage S0)
      - partition, north edge
-   * - 4
+   * - 3
      - tag macros capture the set (stage S1 begins)
      - partition
-   * - 5
+   * - 4
      - hit way and tag result (stage S2 begins); MSHR match and miss handling run in S2
      - partition
-   * - 6
+   * - 5
      - data macro captures ``{way, set, block}`` (stage S3 begins); MSHR and target updates of a miss
      - partition
-   * - 7
+   * - 6
      - bank output registers, north and south copies
      - partition, both long edges
+   * - 7
+     - port stage response register
+     - beside the core's pins
    * - 8
      - the core samples ``fetch_rsp_valid``
      - core

@@ -182,36 +182,48 @@ every register and macro clock pin.
 Hit pipeline
 ------------
 
+Edges are counted from the edge that transfers the request (edge 0).
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Register
      - Distance covered before it
-   * - 1
+   * - 0
      - request buffer at the centre
      - up to half the strip after the 410 ps input budget
-   * - 2
+   * - 1
      - grant and selected request
      - allocation, in one cycle
-   * - 3
+   * - 2
      - bank input register
      - from the centre to the partition, up to about 300 um
-   * - 4
+   * - 3
      - tag macros capture the set
      - inside the partition
-   * - 5
+   * - 4
      - hit way and tag result
      - tag compare
-   * - 6
+   * - 5
      - data macro captures the block address
      - MSHR match and miss handling in parallel
-   * - 7
+   * - 6
      - bank output registers, north and south copies
      - data macro read
+   * - 7
+     - port stage response register, beside the core's pins
+     - up to the whole strip and the 4:1 response select
    * - 8
      - the core samples the response
-     - up to the whole strip, then the 410 ps output budget
+     - the 410 ps output budget
 
-That is eight cycles against the limit of nine. The ninth is kept for a
-register stage on the response path if the routed strip needs it.
+That is eight cycles against the limit of nine. The plan first had the core
+sample the bank's output registers directly, in eight cycles counted from the
+core's launch edge. Counted from the transfer edge that made seven cycles, and
+the response then had to cross up to 450 um of the strip and the response
+select within the 731 ps left by the output budget and the uncertainty. At the
+slow corner a repeated M6 wire costs about 1.36 ps/um (610 ps for 450 um), and
+the bank's clock-to-output and the select add about 150 ps, so the path could
+not close. The port stage register gives the crossing a whole cycle, and the
+port drives its pins from a register.

@@ -29,8 +29,10 @@ unit:
 	  verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir build/unit/$$unit \
 	    --top-module $$unit -o $$unit $(MODEL_FILES) $(RTL_FILES) tb/unit/$$unit.sv >build/unit/$$unit.build.log 2>&1 \
 	    || { echo "$$unit: build failed"; exit 1; }; \
-	  build/unit/$$unit/$$unit | tail -1 | tee build/unit/$$unit.result; \
-	  grep -q "BENCH PASS" build/unit/$$unit.result || exit 1; \
+	  build/unit/$$unit/$$unit >build/unit/$$unit.log 2>&1; \
+	  if grep -q "BENCH FAIL" build/unit/$$unit.log || ! grep -q "BENCH PASS" build/unit/$$unit.log; then \
+	    echo "$$unit: FAIL"; exit 1; fi; \
+	  echo "$$unit: pass"; \
 	done
 
 # four-state reset simulation: no control output unknown after reset
