@@ -1,0 +1,360 @@
+Protocol models
+===============
+
+The miss, fill, replay and invalidation protocols of a bank are checked in two
+Murphi models before their RTL is written. The message model holds the messages
+between a bank, the translation unit, the fill unit, the replay queue and the
+driver, each delivered atomically in any order that the design allows. The bank
+pipeline model holds one bank cycle by cycle, with its tag array, MSHR line
+entries, targets, way locks and pseudo-LRU. Both are checked by Rumur
+(2025.02.02, the Debian ``rumur`` package). Every model is explored at the
+smallest size at which the requests of interest collide, and the results hold
+only for those sizes.
+
+Running
+-------
+
+``make model`` generates each verifier with
+``rumur --deadlock-detection stuck --threads 4``, compiles it with
+``cc -O2 -mcx16`` and runs it in ``build/model/``. A run passes only when the
+verifier prints ``No error found``. A run longer than 300 s fails, and the model
+is then cut down. The target runs outside CI.
+
+``make model-faults`` reruns each model with one design rule cleared, or with a
+small mutation, and passes only when the expected counterexample appears. It
+shows that every check can fail.
+
+Message model
+-------------
+
+``model/messages.m`` holds one bank with one set, one ASID and two lines, each
+in its own page. A fetch is looked up, joined, allocated or made to wait in one
+step. The units exchange the messages of the microarchitecture, and a message
+that finds its receiver in a state that does not expect it is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Contents
+   * - Cores
+     - two cores, one fetch in flight each, two fetches each in a run
+   * - Bank
+     - tag and data of each way, line entries in the states of the microarchitecture
+       with their stale bit, and one target per fetch with its own line
+   * - Translation unit
+     - a TLB and a walk cache entry per page, one walker with the entries that
+       share its walk, and the ``xlat_kind`` results and ``xlat_wake`` in one
+       queue in issue order
+   * - Fill unit and L2
+     - one read per line entry and one per walk, answered after any delay, the
+       beats of different reads in any order and one L2 error in a run
+   * - Replay queue
+     - one entry
+   * - Driver
+     - one remap of a page (new frame, leaf valid or not) followed by an
+       invalidation, one mend of a parked fault, and replay or abort of any
+       valid queue entry
+
+Each run starts from four reset states: page 1 valid or not, and a driver that
+may replay or abort at any time or one that does neither while an invalidation
+is pending or running. Data are identified by line and mapping version. A remap
+raises the version of its page, and the invalidation that follows commits it
+when ``INV_BUSY`` falls.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Run
+     - Ways
+     - Line entries
+     - Beats
+     - L2 errors
+     - Mends
+   * - ``messages``
+     - 1
+     - 2 (one per port)
+     - 2
+     - 1
+     - 1
+   * - ``messages_two_way``
+     - 2
+     - 2 (one per port)
+     - 1
+     - 0
+     - 0
+
+The one-way run covers faults, errors and parking. The two-way run is needed
+for a stale entry and a live entry of one line to exist together, and gives up
+the error and the mend to stay inside the time limit.
+
+.. list-table:: Properties
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Rule
+   * - Responses
+     - Every fetch is answered once. A response carries its own line, fully
+       written, at a mapping no older than the one committed when the fetch
+       was transferred, or the fault flag.
+   * - One live entry per line
+     - Two line entries of one line exist only if one is stale.
+   * - One valid way per line
+     - No two valid ways hold one line.
+   * - Reserved way
+     - No two line entries hold one way.
+   * - Invalidation
+     - When ``INV_BUSY`` falls, no valid line, TLB entry or walk-cache entry
+       holds an old mapping, and no TLB entry holds a page whose leaf is not
+       valid.
+   * - Progress
+     - The only state without a successor is the end state, where every fetch
+       is answered and nothing is held. From every state the end state can
+       be reached.
+
+The model leaves out the allocator, the other banks and their response
+collisions, more than one ASID, context-slot writes (which start the same
+invalidation), the second walker, TLB replacement, shared line entries, the
+reset and the AHB side. A fault response is accepted for any fetch, so the
+model does not check that a fault has a cause. Note that the progress property
+asks only that the end can be reached, so it does not bound how long an
+invalidation waits while fetches keep joining.
+
+Bank pipeline model
+-------------------
+
+``model/bank_pipeline.m`` advances the bank by one clock edge per rule. The
+rule chooses what the allocator writes into the grant register (nothing, a new
+request or a replay) and whether a fill beat arrives. All registers are updated
+from the values of the cycle, as in the RTL.
+
+.. list-table:: Cycle
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Action
+   * - Grant
+     - A new request is granted only while no replay token waits. The slot
+       is left empty for the bank while ``slot_busy`` is high, which the bank
+       raises while its pending own operations outnumber the empty slots
+       already on their way.
+   * - S0
+     - A request reads the tags. A reserved slot takes the oldest fill beat,
+       else a tag write, else a victim invalidation, and writes the tag word
+       at the end of the cycle.
+   * - S1
+     - Tag compare.
+   * - S2
+     - A hit, or a hit replay, reads the data at the end of the cycle and is
+       answered. A miss joins a line entry, allocates an entry and an unlocked
+       way (pseudo-LRU), or waits. A fill beat is written.
+
+A line entry is released for its miss once its victim invalidation has passed
+S0. Fill beats may then arrive in any cycle, so the model does not rely on
+translation latency. The entry goes to ``TAG`` when its last beat is written in
+S2 and to ``DONE`` at its tag write. It frees when no target refers to it and
+``FREE_DELAY`` (3) cycles have passed after the tag write.
+
+.. list-table:: Size
+   :header-rows: 1
+
+   * - Parameter
+     - ``bank_pipeline``
+     - ``bank_pipeline_shared``
+   * - Ports, fetches in flight per port, fetches per port in a run
+     - 2, 1, 3
+     - 2, 1, 3
+   * - Lines, ways, beats
+     - 3, 2, 2
+     - 3, 2, 2
+   * - Line entries
+     - 2 (one per port)
+     - 3 (one per port, one shared)
+
+Three lines in two ways make misses wait for a way. The faults below are found
+in the run without a shared entry, since a later free of the shared entry
+hides a lost wake-up.
+
+.. list-table:: Properties
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Rule
+   * - Responses
+     - Every response is for a fetch in the pipeline and reads only its own
+       line, with every beat written.
+   * - Merging
+     - Two line entries never hold one line, so misses to one line in
+       consecutive cycles merge.
+   * - One valid way per line
+     - No two valid ways hold one line.
+   * - Victim first
+     - A way whose fill has started is not valid.
+   * - Waiting
+     - A waiting target has neither a line entry nor an unlocked way that it
+       could take.
+   * - Progress
+     - As in the message model.
+   * - Covers
+     - Two misses of one line in S1 and S2 before either has an entry, and a
+       miss in S2 in the cycle after the tag write of its line, are both
+       reached.
+
+The model leaves out translation, faults, parking, stale entries and the
+invalidation sweep (all in the message model), L2 errors, the replay token
+credits, the depth of the beat queue and the response path to the ports.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``messages``
+     - 8,707,207
+     - 29,639,405
+     - 221
+   * - ``messages_two_way``
+     - 4,290,540
+     - 14,223,388
+     - 102
+   * - ``bank_pipeline``
+     - 537,844
+     - 913,192
+     - 36
+   * - ``bank_pipeline_shared``
+     - 639,208
+     - 1,095,466
+     - 53
+
+Times are wall-clock times of one run with four threads. Most of the time is
+taken by the progress property, which Rumur proves in one thread after the
+search.
+
+Design rules found
+------------------
+
+Three rules are missing from the microarchitecture. Without them the models
+fail as below, and the RTL must implement them.
+
+**A faulted miss that waits for queue space does not hold off an
+invalidation.** The bank marks entries stale at ``inv_start`` except those in
+``FAULT_WAIT``, but a ``FAULT_WAIT`` result may still be on its way when the
+invalidation starts, and a stale entry can also fault after the window has
+closed. In the counterexample core 0 misses line 1, its walk gets an L2 error
+and parks in the only queue entry. Core 1 misses line 0 and its walk starts.
+The driver remaps page 0 with an invalid leaf and writes ``INV_CMD``. The walk
+faults, the translation unit sends ``FAULT_WAIT`` because the queue is full,
+and the invalidation starts before the bank has taken that result, so entry 1
+is marked stale. The sweeps end, but ``inv_stale_busy`` stays high for entry 1
+while it waits for queue space, and a driver that waits for ``INV_BUSY`` to
+fall before it replays never frees the queue. The rule adopted is that
+``inv_stale_busy`` ignores entries in ``FAULT_WAIT``. Such an entry keeps its
+stale bit, so it is never joined and never writes its tag.
+
+**A free wakes the miss that decides to wait in the same cycle.** Waiting
+targets retry when an entry or way frees, but a miss in S2 that finds no entry
+in the cycle of a free becomes a waiting target after the wake-up has been
+given. In the counterexample port 0 misses line 1 and allocates entry 0, and
+port 1 joins it. After the fill, port 0 is answered and sends a fetch of
+line 0, granted one cycle after the replay of port 1. Port 1 is answered in S2,
+so entry 0 has no target and frees at the end of the next cycle, which is the
+cycle in which the miss of port 0 is in S2. That miss finds entry 0 still held,
+the only entry that port 0 may take, and waits with nothing left to wake it.
+The rule adopted is that a miss which would wait in a cycle in which an entry
+frees is made a retry at once.
+
+**A target that joins in the cycle of the tag write is replayed.** A miss whose
+tag read came just before the tag write reaches S2 in the cycle of the write
+and joins the entry while it is still in ``TAG``. If the tag write turns only
+the targets attached at the start of that cycle into replay tokens, this one
+stays attached to a filled entry and is never answered. The model reaches this
+with port 1 fetching line 0 two cycles before the reserved slot of the tag
+write of line 0. The rule adopted is that every target attached to an entry in
+``DONE`` is made ready in a later cycle, so the RTL scans for them, or the S2
+join treats an entry whose tag is written in the same cycle as ``DONE``.
+
+The three-cycle floor on freeing an entry after its tag write is never the
+condition that decides the free. The last miss that read the old tag word is
+in S2 in the cycle after the write, while the first replay of the entry is
+granted no earlier than that cycle and reaches S2 four cycles later. The
+pipeline model passes with a floor of one cycle, and the floor is kept as a
+margin.
+
+Checks shown to fail
+--------------------
+
+``make model-faults`` gives these results. The constants are rules from the
+design review and the three rules above, kept as constants so that each can be
+cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Model and change
+     - Case that fails
+     - Check that fires
+   * - messages, ``WAY_LOCK_TO_LAST_TARGET`` cleared (way freed when the
+       targets become ready)
+     - a second fill takes the way before a replay reads it
+     - response from a block that holds no line
+   * - messages, ``VICTIM_BEFORE_MISS`` cleared
+     - a hit on the victim line while the new line is written
+     - response with another line's data
+   * - messages, ``STALE_WALK_IN_WINDOW`` cleared
+     - a walk started in the window fills the TLB from the old table
+     - TLB holds an old mapping after invalidation
+   * - messages, ``FAULT_WAIT_EXEMPT`` cleared
+     - the invalidation waits for a miss that waits for queue space
+     - deadlock
+   * - messages, stale fill writes its tag
+     - an old line is installed after the sweep
+     - old mapping
+   * - messages, walk cache not swept
+     - an upper-level entry survives the invalidation
+     - walk cache holds an old mapping after invalidation
+   * - messages, a miss sent twice
+     - two reads with one L2 ID
+     - second line read with one ID, or a result for an entry that is not
+       waiting for one
+   * - messages, fault replay answered twice
+     - duplicate response
+     - fault response to a fetch that is not outstanding
+   * - messages, no ``xlat_wake``
+     - retried misses never resend
+     - deadlock
+   * - messages, every walk stale
+     - misses walk again forever
+     - every run can finish
+   * - messages_two_way, no join
+     - two live entries of one line
+     - one live entry per line
+   * - bank_pipeline, ``MSHR_SEES_AHEAD`` cleared
+     - the second of two back-to-back misses allocates
+     - one entry per line
+   * - bank_pipeline, ``VICTIM_BEFORE_MISS`` cleared
+     - beats written before the victim's tag is cleared
+     - response with another line's data
+   * - bank_pipeline, ``WAKE_WITH_FREE`` cleared
+     - lost wake-up
+     - a waiting target has no entry or way to take
+   * - bank_pipeline, ``READY_AFTER_TAG_WRITE`` cleared
+     - join in the cycle of the tag write
+     - every run can finish
+   * - bank_pipeline, replay token granted twice
+     - duplicate response
+     - response to a fetch that is not in the pipeline
+
+The rule that a stale entry is never joined cannot be shown by these models. A
+fetch that joins a stale entry is transferred before ``INV_BUSY`` falls and may
+see the old mapping, so no response is wrong. The rule bounds how long an
+invalidation waits, which the progress property does not measure.
