@@ -208,9 +208,9 @@ outstanding, so a core has at most eight fetches in flight and the cache at most
 64. A response carries either the 16 bytes at the address in the ASID's mapping,
 with ``fetch_rsp_fault`` low, or zero data with the fault flag high.
 
-Responses of one core come back in any order. A hit is answered eight cycles
-after the transfer into an idle cache (the transfer at edge 0 and the response
-sampled at edge 8). A fetch waits in its port's four-entry request buffer while
+Responses of one core come back in any order. A hit into an idle cache is
+answered eight cycles after the transfer: the transfer is at edge 0 and the
+core samples ``fetch_rsp_valid`` at edge 8. A fetch waits in its port's four-entry request buffer while
 its bank is busy, and one port's waiting never holds another port's request.
 
 Responses to fetches from the same core that hit return in the order in which
@@ -271,9 +271,13 @@ Worked example, with all pointers at zero. Port 0 holds requests for banks 0 and
      - g[1]=6, a[5]=2
 
 In cycle 1 bank 1's grant to port 0 is not accepted, so ``g[1]`` stays at 0 and
-bank 1 grants port 0 again in cycle 2, ahead of port 5. A port that keeps
-requesting a bank that is not busy and holds no replays is granted by it within
-32 cycles.
+bank 1 grants port 0 again in cycle 2, ahead of port 5.
+
+While a port keeps requesting a bank, the bank serves no other port twice
+before it. While, in addition, the set of ports requesting that bank stays the
+same and the bank is neither busy nor holding a replay, the port is served
+within 32 cycles. A bank that is busy grants nothing, replays included, and a
+bank whose replay grant is not accepted grants nothing else in that cycle.
 
 Misses, fills and translation
 -----------------------------
@@ -354,8 +358,11 @@ Outcomes where requests meet
        may see either. A miss held for replay-queue space is not stale and does
        not hold off completion.
    * - Context-slot write with walks in flight
-     - The write starts an invalidation of the slot's new ASID, with the same
-       outcome as the invalidation command.
+     - A write to ``CONTEXT_ASID[s]`` starts an invalidation of the ASID written
+       and a write to ``CONTEXT_ROOT[s]`` one of the slot's ASID, valid or not,
+       with the same outcome as the invalidation command. Lines of the slot's
+       previous ASID stay valid, because the cache is virtually tagged: the
+       driver invalidates that ASID before it gives it to another process.
    * - A write to ``INV_CMD`` or a context slot while an invalidation runs
      - The AHB transfer is held until the running invalidation ends, then
        starts the next.

@@ -361,6 +361,35 @@ before S0. Fill beats are queued in the bank, eight deep, because
 after its tag write at the earliest, so a fetch that read the tag word before
 the write still finds the entry.
 
+In the RTL the ``XLAT`` state is split into ``MISS`` (the miss is still to
+be sent) and ``XLAT`` (sent), and ``TAG`` into ``TAG`` (the write is to be
+issued) and ``TAG_BUSY`` (the write is in the pipeline). Targets become hit
+replays when the tag write reaches S2, so a lookup that read the old word one
+slot earlier joins as ``ATTACHED`` and is converted with the others. Each entry
+counts its targets that still wait to be answered. The count rises by a join
+or an allocation and falls when a hit replay answers in S2, and the entry frees
+one cycle after the count reaches zero in ``DONE``. Because a replay takes at
+least five cycles from its token to S2, this keeps the three-cycle rule. On an
+L2 error the entry and its way free when the last beat is written, and the
+targets become fault replays, which need no entry.
+
+The victim's invalidation is skipped when the reserved way was read invalid
+in S1: only a way that an entry holds could have been written since. An entry
+that enters ``FAULT_WAIT`` clears its stale bit, because it walks again later,
+so ``inv_stale_busy`` never waits on replay-queue space.
+
+Any entry that frees wakes every waiting target to retry. A miss that would
+start waiting in the same cycle as a free is written as a retry at once,
+because it would otherwise miss the only wake. Tokens are chosen round robin
+from the last target pushed.
+
+The bank's own operations are chosen in the order fill beats, tag writes,
+victim writes, sweep writes, sweep reads and reset writes. A sweep read is
+issued only when its write is sure to fit in a two-entry write buffer, so a
+sweep takes about 2.5 slots per set. The reservation counts queued beats
+exactly and the other kinds as one or two slots, so up to two reserved slots
+can go unused at the end of a burst.
+
 After reset the bank writes every tag word to zero, one set per slot in all
 four macros, with ``slot_init`` high.
 
@@ -432,7 +461,99 @@ Top buses
      - the beat returned
 
 L2 read IDs are ``{0, bank, entry}`` for lines and ``{1, 6'b0, walker}`` for
-table reads.
+table reads. The fill unit queues table reads and line reads two deep each and
+sends table reads first. One 128-bit register drives both ``fill_data`` and
+``walk_rsp_data``. ``fill_init_busy`` is high during the reset as well, and the
+beats accepted in the 256 cycles after the first edge with the reset low are
+discarded.
+
+Request path
+------------
+
+Each port's buffer has four entries written from the pins through their own
+clock gates, with a pending bit per bank and an age order, and offers its
+oldest entry for each bank. ``fetch_req_ready`` counts the entry that leaves at
+the same edge, so a full buffer whose entry is granted takes a new request one
+cycle later. Ready rises one cycle after ``init_busy`` falls.
+
+``slot_replay_credit`` is high in exactly the cycle in which ``req_valid`` and
+``req_replay`` carry the token to the bank, and the bank may push again from
+the next cycle. A bank's tokens are replayed in the order they were pushed. On
+a replay the fields ``req_tag`` to ``req_id`` are zero, and on a new request
+``req_target`` holds the head of the token queue and is ignored by the bank.
+
+Translation
+-----------
+
+Finished walks, queue commands and TLB lookups pass one decision stage, one
+per cycle, in that order. A ``RETRY`` therefore reaches its bank before the wake
+of any walk that ends later, and a ``REPLAY`` or ``ABORT`` reaches every bank
+before a ``PARKED`` that reuses its index, because the entry's valid bit clears
+in the cycle the command is registered for the banks. The results, wakes and
+line reads of a TLB hit are valid two cycles after the miss transfer. A lookup
+goes ahead only while the line-read queue has space, so an L2 that holds
+``l2_req_ready`` low stops translation too.
+
+A stale walk stops before its next table read and always answers ``RETRY``
+with the wake, even where it would have faulted. The walk-cache port serves
+the reset clear, then the sweep, then walker 0 and walker 1. The sweep takes
+three or four cycles a word, about 384 to 512 cycles in all, and starts the
+cycle after ``inv_start``, so a walk-cache write granted before a walk turned
+stale lands before the sweep reads that word. The invalidation window lasts
+at least six cycles and the drain after it at least five, which keeps the
+four-cycle rule as the banks see it. ``xlat_entry`` is zero for ``REPLAY`` and
+``ABORT``, and ``xlat_queue`` has no meaning for ``RETRY`` and ``FAULT_WAIT``.
+
+The replay queue sends at most one command every two cycles. A second command
+for an entry whose first is already on its way is dropped, since the first
+frees the entry. One register read is handled at a time. It waits for a cycle
+with no park, and returns zero if the entry is invalid when the word comes
+back.
+
+.. list-table:: Walk-cache word
+   :header-rows: 1
+
+   * - Field
+     - Level 1
+     - Level 2
+   * - address bit 6
+     - 0
+     - 1
+   * - address bits 5:0
+     - VA[35:30] ^ ASID[5:0]
+     - VA[26:21] ^ ASID[5:0]
+   * - bit 49
+     - valid
+     - valid
+   * - bits 48:41
+     - ASID
+     - ASID
+   * - bits 40:28
+     - ``{9'b0, VA[39:36]}``
+     - VA[39:27]
+   * - bits 27:0
+     - next table PA[39:12]
+     - next table PA[39:12]
+
+The cache is direct mapped, 64 words a level. The ASID is folded into the
+index so that processes with the same address layout do not evict each other.
+
+Control
+-------
+
+Each register access crosses by a four-phase handshake. The ``gpu_clk`` side
+returns three levels to the fabric through ``sync_2ff``: ready, busy and
+acknowledge. The fabric starts a request only when ready is high, busy and
+acknowledge are low, and two cycles have passed since its own reset, so an
+access abandoned by a fabric reset cannot take the old acknowledge as its own.
+Ready stays low after a gpu_clk reset until the request line is seen low, so a
+transfer in flight across a gpu_clk reset gets ERROR and never takes effect
+afterwards.
+
+``rq_read_valid`` is a one-cycle pulse and ``rq_read_index`` holds until
+``rq_read_done``. ``STATUS.L2_ERROR`` is the same flop as ``IRQ_STATUS`` bit 1,
+and an event in the same cycle as a write-one-to-clear wins. ``ahb_hsize`` and
+``ahb_haddr[1:0]`` are ignored, and ``ahb_hrdata`` is loaded only on reads.
 
 Top groups
 ----------
