@@ -10,6 +10,9 @@ include flow/common/kit.mk
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include flow/common/backend.mk
+-include flow/icache/top.mk
+-include ci.mk
 
 # levels
 TOP_icache_bank := icache_bank

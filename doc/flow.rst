@@ -154,9 +154,10 @@ taken to cost 1.36 ps/um at the slow corner (610 ps over 450 um), and a register
      - input 680 ps
      - 60 + 450 x 1.36 = 672, leaving 461 ps inside the bank
    * - ``rsp_n_*``, ``rsp_s_*``
-     - the farthest core, across 450 um and the 4:1 AND-OR response mux
-     - output 1,060 ps
-     - 610 + 40 + 410 (fetch port budget), leaving 81 ps for the output register and its port buffer
+     - the port register of the farthest core at the top, across 450 um and the 4:1 AND-OR response mux
+     - output 700 ps
+     - 450 x 1.36 + 40 = 652, and 48 ps for the port register's setup, leaving 441 ps for the output
+       register, its port buffer and the wire to the pin
    * - ``slot_*`` outputs, ``miss_*`` outputs, ``inv_sweep_busy``, ``inv_stale_busy``
      - logic at the centre or the east end
      - output 1,020 ps
@@ -410,12 +411,43 @@ about 20 ps more of the response budget than the plan gives the partition.
 Top level
 ---------
 
+The top places the four partitions as hardened blocks, the walk cache and the replay queue, and its own
+logic of about 23,000 cells in the strip around them. It goes through the same stages as the partition,
+with its own parts in ``flow/icache/``: ``macros.tcl``, ``pins.tcl``, ``grid.tcl``, and ``regions.tcl``,
+which the placement stage sources when a level has one.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads the partition through views written from the partition's placed database
+(``PARTITION_SOURCE`` in ``flow/icache/top.mk``) by ``flow/icache/views.tcl`` into ``build/icache/partition/``.
+The abstract obstructs M1 to M6 over the whole frame and keeps the signal pins and the M6 supply pins. The
+timing views are written for the slow, typical and fast corners, each in a session of its own with only
+that corner's libraries, from the partition's SDC with the ``set_driving_cell`` lines removed. Each session
+also records the partition's Liberty power at its corner, which the drop analysis of the top takes for
+every copy. The views are estimates while they come from a placed partition with ideal clocks.
+
+.. list-table:: Make targets of the top beside the common ones
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Action
+   * - ``icache-partition-views``
+     - the partition's abstract, its three timing views and its power
+   * - ``icache-bands``
+     - a global route of the placed top, with the wires across each band (``bands/overflow.rpt``)
+   * - ``icache-drop``
+     - the static drop of the placed top (``drop/drop.rpt``)
+
 Band heights
 ~~~~~~~~~~~~
 
 Each band is sized from the wires that cross it at the centre of the strip, at no more than 85% of the
 horizontal supply that global routing gives there. M4 has 20.8 tracks per um and M6 12.5 once every fifth
-track is reserved. With a quarter taken off for vias and pin access that is 25 tracks per um.
+track is reserved. With a quarter taken off for vias and pin access that is 25 tracks per um. The bus
+widths are those of the partition pins and fetch ports in the synthesized netlist. The fill bus shares its
+data, entry, last and error wires between the four banks and has one valid for each.
 
 .. list-table:: Wires crossing a cut beside the centre
    :header-rows: 1
@@ -436,22 +468,247 @@ track is reserved. With a quarter taken off for vias and pin access that is 25 t
    * - Miss, translation and invalidation of two banks (75)
      - 150
      -
-   * - Fill bus (shared data, a valid, entry, last and error per bank)
+   * - Fill bus (128 data, 5 entry, last, error, 4 valid)
      -
-     - 160
+     - 139
    * - Total
      - 942
-     - 810
+     - 789
    * - Least height, wires / (0.85 x 25)
      - 44.3 um
-     - 38.1 um
+     - 37.1 um
 
 The south band's height is the partition origin in y, so it goes up to the next multiple of 8.64 um,
 43.20 um. The north band goes up to the next multiple of 0.32 um, 44.48 um. The die is then
 43.20 + 95.04 + 44.48 = 182.72 um tall, and four times as long, 730.88 um (a multiple of 0.256 um).
-Partition origins step by 131.328 um (19 x 6.912 um), which leaves channels of 8.96 um, and the row of four
+Partition origins step by 131.328 um (19 x 6.912 um), which leaves channels of 8.96 um. The row is
+3 x 131.328 + 122.368 = 516.352 um long, so a centred row would start at 107.264 um. The nearest
+multiple of 6.912 um is 110.592 um, which puts the row 3.3 um east of the centre, and the row of four
 starts at x = 110.592, 241.920, 373.248 and 504.576 um. The farthest core is then about 470 um from a bank.
-The first global route of the top confirms the band heights.
+
+All eight request buffers stand in the north band (see Placement), so the requests of ports 4 to 7 cross
+the row on M7, and up to 106 more wires can run in the north band at the cut. The first global route of
+the placed top confirms the heights:
+
+.. list-table:: Global route of the placed top (``icache-bands``, M6 derated by a fifth and M7 by a quarter)
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - M2, M3, M4, M5
+     - 18.5%, 6.2%, 25.1%, 3.9%
+     - 0
+   * - M6
+     - 21.2%
+     - 3 tracks in one gcell
+   * - M7
+     - 1.8%
+     - 0
+
+Floorplan
+~~~~~~~~~
+
+The partitions are placed R0 at their origins. Rows stop 1.5 um to either side of every block, so the 5.96 um that
+each channel leaves is below the 6 um row minimum and the channels hold no cells. They carry the wires
+that cross the row. With rows in them, repair buffers for nets above the partitions were legalized into
+the channels, and global routing overflowed at their mouths.
+
+The walk cache stands in the north-east corner of the core and the replay queue 4 um below it, both R0
+against the east core edge with their pins facing west, toward the translation unit. Each macro's y is a
+multiple of 0.048 um, so its pins lie on M4 tracks.
+
+.. list-table:: Pins of the top
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+   * - North
+     - fetch ports 0 to 3
+     - each port within 20 um of the middle of its core's quarter (91.36, 274.08, 456.80, 639.52 um)
+   * - North
+     - ``gpu_clk``, ``gpu_rst_n``
+     - the middle of the edge, 2 um apart
+   * - South
+     - fetch ports 4 to 7
+     - as ports 0 to 3
+   * - East
+     - ``l2_*``, ``ahb_*``, ``fab_clk``, ``fab_rst_n``
+     - from y = 4 um to 4 um below the replay queue
+   * - West
+     - ``scan_*``, ``test_mode``
+     - within 10 um of the middle of the edge
+
+North and south pins are on M5, east and west pins on M4.
+
+Power grid of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails along the top's rows, 0.018 um
+   * - M5
+     - straps of 0.12 um, 0.6 um apart, every 5.4 um in the top's rows, and every 0.72 um over the two macros
+   * - M6
+     - groups of four minimum-width wires (VDD, VSS, VDD, VSS) on the four free tracks after a reserved
+       track, every 5.12 um, stopped 1 um short of the partitions
+   * - M7
+     - groups of three minimum-width wires on the three free tracks after a reserved track, every
+       2.56 um over the full height, VDD VSS VDD and VSS VDD VSS in turn. They drop onto the M6 groups
+       and onto the partitions' M6 supply pins, and take their supply from M8 through four cuts at
+       0.4 um in each strap they cross.
+   * - M8
+     - the bulk: straps of 1.6 um every 10.8 um, VDD and VSS half a pitch apart, to the die edge
+   * - M9
+     - straps of 1.6 um every 21.6 um, VDD and VSS half a pitch apart; the top's supply pins. Vias to M8
+       at a cut pitch of 0.114 um.
+
+The M6 and M7 groups and their vias are drawn from the database, as in the partition. M8 runs to the die
+edge because the last VDD strap on M9 lies 14 um from the east edge. Ended there, M8 left the replay
+queue 22.5 mV below the supply. pdngen pins M8 where it reaches the edge, so the supply pins are rebuilt
+on M9 alone.
+
+The top's share of the drop is 1.5%, which is 9.45 mV at 0.63 V. The kit gives M8 and M9 no resistance,
+so ``flow/icache/drop.tcl`` sets them to 8.4e-3 and 8.9e-3 (the extraction rules' values), feeds the
+grid at every M9 strap, and draws the partitions' slow-corner Liberty power (22.4 mW each) and the
+specification's macro powers. With M7 groups every 5.12 um the replay queue dropped 12.6 mV, so they are
+placed every 2.56 um, which takes 3 of every 40 M7 tracks.
+
+.. list-table:: Static drop of the placed top (estimate: slow corner, 0.63 V, 101 mW in all)
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of 0.63 V
+     - Where
+   * - VDD
+     - 7.6 mV
+     - 1.21%
+     - replay queue; 4.2 mV at the partitions
+   * - VSS
+     - 6.3 mV
+     - 1.00%
+     - replay queue; 3.2 mV at the partitions
+
+Placement of the top
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis names registers by their hierarchy but not the gates between them. ``regions.tcl`` therefore
+finds each unit's registers by name and adds the gates that feed those registers and nothing else. Each
+unit is held to a region for the first global placement only. The regions are dropped before repair,
+because the buffers that the placer adds join the region of their driver and were held at its edge: one
+such buffer at the east region's edge failed a path to ``u_bank0`` by 303 ps.
+
+.. list-table:: Placement regions
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Region
+     - Box
+     - Contents
+   * - Centre
+     - north band, 66 um either side of the centre channel (x = 302.8 to 434.8 um)
+     - all eight request buffers, the allocator, the crossbar and the ``gpu_clk`` reset synchronizer
+   * - Port stage ``p``
+     - 40 x 36 um of the band at port ``p``'s pins
+     - the port's response register and its 4:1 response mux
+   * - East end
+     - from 12 um east of ``u_bank3`` to the east core edge, full height
+     - translation unit, fill unit, control group (AHB-Lite slave, crossing, registers), fabric reset
+   * - Bank reset
+     - 16 x 8 um above each partition's ``bank_rst`` pin
+     - that partition's reset register
+
+The allocation loop runs from the request buffers through the allocator and the crossbar back to the
+buffers in one cycle. With the buffers of ports 4 to 7 in the south band the loop crossed the partition row
+three times and missed by 370 ps after global routing, so all eight buffers stay in the north band. The
+scan and test logic at the west end is the scan ports' buffers; the rest of the west end is empty.
+
+Global placement runs at a density of 0.40 to keep the regions' wiring spread. The placed timing (slow
+corner, ideal clocks, 5% derates and 10% on the macros, the uncertainty) is as follows.
+
+.. list-table:: Placed top
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - +73.6 ps (target: no worse than -59 ps)
+   * - Total negative slack
+     - 0
+   * - Worst hold slack
+     - +18.6 ps
+   * - Slew, capacitance and fanout faults
+     - 0
+   * - Cells (taps apart), of which buffers
+     - 40,986, 18,107
+   * - Utilization (padded cells over core less blocks)
+     - 7.2%
+   * - SLVT share of cells
+     - 1.3%
+   * - Global route, not part of the flow
+     - overflow of 3 tracks, worst setup slack -211 ps
+
+The closest endpoints are the translation results into ``u_bank1`` and ``u_bank0`` (+74 and +85 ps), which
+cross about 450 um from the east end, and the response registers of port 3 (+93 ps). After global routing
+the worst path is the response from ``u_bank0`` to port 3's register: 229 ps from the partition's clock
+pin, then ten BUFx2 repeaters of about 100 ps each over 500 um, 2 ps/um against the 1.36 ps/um of the
+budgets. These nets need stronger repeaters and M6 in the routing stages. Most of the buffers repeat the
+strip's long buses, and they bring the top over the 36,000 cells of its limit.
+
+Scan at the top
+~~~~~~~~~~~~~~~
+
+The nine chains run as the plan gives them. Chain 2b+c passes through ``u_bank<b>`` ``scan_in[c]`` and
+``scan_out[c]``, and chain 8 holds the ``fab_clk`` flops. The ``gpu_clk`` flops of the top are laid out in
+a loop: the north half of the core from west to east, then the south half back, in columns 10 um wide
+that alternate in direction. They are dealt out to chains 0 to 7 flop by flop along the loop, and each
+chain enters its partition where the north leg passes the partition's scan pins. Every chain then starts
+and ends near the scan ports on the west edge. Cut into blocks by place instead, chains ended up to 600 um from their
+scan outputs and missed the 40% output budget by up to 455 ps. A hop of more
+than 10 um, and the hop into a partition, starts with a buffer beside the flop that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Top flops each
+     - Partition chain
+   * - 0 to 7
+     - ``gpu_clk``
+     - 795 or 796, with 59 to 73 hop buffers
+     - ``u_bank<k/2>`` chain ``k mod 2``, 3,313 or 3,314 flops
+   * - 8
+     - ``fab_clk``
+     - 101, with 3 hop buffers
+     -
+
+Constraints of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset ports carry a zero input delay, which only makes them clocked start points, and their bound to
+one period of their own clock. ``scan_en`` feeds every flop of the strip and cannot reach the east end
+within 60% of a ``gpu_clk`` period, so its paths to ``gpu_clk`` take two periods in functional mode. The
+enable switches only between shift and capture, with at least a shift period to settle. Sign-off reads this
+multicycle path as one that the project must prove or assert.
+
+Checks of the top
+~~~~~~~~~~~~~~~~~
+
+For the top, ``scripts/check_layout.tcl`` also reads the partition's abstract from the partition folder
+beside the DEF and fails on a partition away from its origin or off the 6.912 by 8.64 um grid, a channel over
+12 um, a macro that is not R0 against the east core edge, a fetch pin away from its quarter, a supply pin
+off M9, a reserved M7 track without its blockage or with a supply wire on it, a chain that passes through
+no partition, through the wrong one or through one already used, and a partition without a via on its
+supply pins. The top has no utilization target, so the check reports it only. The check was seen to fail
+on copies of the placed DEF with ``u_bank1`` moved 3.456 um east, one M7 blockage removed, a pin of port 0
+moved to x = 300 um, and the scan inputs of ``u_bank2`` and ``u_bank3`` swapped.
 
 Checks
 ------
@@ -483,5 +740,5 @@ Not yet covered
 The flow ends at placement. The clock tree, routing, extraction and the hold repair that scan shift needs
 follow. Placement timing uses ideal clocks, and the timing of the macros rests on their typical view. The
 drop figures are estimates from the layout tool at the slow corner with the macros' Liberty power, not the
-specification's macro powers at the typical corner that sign-off uses. The top's floorplan, grid and
-placement are not built yet.
+specification's macro powers at the typical corner that sign-off uses. The top is timed with views of
+the placed partition, and its clock trunk, routing and the repeaters of its long buses follow.

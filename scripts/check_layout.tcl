@@ -1,6 +1,10 @@
 source $env(CHECK_SETTINGS)
 
-foreach lef $env(CHECK_LEF) {
+set lefs $env(CHECK_LEF)
+if {[info exists partition]} {
+  lappend lefs [file dirname $env(CHECK_DEF)]/partition/$partition.lef
+}
+foreach lef $lefs {
   read_lef $lef
 }
 read_def $env(CHECK_DEF)
@@ -77,31 +81,74 @@ proc by_x {master} {
   return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
 }
 
-# fakeram pins lie on the macro's own west edge, so R0 faces them west and MY east
-set data [by_x $data_macro]
-if {[llength $data] != 2} {
-  fault "expected two $data_macro, found [llength $data]"
-} else {
-  lassign $data west east
-  if {[$west getOrient] ne "MY" || [[$west getBBox] xMin] != [$core xMin]} {
-    fault "west data macro is [$west getOrient] at x [um [[$west getBBox] xMin]], not MY against the west core edge"
-  }
-  if {[$east getOrient] ne "R0" || [[$east getBBox] xMax] != [$core xMax]} {
-    fault "east data macro is [$east getOrient] at x [um [[$east getBBox] xMax]], not R0 against the east core edge"
+# partitions: fixed at their origins, on the grid that keeps tracks, sites and rows in step, with narrow
+# channels between them
+if {[info exists partition_origins]} {
+  set previous ""
+  foreach {name origin} $partition_origins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $partition} {
+      fault "$name is not an instance of $partition"
+      continue
+    }
+    lassign $origin x y
+    set box [$inst getBBox]
+    if {abs([um [$box xMin]] - $x) > 1e-6 || abs([um [$box yMin]] - $y) > 1e-6 || [$inst getOrient] ne "R0"} {
+      fault "$name is [$inst getOrient] at [um [$box xMin]] [um [$box yMin]], not R0 at $x $y"
+    }
+    if {![on_grid $x 6.912] || ![on_grid $y 8.64]} {
+      fault "$name origin $x $y is off the 6.912 by 8.64 um grid"
+    }
+    if {$previous ne ""} {
+      set channel [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+      if {$channel > $max_channel || $channel < 0} {
+        fault "channel of $channel um west of $name, over $max_channel um"
+      }
+    }
+    set previous $inst
   }
 }
-set tags [by_x $tag_macro]
-if {[lmap inst $tags { $inst getOrient }] ne {MY R0 MY R0}} {
-  fault "tag macros are [lmap inst $tags { $inst getOrient }] from west to east, not MY R0 MY R0 facing their channels"
-} else {
-  set left [[[lindex $tags 0] getBBox] xMin]
-  set right [[[lindex $tags end] getBBox] xMax]
-  if {abs([um [expr {($left + $right) / 2}]] - $width / 2) > 1.0} {
-    fault "tag macros are not centred on the north edge"
+
+# fakeram pins lie on the macro's own west edge, so R0 faces them west and MY east
+if {[info exists walk_macro]} {
+  foreach master [list $walk_macro $replay_macro] {
+    foreach inst [by_x $master] {
+      if {[$inst getOrient] ne "R0" || [um [expr {[$core xMax] - [[$inst getBBox] xMax]}]] > 0.1} {
+        fault "[$inst getName] is [$inst getOrient] at x [um [[$inst getBBox] xMax]], not R0 against the east core edge"
+      }
+    }
   }
-  foreach inst $tags {
-    if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > $tag_top_margin + 0.1} {
-      fault "[$inst getName] is not at the north edge"
+}
+
+if {[info exists data_macro]} {
+  set data [by_x $data_macro]
+  if {[llength $data] != 2} {
+    fault "expected two $data_macro, found [llength $data]"
+  } else {
+    lassign $data west east
+    if {[$west getOrient] ne "MY" || [[$west getBBox] xMin] != [$core xMin]} {
+      fault "west data macro is [$west getOrient] at x [um [[$west getBBox] xMin]], not MY against the west core edge"
+    }
+    if {[$east getOrient] ne "R0" || [[$east getBBox] xMax] != [$core xMax]} {
+      fault "east data macro is [$east getOrient] at x [um [[$east getBBox] xMax]], not R0 against the east core edge"
+    }
+  }
+}
+
+if {[info exists tag_macro]} {
+  set tags [by_x $tag_macro]
+  if {[lmap inst $tags { $inst getOrient }] ne {MY R0 MY R0}} {
+    fault "tag macros are [lmap inst $tags { $inst getOrient }] from west to east, not MY R0 MY R0 facing their channels"
+  } else {
+    set left [[[lindex $tags 0] getBBox] xMin]
+    set right [[[lindex $tags end] getBBox] xMax]
+    if {abs([um [expr {($left + $right) / 2}]] - $width / 2) > 1.0} {
+      fault "tag macros are not centred on the north edge"
+    }
+    foreach inst $tags {
+      if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > $tag_top_margin + 0.1} {
+        fault "[$inst getName] is not at the north edge"
+      }
     }
   }
 }
@@ -162,9 +209,13 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
-puts [format "utilization %.1f%% (%.0f um2 of padded cells, target %s%%)" $utilization [expr {$cell_area / $unit / $unit}] $target_utilization]
-if {$utilization < $target_utilization - 2 || $utilization > $target_utilization + 8} {
-  fault [format "utilization %.1f%% is outside %s%% less 2 or plus 8 points for placement repair" $utilization $target_utilization]
+if {![info exists target_utilization]} {
+  puts [format "utilization %.1f%% (%.0f um2 of padded cells, no target)" $utilization [expr {$cell_area / $unit / $unit}]]
+} else {
+  puts [format "utilization %.1f%% (%.0f um2 of padded cells, target %s%%)" $utilization [expr {$cell_area / $unit / $unit}] $target_utilization]
+  if {$utilization < $target_utilization - 2 || $utilization > $target_utilization + 8} {
+    fault [format "utilization %.1f%% is outside %s%% less 2 or plus 8 points for placement repair" $utilization $target_utilization]
+  }
 }
 set share [expr {100.0 * $slvt / [llength $cells]}]
 puts [format "SLVT %.1f%% of %d cells" $share [llength $cells]]
@@ -237,31 +288,46 @@ proc pin_edge {bterm} {
   if {[$box xMax] == [$die xMax]} { return right }
   return inside
 }
+
+# fetch port of a pin from its bit, or -1
+proc fetch_port {name} {
+  if {![info exists ::fetch_buses] || ![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] || ![dict exists $::fetch_buses $bus]} {
+    return -1
+  }
+  return [expr {$bit / [dict get $::fetch_buses $bus]}]
+}
+
+set supply_layer [expr {[info exists supply_pin_layer] ? $supply_pin_layer : $top_routing_layer}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne $top_routing_layer} {
-          fault "supply pin of [$bterm getName] on [[$box getTechLayer] getName], not $top_routing_layer"
+        if {[[$box getTechLayer] getName] ne $supply_layer} {
+          fault "supply pin of [$bterm getName] on [[$box getTechLayer] getName], not $supply_layer"
         }
       }
     }
     continue
   }
   set name [$bterm getName]
+  set edge [pin_edge $bterm]
+  set port [fetch_port $name]
   set expected ""
-  foreach {patterns edge} $pin_sides {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set expected $edge
-        break
-      }
-    }
-    if {$expected ne ""} {
-      break
+  if {$port >= 0} {
+    set expected [expr {$port < 4 ? "top" : "bottom"}]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set middle [expr {($port % 4 + 0.5) * $width / 4}]
+    if {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $middle) > $fetch_group_width / 2} {
+      fault "$name of fetch port $port lies over [expr {$fetch_group_width / 2}] um from the middle of its quarter"
     }
   }
-  set edge [pin_edge $bterm]
+  foreach {patterns side} $pin_sides {
+    foreach pattern $patterns {
+      if {$expected eq "" && [string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
   if {$expected eq ""} {
     fault "$name has no edge in the settings"
   } elseif {$edge ne $expected} {
@@ -277,55 +343,82 @@ if {abs([um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] - $width / 2) 
   fault "$clock_port is not at the middle of the north edge"
 }
 
-# routing layers: no wire or pin above the level's top layer
+# routing layers: no supply wire above the level's supply layer, and no signal wire above its top layer
+set supply_level [[[ord::get_db_tech] findLayer $supply_layer] getRoutingLevel]
 set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $supply_level} {
         fault "[$net getName] has a wire on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        fault "[$net getName] is routed on [[$shape getTechLayer] getName]"
+        break
       }
     }
   }
 }
 
 # reserved tracks: obstructed, and no supply wire on them or wider than the minimum on their layer
-set m6 [[ord::get_db_tech] findLayer M6]
-set tracks [[$block findTrackGrid $m6] getGridY]
-set reserved {}
-set index 0
-foreach y $tracks {
-  if {($index + $reserved_m6_shift) % $reserved_m6_every == $reserved_m6_phase} {
-    lappend reserved $y
+proc check_reserved {layer_name every phase shift} {
+  set block $::block
+  set core [$block getCoreArea]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set reserved {}
+  set index 0
+  foreach position $tracks {
+    if {($index + $shift) % $every == $phase} {
+      dict set reserved $position 1
+    }
+    incr index
   }
-  incr index
-}
-set obstructed {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
-    lappend obstructed [expr {([$box yMin] + [$box yMax]) / 2}]
+  set obstructed {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer} {
+      continue
+    }
+    if {$horizontal && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
+      dict set obstructed [expr {([$box yMin] + [$box yMax]) / 2}] 1
+    } elseif {!$horizontal && [$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} {
+      dict set obstructed [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
   }
-}
-set missing [llength [lmap y $reserved { if {$y in $obstructed} continue; set y }]]
-if {$missing} {
-  fault "$missing reserved M6 tracks have no routing blockage"
-}
-set half [expr {[$m6 getWidth] / 2}]
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m6} {
-        continue
-      }
-      if {[$box getDY] > [$m6 getWidth]} {
-        fault "[$net getName] has an M6 strap [um [$box getDY]] um wide"
-      }
-      if {[expr {([$box yMin] + [$box yMax]) / 2}] in $reserved} {
-        fault "[$net getName] has a wire on the reserved M6 track at y [um [$box yMin]]"
+  set missing [llength [lmap position [dict keys $reserved] { if {[dict exists $obstructed $position]} continue; set position }]]
+  if {$missing} {
+    fault "$missing reserved $layer_name tracks have no routing blockage"
+  }
+  puts "reserved $layer_name tracks: [dict size $reserved], with a blockage: [expr {[dict size $reserved] - $missing}]"
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set across [expr {$horizontal ? [$box getDY] : [$box getDX]}]
+        set centre [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        if {$across > [$layer getWidth]} {
+          fault "[$net getName] has a $layer_name strap [um $across] um wide"
+        }
+        if {[dict exists $reserved $centre]} {
+          fault "[$net getName] has a wire on the reserved $layer_name track at [um $centre]"
+        }
       }
     }
   }
+}
+check_reserved M6 $reserved_m6_every $reserved_m6_phase $reserved_m6_shift
+if {$top_routing_layer eq "M7"} {
+  check_reserved M7 $reserved_m7_every $reserved_m7_phase $reserved_m7_shift
 }
 
 # macro supply: each macro takes VDD and VSS through vias on its own pins
@@ -336,13 +429,22 @@ proc via_bottom {box} {
   }
   return [[$via getBottomLayer] getName]
 }
+proc pin_layer {master name} {
+  foreach mpin [[$master findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+  return ""
+}
 foreach inst $macros {
   set box [$inst getBBox]
   foreach name {VDD VSS} {
+    set layer [pin_layer [$inst getMaster] $name]
     set vias 0
     foreach swire [[$block findNet $name] getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] && [via_bottom $wire] eq "M4"} {
+        if {[$wire isVia] && [via_bottom $wire] eq $layer} {
           if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
             incr vias
           }
@@ -404,17 +506,40 @@ proc clock_port {inst} {
   return ""
 }
 
+# Chain k of a level with partitions must pass once through chain k % n of the k / n-th partition from
+# the west; the partition's own check covers the inside.
 set chained {}
+set passed {}
+set partitions {}
+if {[info exists scan_partition_chains]} {
+  set partitions [lmap entry [lsort -integer -index 0 [lmap name [dict keys $partition_origins] {
+    list [[[$block findInst $name] getBBox] xMin] [$block findInst $name] }]] { lindex $entry 1 }]
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set out [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
   set scan_in_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set length 0
   set net $out
   set last ""
+  set through ""
   while {1} {
     lassign [through_buffers $net] net driver
     if {$net eq $scan_in_net} {
       break
+    }
+    if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+      set partition_inst [$driver getInst]
+      if {![regexp "^$scan_out_port\\\[(\\d+)\\\]\$" [[$driver getMTerm] getName] -> inner] || $through ne ""} {
+        fault "chain $chain breaks at [$partition_inst getName]/[[$driver getMTerm] getName]"
+        break
+      }
+      set through "[$partition_inst getName] chain $inner"
+      dict lappend passed $through $chain
+      if {[lindex $partitions [expr {$chain / $scan_partition_chains}]] ne $partition_inst || $chain % $scan_partition_chains != $inner} {
+        fault "chain $chain passes through $through"
+      }
+      set net [[$partition_inst findITerm "$scan_in_port\[$inner\]"] getNet]
+      continue
     }
     if {$driver eq "" || [[$driver getMTerm] getName] ne "QN" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
       fault "chain $chain breaks at net [$net getName]"
@@ -435,9 +560,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr length
     set net [[$flop findITerm SI] getNet]
   }
-  puts "scan chain $chain: $length flops"
+  puts "scan chain $chain: $length flops[expr {$through eq "" ? "" : ", through $through"}]"
   if {$last ne "" && [string match $scan_no_end_pattern [$last getName]]} {
     fault "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  if {$through eq "" && [llength $partitions] && $chain < [llength $partitions] * $scan_partition_chains} {
+    fault "chain $chain passes through no partition"
+  }
+}
+dict for {passage chains} $passed {
+  if {[llength $chains] > 1} {
+    fault "chains $chains all pass through $passage"
   }
 }
 set flops 0

@@ -48,7 +48,10 @@ set_output_delay {*}$fab_ref -max 1250 $ahb_out
 set_output_delay {*}$fab_ref -min 0 $ahb_out
 
 # Both resets are asserted asynchronously and released through reset_sync, so each pin is bounded to one
-# period of its own clock and keeps no hold check.
+# period of its own clock and keeps no hold check. The zero input delay only makes each pin a clocked start
+# point; the bound sets its requirement.
+set_input_delay {*}$gpu_ref 0 [get_ports gpu_rst_n]
+set_input_delay {*}$fab_ref 0 [get_ports fab_rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports gpu_rst_n]
 set_false_path -hold -from [get_ports gpu_rst_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports fab_rst_n]

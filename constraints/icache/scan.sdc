@@ -24,3 +24,9 @@ set_input_delay {*}$scan_gpu -min 0 $test_controls
 # timed against the unrelated gpu_clk edge.
 set_max_delay -ignore_clock_latency [get_property [get_clocks fab_clk] period] -from $test_controls -to [get_clocks fab_clk]
 set_false_path -hold -from $test_controls -to [get_clocks fab_clk]
+
+# The enable is held low in functional use and switches only between shift and capture, with at least a
+# shift period (10 ns) to settle. Its tree spans the whole strip and cannot reach the east end within 60%
+# of a gpu_clk period, so it is given two.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks gpu_clk]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks gpu_clk]

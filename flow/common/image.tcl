@@ -1,4 +1,5 @@
-foreach lef $env(IMAGE_LEF) {
+# a level that places partitions keeps their abstracts beside its DEF
+foreach lef [concat $env(IMAGE_LEF) [glob -nocomplain [file dirname $env(IMAGE_DEF)]/partition/*.lef]] {
   read_lef $lef
 }
 read_def $env(IMAGE_DEF)

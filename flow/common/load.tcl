@@ -2,15 +2,25 @@ set level $env(FLOW_LEVEL)
 set build $env(FLOW_BUILD)
 source $env(FLOW_SETTINGS)/settings.tcl
 
+# A level that places a hardened partition reads the partition's abstract and slow timing view, which
+# the top's rules write into the level's partition folder.
+proc partition_view {kind} {
+  if {![info exists ::partition]} {
+    return {}
+  }
+  set suffix [dict get {lef .lef slow _slow.lib} $kind]
+  return [list $::build/partition/$::partition$suffix]
+}
+
 proc read_libraries {} {
-  foreach lib $::env(FLOW_LIBERTY) {
+  foreach lib [concat $::env(FLOW_LIBERTY) [partition_view slow]] {
     read_liberty $lib
   }
 }
 
 proc read_views {} {
   read_lef $::env(KIT_TECH_LEF)
-  foreach lef [concat $::env(KIT_CELL_LEF) $::env(FLOW_MACRO_LEF)] {
+  foreach lef [concat $::env(KIT_CELL_LEF) $::env(FLOW_MACRO_LEF) [partition_view lef]] {
     read_lef $lef
   }
   read_libraries

@@ -6,11 +6,18 @@ source [file dirname [info script]]/report.tcl
 open_stage 3_scan
 set_routing_layers -signal $signal_layers
 pad_cells
+if {[file exists $env(FLOW_SETTINGS)/regions.tcl]} {
+  source $env(FLOW_SETTINGS)/regions.tcl
+}
 run_hook place
 
 # first placement, then chains in the order that it left
 global_placement -timing_driven -density $place_density
 stitch_scan_chains
+global_connect
+if {[info procs release_guides] ne ""} {
+  release_guides
+}
 
 # port buffers, electrical and setup repair
 estimate_parasitics -placement

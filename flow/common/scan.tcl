@@ -147,12 +147,30 @@ proc clock_source {inst} {
   error "no clock port found for [$inst getName]"
 }
 
-proc stitch_chain {chain order} {
+# A chain that passes through a partition lists it as the element "partition" in its order, and its
+# pair of partition pins as passage.
+proc stitch_chain {chain order {passage {}}} {
   set block [block]
   set source [port_net "$::scan_in_port\[$chain\]"]
   set previous ""
   set buffers 0
+  set flops {}
   foreach inst $order {
+    if {$inst eq "partition"} {
+      lassign $passage partition inner
+      if {$previous ne ""} {
+        set source [hop_buffer $previous $source "scan_hop_${chain}_$buffers"]
+        incr buffers
+      }
+      [$partition findITerm "$::scan_in_port\[$inner\]"] connect $source
+      set output [$partition findITerm "$::scan_out_port\[$inner\]"]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_partition$chain"]
+      }
+      set source [$output getNet]
+      set previous ""
+      continue
+    }
     if {$previous ne "" && [hop_length $previous $inst] > $::scan_hop_limit} {
       set source [hop_buffer $previous $source "scan_hop_${chain}_$buffers"]
       incr buffers
@@ -164,6 +182,7 @@ proc stitch_chain {chain order} {
       [$inst findITerm QN] connect $source
     }
     set previous $inst
+    lappend flops $inst
   }
 
   set bterm [$block findBTerm "$::scan_out_port\[$chain\]"]
@@ -171,13 +190,75 @@ proc stitch_chain {chain order} {
   $bterm disconnect
   $bterm connect $source
   remove_tie $tied
-  puts "scan chain $chain: [llength $order] flops, $buffers hop buffers, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  set through [expr {[llength $passage] ? " through [[lindex $passage 0] getName] chain [lindex $passage 1]," : ""}]
+  puts "scan chain $chain: [llength $flops] flops,$through $buffers hop buffers, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
+
+# partitions that chains pass through, west to east
+proc chain_partitions {} {
+  if {![info exists ::scan_partition_chains]} {
+    return {}
+  }
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::partition} {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+
+# chain k of a level with partitions passes through chain k % n of partition k / n
+proc partition_passage {chain} {
+  set partitions [chain_partitions]
+  if {![llength $partitions] || $chain >= [llength $partitions] * $::scan_partition_chains} {
+    return {}
+  }
+  return [list [lindex $partitions [expr {$chain / $::scan_partition_chains}]] [expr {$chain % $::scan_partition_chains}]]
+}
+
+# cells in a loop: the north half from west to east, then the south half back, each in columns that
+# alternate in direction, so that the loop starts and ends at the west edge
+proc loop_order {cells column_width} {
+  set core [[block] getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set width [dbu $column_width]
+  set north {}
+  set south {}
+  foreach cell $cells {
+    lassign [cell_centre $cell] x y
+    set column [expr {$x / $width}]
+    if {$y >= $middle} {
+      lappend north [list $cell $column [expr {$column % 2 ? $y : -$y}]]
+    } else {
+      lappend south [list $cell $column [expr {$column % 2 ? -$y : $y}]]
+    }
+  }
+  set north [lsort -integer -index 1 [lsort -integer -index 2 $north]]
+  set south [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $south]]
+  return [lmap entry [concat $north $south] { lindex $entry 0 }]
+}
+
+# cut cells into equal parts from the north down
+proc cut_cells {cells parts} {
+  set sorted [lsort -integer -decreasing -index 1 [lmap cell $cells { list $cell [lindex [cell_centre $cell] 1] }]]
+  set count [llength $sorted]
+  set result {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    lappend result [lmap entry [lrange $sorted $first $last] { lindex $entry 0 }]
+  }
+  return $result
 }
 
 # stitch chains by place
 # Each chain holds the flops of one clock, as scan_chain_clocks lists. The flops of a clock are cut
 # into its chains from the north down, each as its own snake, so every chain starts and ends on the west
 # side. SDFH has QN only, so the data inverts at every stage.
+# Chains that pass through partitions share one loop over the whole level instead, dealt out flop by
+# flop, and each enters its partition where the north leg of the loop passes the partition's scan pins.
+# Every such chain then starts and ends at the west edge, where the scan ports are.
 proc stitch_scan_chains {} {
   set domains {}
   foreach cell [scan_cells] {
@@ -192,16 +273,34 @@ proc stitch_scan_chains {} {
   foreach clock [lsort -unique $::scan_chain_clocks] {
     set chains [lsearch -all -exact $::scan_chain_clocks $clock]
     set cells [dict get $domains $clock]
-    set sorted [lsort -integer -decreasing -index 1 [lmap cell $cells { list $cell [lindex [cell_centre $cell] 1] }]]
-    set count [llength $sorted]
-    set bands [expr {2 * max(1, round(sqrt($count / [llength $chains]) / 12.0))}]
-    set part 0
-    foreach chain $chains {
-      set first [expr {$part * $count / [llength $chains]}]
-      set last [expr {($part + 1) * $count / [llength $chains] - 1}]
-      set members [lmap entry [lrange $sorted $first $last] { lindex $entry 0 }]
-      stitch_chain $chain [keep_end_off_synchronizer [snake_order $members $bands]]
-      incr part
+    set passages [lmap chain $chains { partition_passage $chain }]
+    if {{} in $passages} {
+      set bands [expr {2 * max(1, round(sqrt([llength $cells] / [llength $chains]) / 12.0))}]
+      foreach chain $chains members [cut_cells $cells [llength $chains]] {
+        stitch_chain $chain [keep_end_off_synchronizer [snake_order $members $bands]]
+      }
+      continue
+    }
+
+    set members [lrepeat [llength $chains] {}]
+    set index 0
+    foreach cell [loop_order $cells $::scan_hop_limit] {
+      lset members [expr {$index % [llength $chains]}] end+1 $cell
+      incr index
+    }
+    set middle [expr {([[[block] getCoreArea] yMin] + [[[block] getCoreArea] yMax]) / 2}]
+    foreach chain $chains order $members passage $passages {
+      set order [keep_end_off_synchronizer $order]
+      set entry [[[lindex $passage 0] getBBox] xMin]
+      set before 0
+      foreach cell $order {
+        lassign [cell_centre $cell] x y
+        if {$y < $middle || $x >= $entry} {
+          break
+        }
+        incr before
+      }
+      stitch_chain $chain [linsert $order $before partition] $passage
     }
   }
 }

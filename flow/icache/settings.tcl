@@ -17,16 +17,72 @@ set partition_origins {
   u_bank2 {373.248 43.20}
   u_bank3 {504.576 43.20}
 }
+set max_channel 12.0
+
+# macros at the east end, against the east core edge with their pins facing west
+set walk_macro fakeram7_128x64
+set replay_macro fakeram_32x46
+set macro_gap 4.0
+set macro_halo 0.5
+set group_clearance 1.0
+set row_halo_x 1.5
+set row_halo_y 1.0
+
+# pins
+# Fetch port i is grouped at the middle of core i's quarter of its edge, cores 0 to 3 north and 4 to 7
+# south. The check finds a fetch pin's port from its bit index and the widths below.
+set fetch_buses {
+  fetch_req_valid 1 fetch_req_ready 1 fetch_req_vaddr 40 fetch_req_asid 8 fetch_req_id 3
+  fetch_rsp_valid 1 fetch_rsp_data 128 fetch_rsp_fault 1 fetch_rsp_id 3
+}
+set fetch_group_width 40.0
+set pin_sides {
+  {gpu_clk gpu_rst_n} top
+  {l2_* ahb_* fab_clk fab_rst_n} right
+  {scan_* test_mode} left
+}
+set clock_port gpu_clk
+set reset_port gpu_rst_n
 
 # routing
 set signal_layers M2-M7
 set top_routing_layer M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+set clock_trunk_layers M6-M7
 
-# scan: chains 0 to 7 through the partitions on gpu_clk, chain 8 on fab_clk
+# power
+set strap_m5_width 0.12
+set strap_m5_spacing 0.6
+set strap_m5_pitch 5.4
+set strap_m5_offset 1.0
+set strap_m6_group_pitch 5.12
+set strap_m7_group_pitch 2.56
+set strap_m8_width 1.6
+set strap_m8_pitch 10.8
+set strap_m8_offset 2.0
+set strap_m9_width 1.6
+set strap_m9_pitch 21.6
+set strap_m9_offset 4.0
+set macro_strap_width 0.12
+set macro_strap_spacing 0.12
+set macro_strap_pitch 0.72
+set macro_strap_offset 0.18
+set supply_pin_layer M9
+set macro_power {fakeram7_128x64 0.0025 fakeram_32x46 0.0012}
+
+# placement
+set place_density 0.40
+set setup_margin 0
+set centre_half_width 66.0
+set port_stage_width 40.0
+set port_stage_depth 36.0
+set east_margin 12.0
+
+# scan: chain 2b+c runs through u_bank<b> scan_in[c] and scan_out[c], chain 8 takes fab_clk
 set scan_chains 9
 set scan_chain_clocks {gpu_clk gpu_clk gpu_clk gpu_clk gpu_clk gpu_clk gpu_clk gpu_clk fab_clk}
+set scan_partition_chains 2
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
