@@ -14,13 +14,18 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+[[macro]]
+name = "icache_bank"
+lef = "build/icache/partition/icache_bank.lef"
+lib = { slow = "build/icache/partition/icache_bank_slow.lib", typical = "build/icache/partition/icache_bank_typical.lib", fast = "build/icache/partition/icache_bank_fast.lib" }
+
 [[mode]]
 name = "func"
-sdc = ["constraints/icache/func.sdc"]
+sdc = ["constraints/icache/func.sdc", "constraints/icache/scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/icache/shift.sdc"]
+sdc = ["constraints/icache/shift.sdc", "constraints/icache/scan.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
