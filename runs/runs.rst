@@ -1,0 +1,58 @@
+Layout runs
+===========
+
+Each row is one run of the flow on the RTL of the commit named, at the slow
+corner (SS, 0.63 V, 100 C) with the 35 ps setup uncertainty and 5% derates
+(10% on the macros). Slacks before the clock tree use ideal clocks. Macro
+timing rests on a typical-only view, so every slack is an estimate. Area is
+the standard-cell area reported by the layout tool, without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 10 10 10 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - ``icache_bank``
+     - placement
+     - -44.8
+     - -4,322
+     - +18.5
+     - not run
+     - not run
+     - about 7,300
+   * - r02
+     - ``icache_bank``
+     - placement
+     - +1.2
+     - 0
+     - +18.5
+     - not run
+     - not run
+     - 7,290
+   * - r03
+     - ``icache``
+     - placement, first global route
+     - +73.6 (placed), -211 (global route)
+     - 0 (placed), -2,500 (global route)
+     - +18.6
+     - 3
+     - not run
+     - 52,955
+
+The records below give the cause and the fix of each run that decided
+something.
+
+.. toctree::
+
+   r01_icache_bank_place
+   r02_icache_bank_place
+   r03_icache_place
