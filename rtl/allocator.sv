@@ -158,7 +158,7 @@ module allocator (
           if (!request[4*p+b] || issue[4*p+b]) begin
             served_since[4*p+b] <= '0;
           end else begin
-            assert (!(|(served_since[4*p+b] & served[b])));
+            assert (rst !== 1'b0 || !(|(served_since[4*p+b] & served[b])));
             served_since[4*p+b] <= served_since[4*p+b] | served[b];
           end
         end
@@ -201,7 +201,7 @@ module allocator (
           else if (newcomer)
             unserved[4*p+b] <= 5'd1;
           else begin
-            assert (unserved[4*p+b] != 5'd31);
+            assert (rst !== 1'b0 || unserved[4*p+b] != 5'd31);
             unserved[4*p+b] <= unserved[4*p+b] + 5'd1;
           end
         end

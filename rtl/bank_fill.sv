@@ -80,10 +80,10 @@ module bank_fill (
   assign beat_data = queue_data[read_pointer[2:0]];
 
   // checks
-  a_fill_room: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_fill_room: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !fill_valid || used < 4'd8);
-  a_issue_order: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_issue_order: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !beat_issue || beat_pending);
-  a_take_order: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_take_order: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !beat_take || issue_pointer != read_pointer);
 endmodule

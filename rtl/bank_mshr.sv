@@ -452,13 +452,13 @@ module bank_mshr #(
       way <= alloc_way;
     end
 
-    a_command_state: assert property (@(posedge gpu_clk) disable iff (rst)
+    a_command_state: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !command_here || entry_state[e] == ENTRY_XLAT);
-    a_fill_state: assert property (@(posedge gpu_clk) disable iff (rst)
+    a_fill_state: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !fill_here || (entry_state[e] == ENTRY_XLAT || entry_state[e] == ENTRY_FILL));
-    a_count_room: assert property (@(posedge gpu_clk) disable iff (rst)
+    a_count_room: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !answer_here || entry_count[e] != '0);
-    a_merge_kept: assert property (@(posedge gpu_clk) disable iff (rst)
+    a_merge_kept: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !merge_here || !freeing[e]);
   end
 
@@ -490,5 +490,5 @@ module bank_mshr #(
       inv_stale_busy <= stale_busy != '0;
   end
 
-  a_one_match: assert property (@(posedge gpu_clk) disable iff (rst) (match & (match - 1'b1)) == '0);
+  a_one_match: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0) (match & (match - 1'b1)) == '0);
 endmodule

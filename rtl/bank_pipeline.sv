@@ -445,7 +445,7 @@ module bank_pipeline (
   end
 
   // checks
-  a_one_hit: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_one_hit: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !s1_lookup || ((way_match & (way_match - 4'd1)) == 4'b0000));
-  a_one_operation: assert property (@(posedge gpu_clk) disable iff (rst) !(own_valid && req_valid));
+  a_one_operation: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0) !(own_valid && req_valid));
 endmodule

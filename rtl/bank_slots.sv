@@ -126,9 +126,9 @@ module bank_slots (
     end
   end
 
-  a_one_own: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_one_own: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
     int'(beat_issue) + int'(tag_issue) + int'(victim_issue) + int'(sweep_write_issue) + int'(sweep_read_issue)
     + int'(init_issue) <= 1);
-  a_slot_free: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_slot_free: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !slot_own || !req_valid);
 endmodule

@@ -131,10 +131,10 @@ module bank_sweep (
     end
   end
 
-  a_read_result: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_read_result: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !result_valid || reads_in_flight != 3'd0);
-  a_write_room: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_write_room: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !result_push || !write_valid[1] || sweep_write_issue);
-  a_write_order: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_write_order: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !sweep_write_issue || write_valid[0]);
 endmodule

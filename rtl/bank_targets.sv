@@ -329,16 +329,16 @@ module bank_targets #(
       fetch <= new_fetch;
     end
 
-    a_push_ready: assert property (@(posedge gpu_clk) disable iff (rst)
+    a_push_ready: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !push_here || (target_state[t][2] && !target_pushed[t]));
-    a_answer_ready: assert property (@(posedge gpu_clk) disable iff (rst)
+    a_answer_ready: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !answer_here || (target_state[t] == TARGET_HIT || target_state[t] == TARGET_FAULT || target_state[t] == TARGET_RETRY));
   end
 
   // checks
-  a_target_room: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_target_room: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !miss || miss_has_target || free_found);
-  a_replay_token: assert property (@(posedge gpu_clk) disable iff (rst)
+  a_replay_token: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0)
       !read_valid || (read_state[2] && read_pushed));
-  a_credits: assert property (@(posedge gpu_clk) disable iff (rst) credits <= 3'd4);
+  a_credits: assert property (@(posedge gpu_clk) disable iff (rst !== 1'b0) credits <= 3'd4);
 endmodule

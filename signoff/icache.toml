@@ -32,3 +32,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# the four-state reset check must catch a register that loses its reset
+[[fault]]
+name = "request_buffer_no_reset"
+patch = "tests/faults/request_buffer_no_reset.patch"
+command = "make reset-check"
+says = "unknown control output"
