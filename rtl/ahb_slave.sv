@@ -36,13 +36,15 @@ module ahb_slave (
   slave_state_t state;
 
   logic       transfer;
+  logic       taken_in_reset;
   logic [9:0] addr;
   logic       write;
   logic       rdata_clk;
   logic       rdata_load;
 
-  // address phase, NONSEQ or SEQ
-  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && (state == IDLE || state == ERROR_LAST);
+  // address phase, NONSEQ or SEQ. A master drives IDLE while its reset is low, so an address phase seen while
+  // this slave's own reset is still being released is a real transfer: it is taken and served after the release.
+  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && (fab_rst || state == IDLE || state == ERROR_LAST);
 
   always_ff @(posedge fab_clk) begin
     if (transfer) begin
@@ -60,10 +62,20 @@ module ahb_slave (
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
-      state <= IDLE;
-      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
+      if (transfer) begin
+        state <= WAIT_START;
+        ahb_hreadyout <= 1'b0;
+        taken_in_reset <= 1'b1;
+      end else if (taken_in_reset && state == WAIT_START) begin
+        state <= WAIT_START;
+      end else begin
+        state <= IDLE;
+        ahb_hreadyout <= 1'b1;
+        taken_in_reset <= 1'b0;
+      end
     end else begin
+      taken_in_reset <= 1'b0;
       case (state)
         IDLE, ERROR_LAST: begin
           ahb_hresp <= 1'b0;

@@ -165,6 +165,7 @@ module control_tb;
   logic      idle_phase = 1'b0;
   logic      error_first = 1'b0;
   int        fab_cycles = 0;
+  logic      fab_rst_next_high = 1'b1;
   int        waits_min = 1000;
   int        waits_max = 0;
 
@@ -187,7 +188,8 @@ module control_tb;
     result_t result;
 
     fab_cycles++;
-    fab_rst <= fab_reset_count != 0;
+    fab_rst_next_high = fab_reset_count != 0;
+    fab_rst <= fab_rst_next_high;
     if (fab_reset_count != 0)
       fab_reset_count--;
 
@@ -205,8 +207,8 @@ module control_tb;
       error_first = 1'b0;
       address_active = 1'b0;
       drive_idle();
-      // the reset falls at this edge, so the next transfer goes out in the first cycle after it
-      if (fab_reset_count == 0 && bus_queue.size() != 0) begin
+      // the reset input falls after this edge, so the next transfer goes out in the first cycle without it
+      if (fab_reset_count == 0 && !fab_rst_next_high && bus_queue.size() != 0) begin
         address_phase = bus_queue.pop_front();
         address_active = 1'b1;
         drive_address(address_phase);
@@ -258,6 +260,9 @@ module control_tb;
         else
           fail("wait state with no transfer");
       end
+      // a master shares the fabric reset, so it drives IDLE from the cycle the reset reaches the slave
+      if (fab_rst_next_high)
+        drive_idle();
     end
     previous_fab_rst = fab_rst;
   end
