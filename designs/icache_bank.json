@@ -55,10 +55,12 @@
    "rtl/walk_cache.sv",
    "rtl/xlat_buffer.sv",
    "rtl/xlat_unit.sv",
+   "tb/icache_bench_if.sv",
    "tb/icache_ref_pkg.sv",
-   "tb/l2_model.sv",
    "tb/ahb_master.sv",
+   "tb/icache_bench_pkg.sv",
    "tb/core_driver.sv",
+   "tb/l2_model.sv",
    "tb/icache_tb.sv"
   ],
   "instance": "dut.u_bank0",

@@ -1,0 +1,2087 @@
+`timescale 1ns/1ps
+
+package icache_bench_pkg;
+  import icache_ref_pkg::*;
+  import ahb_master_pkg::*;
+
+  class icache_runs;
+    virtual icache_bench_if vif;
+    ahb_master ahb;
+
+    function new(virtual icache_bench_if vif, ahb_master ahb);
+      this.vif = vif;
+      this.ahb = ahb;
+    endfunction
+
+    // helpers
+    task automatic wait_edges(int count);
+      repeat (count) @(negedge vif.gpu_clk);
+    endtask
+
+    task automatic report_outstanding();
+      int shown = 0;
+      for (int port = 0; port < PORTS; port++)
+        for (int id = 0; id < IDS; id++)
+          if (outstanding[port][id] != null && shown < 12) begin
+            $display("  outstanding: port %0d ID %0d asid %02h va %010h since edge %0d", port, id,
+                     outstanding[port][id].asid, outstanding[port][id].va, outstanding[port][id].transfer_edge);
+            shown++;
+          end
+    endtask
+
+    task automatic wait_idle(int limit = 30000);
+      int waited = 0;
+      while (pending_count() != 0) begin
+        @(negedge vif.gpu_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%0d fetches not answered within %0d cycles", pending_count(), limit));
+          report_outstanding();
+          return;
+        end
+      end
+    endtask
+
+    function automatic void set_traffic(int port_depth, int port_gap);
+      for (int port = 0; port < PORTS; port++) begin
+        depth[port] = port_depth;
+        gap_percent[port] = port_gap;
+      end
+    endfunction
+
+    function automatic void set_l2(int ready_percent, int gap, int line_min, int line_max, int walk_min, int walk_max);
+      l2_ready_percent = ready_percent;
+      l2_gap_percent = gap;
+      l2_line_delay_min = line_min;
+      l2_line_delay_max = line_max;
+      l2_walk_delay_min = walk_min;
+      l2_walk_delay_max = walk_max;
+    endfunction
+
+    bit pair_used [int];
+
+    // Every region has a first-level entry of its own, and the other entry of its 16-byte block stays unused,
+    // so regions never share a table block.
+    function automatic bit [39:0] fresh_region();
+      bit [39:0] va;
+      int pair;
+      do
+        pair = $urandom_range(0, 511);
+      while (pair_used.exists(pair));
+      pair_used[pair] = 1'b1;
+      va[39:30] = {9'(pair), 1'($urandom())};
+      va[29:21] = 9'($urandom());
+      va[20:13] = 8'($urandom());
+      va[12:0] = 13'd0;
+      return va;
+    endfunction
+
+    function automatic void map_region(bit [26:0] root, bit [39:0] region);
+      model.memory.map_page(root, region, model.memory.new_page());
+      model.memory.map_page(root, region + 40'h1000, model.memory.new_page());
+    endfunction
+
+    function automatic bit [33:0] physical_line(bit [7:0] asid, bit [39:0] va);
+      translation_t translation;
+      translation = model.translate(asid, va);
+      return translation.pa[39:6];
+    endfunction
+
+    function automatic int table_read_count();
+      int count = 0;
+      foreach (table_reads[block])
+        count += table_reads[block];
+      return count;
+    endfunction
+
+    function automatic void clear_read_counts();
+      line_reads.delete();
+      table_reads.delete();
+    endfunction
+
+    function automatic int reads_of_line(bit [7:0] asid, bit [39:0] va);
+      bit [33:0] line;
+      line = physical_line(asid, va);
+      return line_reads.exists(line) ? line_reads[line] : 0;
+    endfunction
+
+    // registers
+    task automatic wait_invalidation();
+      bit [31:0] status;
+      int polls = 0;
+      do begin
+        ahb.read(REG_STATUS, status);
+        polls++;
+        if (polls > 400) begin
+          fail("STATUS.INV_BUSY did not fall");
+          return;
+        end
+      end while (status[STATUS_INV_BUSY]);
+    endtask
+
+    // A slot is never switched straight from one valid ASID to another, so that every state between
+    // the two writes is one the model knows.
+    task automatic write_context(int slot, bit valid, bit [7:0] asid, bit [26:0] root);
+      if (model.context_valid[slot] && (model.context_asid[slot] != asid || !valid)) begin
+        open_window();
+        model.context_valid[slot] = 1'b0;
+        widen_outstanding();
+        ahb.write(REG_CONTEXT_ASID + 12'(8 * slot), {1'b0, 23'd0, model.context_asid[slot]});
+        wait_invalidation();
+        close_window();
+      end
+      if (!valid)
+        return;
+      open_window();
+      model.context_root[slot] = root;
+      model.context_asid[slot] = asid;
+      model.context_valid[slot] = 1'b1;
+      widen_outstanding();
+      ahb.write(REG_CONTEXT_ROOT + 12'(8 * slot), {5'd0, root});
+      ahb.write(REG_CONTEXT_ASID + 12'(8 * slot), {1'b1, 23'd0, asid});
+      wait_invalidation();
+      close_window();
+    endtask
+
+    task automatic setup_asid(int slot, bit [7:0] asid, output bit [26:0] root);
+      root = model.memory.new_root();
+      write_context(slot, 1'b1, asid, root);
+    endtask
+
+    task automatic invalidate(bit [7:0] asid);
+      ahb.write(REG_INV_CMD, {24'd0, asid});
+      wait_invalidation();
+    endtask
+
+    task automatic check_irq(bit expected, string what);
+      int cycles = 0;
+      while (vif.ahb_irq !== expected) begin
+        @(negedge vif.fab_clk);
+        cycles++;
+        if (cycles > 24) begin
+          fail($sformatf("ahb_irq not %0b %s", expected, what));
+          return;
+        end
+      end
+      register_checks++;
+    endtask
+
+    // replay queue service
+    repair_t   repairs [$];
+    icache_ref broken_view = null;
+    bit        service_enabled = 1'b0;
+    bit        service_busy = 1'b0;
+    bit        check_freed = 1'b0;
+
+    function automatic void add_repair(int kind, bit [7:0] asid, bit [26:0] root, bit [39:0] va, int level, int slot = 0);
+      repair_t repair;
+      repair.page = {asid, va[39:12]};
+      repair.kind = kind;
+      repair.root = root;
+      repair.va = va;
+      repair.level = level;
+      repair.slot = slot;
+      repair.asid = asid;
+      repair.done = 1'b0;
+      repairs.push_back(repair);
+    endfunction
+
+    function automatic bit repair_pending(bit [35:0] page);
+      foreach (repairs[i])
+        if (!repairs[i].done && repairs[i].page == page)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task automatic apply_repairs(bit [35:0] page);
+      foreach (repairs[i]) begin
+        if (repairs[i].done || repairs[i].page != page)
+          continue;
+        repairs[i].done = 1'b1;
+        case (repairs[i].kind)
+          REPAIR_VALID:
+            model.memory.set_entry_bit(repairs[i].root, repairs[i].va, repairs[i].level, 0, 1'b1);
+          REPAIR_EXEC:
+            model.memory.set_entry_bit(repairs[i].root, repairs[i].va, 3, 1, 1'b1);
+          REPAIR_ERROR:
+            model.memory.table_error.delete(model.memory.entry_block(repairs[i].root, repairs[i].va, repairs[i].level));
+          REPAIR_CONTEXT:
+            write_context(repairs[i].slot, 1'b1, repairs[i].asid, repairs[i].root);
+          default:
+            fail("unknown repair");
+        endcase
+      end
+    endtask
+
+    function automatic bit fault_matches(icache_ref view, bit [7:0] asid, bit [39:0] va, int cause, int level);
+      translation_t translation;
+      if (view == null)
+        return 1'b0;
+      translation = view.translate(asid, va);
+      return translation.fault && translation.cause == cause && translation.level == level;
+    endfunction
+
+    task automatic check_entry(int index, bit [31:0] address, bit [31:0] info, output bit [7:0] asid, output bit [39:0] va);
+      int cause;
+      int level;
+      va = {info[1:0], address, 6'd0};
+      asid = info[9:2];
+      cause = info[11:10];
+      level = info[13:12];
+      queue_entries_checked++;
+      if (!info[31])
+        fail($sformatf("QUEUE_INFO[%0d] valid bit clear for an entry set in QUEUE_VALID", index));
+      if (waiting_fetches(asid, va[39:6]) == 0)
+        fail($sformatf("queue entry %0d holds asid %02h line %010h, which no fetch waits for", index, asid, va));
+      if (!fault_matches(model, asid, va, cause, level) && !fault_matches(broken_view, asid, va, cause, level))
+        fail($sformatf("queue entry %0d (asid %02h va %010h) reports cause %0d level %0d", index, asid, va, cause, level));
+    endtask
+
+    task automatic service_queue(output int handled);
+      bit [31:0] status;
+      bit [31:0] valid_bits;
+      bit [31:0] address;
+      bit [31:0] info;
+      bit [7:0]  asid;
+      bit [39:0] va;
+      bit        aborted;
+
+      handled = 0;
+      ahb.read(REG_STATUS, status);
+      if (status[STATUS_FAULT_PENDING] != (status[13:8] != 0))
+        fail($sformatf("STATUS.FAULT_PENDING %0b with %0d queue entries", status[STATUS_FAULT_PENDING], status[13:8]));
+      if (!status[STATUS_FAULT_PENDING])
+        return;
+      ahb.read(REG_QUEUE_VALID, valid_bits);
+      for (int index = 0; index < QUEUE_ENTRIES; index++) begin
+        if (!valid_bits[index])
+          continue;
+        ahb.read(REG_QUEUE_ADDR + 12'(8 * index), address);
+        ahb.read(REG_QUEUE_INFO + 12'(8 * index), info);
+        check_entry(index, address, info, asid, va);
+        // a fault that no repair will mend is aborted, which is the outcome the model expects for it
+        aborted = model.outcome(asid, va).fault && !repair_pending({asid, va[39:12]});
+        if (!aborted)
+          apply_repairs({asid, va[39:12]});
+        ahb.write(REG_REPLAY_CMD, {23'd0, aborted, 3'd0, 5'(index)});
+        if (aborted)
+          aborts_sent++;
+        else
+          replays_sent++;
+        if (check_freed)
+          ahb.check(REG_QUEUE_INFO + 12'(8 * index), 32'h8000_0000, 32'd0, "QUEUE_INFO valid after its command");
+        handled++;
+      end
+    endtask
+
+    task automatic service_loop();
+      forever begin
+        @(negedge vif.fab_clk);
+        if (service_enabled && vif.gpu_rst_n && vif.fab_rst_n) begin
+          int handled;
+          service_busy = 1'b1;
+          service_queue(handled);
+          service_busy = 1'b0;
+          repeat (16) @(negedge vif.fab_clk);
+        end
+      end
+    endtask
+
+    task automatic stop_service();
+      service_enabled = 1'b0;
+      while (service_busy)
+        @(negedge vif.fab_clk);
+    endtask
+
+    task automatic wait_queue_count(int expected, int limit = 6000);
+      bit [31:0] status;
+      longint start = gpu_edge;
+      forever begin
+        ahb.read(REG_STATUS, status);
+        if (status[13:8] == expected)
+          return;
+        if (gpu_edge - start > limit) begin
+          fail($sformatf("replay queue holds %0d entries, expected %0d", status[13:8], expected));
+          return;
+        end
+      end
+    endtask
+
+    // resets
+    task automatic assert_gpu_reset(bit probe_ahb);
+      bit [31:0] data;
+      bit error;
+      bit abandoned;
+
+      stop_service();
+      ahb.errors_allowed = 1'b1;
+      @(negedge vif.gpu_clk);
+      #(gpu_period * $urandom_range(5, 45) / 100.0);
+      vif.gpu_rst_n = 1'b0;
+      model.clear_contexts();
+      broken_view = model.copy();
+
+      if (probe_ahb) begin
+        wait_edges(12);
+        ahb.transfer(1'b0, REG_ID, 32'd0, 3'd2, data, error, abandoned);
+        register_checks++;
+        if (abandoned || !error)
+          fail("AHB read in the gpu_clk reset not answered ERROR");
+        ahb.transfer(1'b1, REG_IRQ_ENABLE, 32'h3, 3'd2, data, error, abandoned);
+        register_checks++;
+        if (abandoned || !error)
+          fail("AHB write in the gpu_clk reset not answered ERROR");
+      end
+    endtask
+
+    // release and first access
+    task automatic release_gpu_reset(int hold_edges, output bit [31:0] status, output longint status_edge);
+      bit [31:0] data;
+      bit error;
+      bit abandoned;
+      int polls;
+
+      while (reset_edges < hold_edges)
+        @(negedge vif.gpu_clk);
+      vif.gpu_rst_n = 1'b1;
+
+      polls = 0;
+      do begin
+        ahb.transfer(1'b0, REG_ID, 32'd0, 3'd2, data, error, abandoned);
+        polls++;
+      end while ((error || abandoned) && polls < 12);
+      if (error || abandoned)
+        fail("AHB still answering ERROR after the gpu_clk reset release");
+      else if (data !== ID_VALUE)
+        fail($sformatf("ID read %08h after the gpu_clk reset", data));
+      ahb.transfer(1'b0, REG_STATUS, 32'd0, 3'd2, status, error, abandoned);
+      status_edge = gpu_edge;
+      ahb.errors_allowed = 1'b0;
+    endtask
+
+    // The queue and interrupt registers are read first, before fetches of the first ready cycle can fault.
+    task automatic check_reset_registers(bit during_init = 1'b0, int slot_step = 5);
+      ahb.check(REG_STATUS, during_init ? 32'h0000_3F0D : 32'h0000_3F0F, 32'd0, "STATUS after reset");
+      ahb.check(REG_QUEUE_VALID, 32'hFFFF_FFFF, 32'd0, "QUEUE_VALID after reset");
+      ahb.check(REG_IRQ_STATUS, 32'h3, 32'd0, "IRQ_STATUS after reset");
+      ahb.check(REG_IRQ_ENABLE, 32'h3, 32'd0, "IRQ_ENABLE after reset");
+      if (vif.ahb_irq !== 1'b0)
+        fail("ahb_irq high after reset");
+      ahb.check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+      for (int slot = 0; slot < CONTEXT_SLOTS; slot += slot_step) begin
+        ahb.check(REG_CONTEXT_ASID + 12'(8 * slot), 32'h8000_00FF, 32'd0, "CONTEXT_ASID after reset");
+        ahb.check(REG_CONTEXT_ROOT + 12'(8 * slot), 32'h07FF_FFFF, 32'd0, "CONTEXT_ROOT after reset");
+      end
+      ahb.check(REG_QUEUE_INFO + 12'(8 * 31), 32'hFFFF_FFFF, 32'd0, "QUEUE_INFO of an empty entry");
+      ahb.check(REG_QUEUE_ADDR + 12'(8 * 29), 32'hFFFF_FFFF, 32'd0, "QUEUE_ADDR of an empty entry");
+    endtask
+
+    task automatic check_register_access();
+      bit [31:0] data;
+      ahb.check(12'h020, 32'hFFFF_FFFF, 32'd0, "unmapped address 020");
+      ahb.check(12'h7FC, 32'hFFFF_FFFF, 32'd0, "unmapped address 7FC");
+      ahb.write(12'h024, 32'hFFFF_FFFF);
+      ahb.write(REG_ID, 32'h0);
+      ahb.check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+      ahb.write(REG_IRQ_ENABLE, 32'h2, 3'd0);
+      ahb.check(REG_IRQ_ENABLE, 32'h3, 32'h2, "IRQ_ENABLE after a byte write");
+      ahb.write_then_read(REG_IRQ_ENABLE, 32'h1, REG_IRQ_ENABLE, data);
+      register_checks++;
+      if (data[1:0] !== 2'b01)
+        fail($sformatf("IRQ_ENABLE read %08h straight after a pipelined write of 1", data));
+      ahb.write(REG_IRQ_ENABLE, 32'h0);
+      ahb.write(REG_CONTEXT_ROOT + 12'(8 * 15), 32'h0555_AAAA);
+      ahb.check(REG_CONTEXT_ROOT + 12'(8 * 15), 32'h07FF_FFFF, 32'h0555_AAAA, "CONTEXT_ROOT[15]");
+      ahb.write(REG_CONTEXT_ROOT + 12'(8 * 15), 32'h0);
+      wait_invalidation();
+    endtask
+
+    task automatic power_on_reset();
+      vif.gpu_rst_n = 1'b0;
+      vif.fab_rst_n = 1'b0;
+      repeat (12) @(posedge vif.gpu_clk);
+      checking = 1'b1;
+      repeat (12) @(posedge vif.gpu_clk);
+      @(posedge vif.fab_clk);
+      #0.3;
+      vif.fab_rst_n = 1'b1;
+      @(negedge vif.gpu_clk);
+      vif.gpu_rst_n = 1'b1;
+      wait_ready();
+    endtask
+
+    task automatic wait_ready();
+      int waited = 0;
+      #0.01;
+      while (!initialized) begin
+        @(negedge vif.gpu_clk);
+        waited++;
+        if (waited > 400) begin
+          fail("cache not ready after its reset");
+          return;
+        end
+      end
+    endtask
+
+    // allocation predictor
+    int grant_pointer [BANKS];
+    int accept_pointer [PORTS];
+
+    function automatic void check_allocation(fetch_record batch [$], string what);
+      int        count;
+      int        remaining;
+      bit        granted [$];
+      longint    predicted [$];
+      longint    cycle;
+      longint    first;
+      int        grant [BANKS];
+      int        accepted;
+      int        chosen;
+
+      count = batch.size();
+      if (count == 0)
+        return;
+      first = batch[0].transfer_edge;
+      foreach (batch[i]) begin
+        granted.push_back(1'b0);
+        predicted.push_back(0);
+        if (batch[i].transfer_edge < first)
+          first = batch[i].transfer_edge;
+      end
+      remaining = count;
+      cycle = first + 2;
+
+      while (remaining > 0 && cycle < first + 400) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          grant[bank] = -1;
+          for (int step = 0; step < PORTS && grant[bank] < 0; step++) begin
+            int port = (grant_pointer[bank] + step) % PORTS;
+            foreach (batch[i])
+              if (!granted[i] && batch[i].port == port && batch[i].va[7:6] == bank && batch[i].transfer_edge + 2 <= cycle)
+                grant[bank] = port;
+          end
+        end
+        for (int port = 0; port < PORTS; port++) begin
+          accepted = -1;
+          for (int step = 0; step < BANKS && accepted < 0; step++) begin
+            int bank = (accept_pointer[port] + step) % BANKS;
+            if (grant[bank] == port)
+              accepted = bank;
+          end
+          if (accepted < 0)
+            continue;
+          chosen = -1;
+          foreach (batch[i])
+            if (!granted[i] && batch[i].port == port && batch[i].va[7:6] == accepted && batch[i].transfer_edge + 2 <= cycle)
+              if (chosen < 0 || batch[i].transfer_edge < batch[chosen].transfer_edge)
+                chosen = i;
+          granted[chosen] = 1'b1;
+          predicted[chosen] = cycle + 6;
+          remaining--;
+          grant_pointer[accepted] = (port + 1) % PORTS;
+          accept_pointer[port] = (accepted + 1) % BANKS;
+        end
+        cycle++;
+      end
+
+      foreach (batch[i]) begin
+        protocol_checks++;
+        if (batch[i].response_edge != predicted[i])
+          fail($sformatf("%s: port %0d bank %0d transferred at edge %0d answered at edge %0d, allocation gives %0d",
+                         what, batch[i].port, batch[i].va[7:6], batch[i].transfer_edge, batch[i].response_edge, predicted[i]));
+      end
+    endfunction
+
+    // run helpers
+    function automatic void send_lines(bit [7:0] asid, bit [39:0] lines [$], int first_port = 0);
+      foreach (lines[i])
+        send((first_port + i) % PORTS, asid, lines[i] + any_block());
+    endfunction
+
+    task automatic warm(bit [7:0] asid, bit [39:0] lines [$]);
+      send_lines(asid, lines);
+      wait_idle();
+    endtask
+
+    task automatic wait_outstanding(int count, int limit = 20000);
+      int waited = 0;
+      while (pending_count() > count) begin
+        @(negedge vif.gpu_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%0d fetches still waiting, expected %0d", pending_count(), count));
+          report_outstanding();
+          return;
+        end
+      end
+    endtask
+
+    function automatic int finished_with_tag(int tag);
+      int count = 0;
+      foreach (finished_fetches[i])
+        if (finished_fetches[i].tag == tag)
+          count++;
+      return count;
+    endfunction
+
+    task automatic wait_tag(int tag, int count, int limit, string what);
+      int waited = 0;
+      while (finished_with_tag(tag) < count) begin
+        @(negedge vif.gpu_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d of %0d fetches answered within %0d cycles", what, finished_with_tag(tag), count, limit));
+          return;
+        end
+      end
+    endtask
+
+    task automatic write_irq_status(bit [1:0] bits);
+      ahb.write(REG_IRQ_STATUS, {30'd0, bits});
+    endtask
+
+    // broken pages
+    function automatic bit [39:0] broken_region(bit [7:0] asid, bit [26:0] root, int cause, int level, bit aborted);
+      bit [39:0] region;
+      region = fresh_region();
+      map_region(root, region);
+      case (cause)
+        CAUSE_NOT_VALID: model.memory.set_entry_bit(root, region, level, 0, 1'b0);
+        CAUSE_NOT_EXECUTABLE: model.memory.set_entry_bit(root, region, 3, 1, 1'b0);
+        CAUSE_L2_ERROR: model.memory.table_error[model.memory.entry_block(root, region, level)] = 1'b1;
+        default: ;
+      endcase
+      if (aborted)
+        model.abort_page[{asid, region[39:12]}] = 1'b1;
+      else if (cause == CAUSE_NOT_VALID)
+        add_repair(REPAIR_VALID, asid, root, region, level);
+      else if (cause == CAUSE_NOT_EXECUTABLE)
+        add_repair(REPAIR_EXEC, asid, root, region, 3);
+      else if (cause == CAUSE_L2_ERROR)
+        add_repair(REPAIR_ERROR, asid, root, region, level);
+      refresh_resolved();
+      return region;
+    endfunction
+
+    // The resolved view is the live one with every pending repair made.
+    function automatic void refresh_resolved();
+      icache_ref view;
+      view = model.copy();
+      view.resolved = null;
+      foreach (repairs[i]) begin
+        if (repairs[i].done)
+          continue;
+        case (repairs[i].kind)
+          REPAIR_VALID: view.memory.set_entry_bit(repairs[i].root, repairs[i].va, repairs[i].level, 0, 1'b1);
+          REPAIR_EXEC: view.memory.set_entry_bit(repairs[i].root, repairs[i].va, 3, 1, 1'b1);
+          REPAIR_ERROR: view.memory.table_error.delete(view.memory.entry_block(repairs[i].root, repairs[i].va, repairs[i].level));
+          default: begin
+            view.context_valid[repairs[i].slot] = 1'b1;
+            view.context_asid[repairs[i].slot] = repairs[i].asid;
+            view.context_root[repairs[i].slot] = repairs[i].root;
+          end
+        endcase
+      end
+      model.resolved = view;
+    endfunction
+
+    // workload
+    task automatic run_workload();
+      bit [26:0] root_a;
+      bit [26:0] root_b;
+      bit [39:0] region_a;
+      bit [39:0] region_b;
+      longint    reads_before;
+      longint    reads_in_window;
+      longint    faults_before;
+      real       rate;
+
+      setup_asid(0, 8'hA6, root_a);
+      setup_asid(1, 8'h59, root_b);
+      region_a = fresh_region();
+      region_b = fresh_region();
+      map_region(root_a, region_a);
+      map_region(root_b, region_b);
+
+      // warm-up
+      set_traffic(8, 0);
+      set_l2(80, 5, 6, 20, 6, 20);
+      for (int line = 0; line < 128; line++) begin
+        send(line % 4, 8'hA6, region_a + {27'd0, line[6:0], 2'($urandom_range(0, 3)), 4'h0});
+        send(4 + line % 4, 8'h59, region_b + {27'd0, line[6:0], 2'($urandom_range(0, 3)), 4'h0});
+      end
+      wait_idle();
+
+      for (int port = 0; port < PORTS; port++) begin
+        stream_region[port].asid = (port < 4) ? 8'hA6 : 8'h59;
+        stream_region[port].region = (port < 4) ? region_a : region_b;
+        stream_pc[port] = stream_region[port].region + any_region_block();
+      end
+      streaming = 1'b1;
+      wait_edges(200);
+
+      latency_sum = 0;
+      latency_count = 0;
+      measured_blocks = 0;
+      measured_cycles = 0;
+      reads_before = l2_reads;
+      faults_before = faults_checked;
+      measuring = 1'b1;
+      wait_edges(2000);
+      measuring = 1'b0;
+      reads_in_window = l2_reads - reads_before;
+      streaming = 1'b0;
+      wait_idle();
+
+      rate = real'(measured_blocks) / real'(measured_cycles);
+      $display("workload: %0d blocks in %0d cycles, mean latency %.2f cycles over %0d fetches",
+               measured_blocks, measured_cycles, real'(latency_sum) / real'(latency_count), latency_count);
+      $display("FIGURE fetch_blocks_per_cycle %.3f", rate);
+      $display("FIGURE loaded_latency_mean_cycles %.2f", real'(latency_sum) / real'(latency_count));
+      if (reads_in_window != 0)
+        fail($sformatf("%0d L2 reads in the measured window, whose working set was warmed", reads_in_window));
+      if (faults_checked != faults_before)
+        fail("faults in the measured window");
+    endtask
+
+    // latency and allocation
+    // every port to every bank, one hit at a time, which also leaves every allocator pointer known
+    task automatic single_hits(bit [7:0] asid, bit [39:0] lines [$], output int largest);
+      int latency;
+      keep_finished = 1'b1;
+      largest = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          finished_fetches.delete();
+          @(posedge vif.gpu_clk);
+          send(port, asid, lines[bank] + any_block());
+          wait_idle();
+          wait_edges(4);
+          if (finished_fetches.size() != 1) begin
+            fail("latency probe not answered once");
+            continue;
+          end
+          latency = int'(finished_fetches[0].response_edge - finished_fetches[0].transfer_edge);
+          protocol_checks++;
+          if (latency != 8)
+            fail($sformatf("hit from port %0d to bank %0d took %0d cycles, not 8", port, bank, latency));
+          if (latency > largest)
+            largest = latency;
+          grant_pointer[bank] = (port + 1) % PORTS;
+          accept_pointer[port] = (bank + 1) % BANKS;
+        end
+      end
+    endtask
+
+    // Port 0 is granted by banks 0 and 1 in one cycle and takes bank 0, the first at its accept pointer.
+    task automatic accept_conflict(bit [7:0] asid, bit [39:0] lines [$]);
+      finished_fetches.delete();
+      @(posedge vif.gpu_clk);
+      send(4, asid, lines[1]);
+      wait_idle();
+      wait_edges(4);
+      check_allocation(finished_fetches, "single fetch");
+      finished_fetches.delete();
+      @(posedge vif.gpu_clk);
+      send(5, asid, lines[1]);
+      send(6, asid, lines[1]);
+      send(0, asid, lines[1]);
+      send(1, asid, lines[0]);
+      send(2, asid, lines[0]);
+      send(0, asid, lines[0]);
+      wait_idle();
+      wait_edges(4);
+      check_allocation(finished_fetches, "accept conflict");
+    endtask
+
+    task automatic run_latency();
+      bit [26:0]   root;
+      bit [39:0]   region;
+      bit [39:0]   lines [$];
+      int          largest;
+
+      setup_asid(2, 8'hA6, root);
+      region = fresh_region();
+      map_region(root, region);
+      for (int bank = 0; bank < BANKS; bank++)
+        lines.push_back(line_va(region, 3 + 5 * bank, bank));
+      set_traffic(8, 0);
+      warm(8'hA6, lines);
+      wait_edges(40);
+
+      single_hits(8'hA6, lines, largest);
+      $display("latency: 32 single hits into an idle cache, largest %0d cycles", largest);
+      $display("FIGURE hit_latency_cycles %0d", largest);
+      accept_conflict(8'hA6, lines);
+
+      // random bursts
+      for (int burst = 0; burst < 30; burst++) begin
+        finished_fetches.delete();
+        @(posedge vif.gpu_clk);
+        for (int port = 0; port < PORTS; port++)
+          if ($urandom_range(0, 99) < 70)
+            for (int count = $urandom_range(1, 4); count > 0; count--)
+              send(port, 8'hA6, lines[$urandom_range(0, BANKS - 1)] + any_block());
+        wait_idle();
+        wait_edges(4);
+        check_allocation(finished_fetches, $sformatf("burst %0d", burst));
+      end
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+    endtask
+
+    // misses
+    task automatic run_misses();
+      bit [26:0] root;
+      bit [39:0] region;
+      bit [39:0] regions [$];
+      bit        used [int];
+      bit [39:0] lines [$];
+      bit [39:0] order [$];
+      bit [39:0] line;
+
+      setup_asid(3, 8'hA6, root);
+
+      // merged misses
+      region = fresh_region();
+      map_region(root, region);
+      for (int index = 0; index < 24; index++)
+        lines.push_back(line_va(region, index, index % 4));
+      set_l2(70, 20, 8, 60, 6, 30);
+      set_traffic(8, 30);
+      clear_read_counts();
+      for (int port = 0; port < PORTS; port++) begin
+        order = lines;
+        order.shuffle();
+        foreach (order[i])
+          send(port, 8'hA6, order[i] + any_block());
+      end
+      wait_idle();
+      foreach (lines[i]) begin
+        protocol_checks++;
+        if (reads_of_line(8'hA6, lines[i]) != 1)
+          fail($sformatf("shared line %010h read %0d times from the L2", lines[i], reads_of_line(8'hA6, lines[i])));
+      end
+
+      // eight lines of one set
+      lines.delete();
+      for (int index = 0; index < 8; index++) begin
+        region = fresh_region();
+        map_region(root, region);
+        lines.push_back(line_va(region, 9, 2));
+      end
+      set_l2(80, 30, 5, 80, 5, 20);
+      set_traffic(4, 40);
+      for (int round = 0; round < 30; round++) begin
+        for (int port = 0; port < PORTS; port++)
+          send(port, 8'hA6, lines[$urandom_range(0, 7)] + any_block());
+        wait_edges(12);
+      end
+      wait_idle();
+
+      // fetches during a fill
+      for (int trial = 0; trial < 4; trial++) begin
+        region = fresh_region();
+        map_region(root, region);
+        line = line_va(region, 4 + trial, trial);
+        send(0, 8'hA6, line_va(region, 12, 3 - trial));
+        wait_idle();
+        set_l2(100, 60, 20 + 5 * trial, 20 + 5 * trial, 5, 5);
+        set_traffic(8, 70);
+        clear_read_counts();
+        for (int port = 0; port < PORTS; port++)
+          for (int count = 0; count < 10; count++)
+            send(port, 8'hA6, line + any_block());
+        wait_idle();
+        protocol_checks++;
+        if (reads_of_line(8'hA6, line) != 1)
+          fail($sformatf("line %010h fetched during its fill was read %0d times", line, reads_of_line(8'hA6, line)));
+      end
+
+      // capacity misses
+      traffic_pool.delete();
+      for (int index = 0; index < 3; index++) begin
+        region_t target;
+        target.asid = 8'hA6;
+        target.region = fresh_region();
+        map_region(root, target.region);
+        traffic_pool.push_back(target);
+      end
+      target_pool_from(lines, 8'hA6);
+      set_l2(75, 15, 5, 40, 5, 20);
+      set_traffic(8, 20);
+      traffic_on = 1'b1;
+      wait_edges(400);
+      traffic_on = 1'b0;
+      wait_idle();
+
+      // every line entry and target of each bank
+      set_l2(100, 0, 30, 60, 5, 10);
+      set_traffic(8, 0);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        region = fresh_region();
+        map_region(root, region);
+        send(0, 8'hA6, line_va(region, 0, (bank + 1) % BANKS));
+        wait_idle();
+        clear_read_counts();
+        @(posedge vif.gpu_clk);
+        // lines 0 and 1 take twelve targets each, the other fourteen lines share the rest
+        used.delete();
+        for (int port = 0; port < PORTS; port++)
+          for (int count = 0; count < IDS; count++) begin
+            int set;
+            set = (count < 3) ? port % 2 : 2 + (port * 5 + count) % 14;
+            used[set] = 1'b1;
+            send(port, 8'hA6, line_va(region, set, bank, count % 4));
+          end
+        wait_idle();
+        foreach (used[set]) begin
+          protocol_checks++;
+          if (reads_of_line(8'hA6, line_va(region, set, bank)) != 1)
+            fail($sformatf("line of a full bank %0d read %0d times", bank, reads_of_line(8'hA6, line_va(region, set, bank))));
+        end
+      end
+
+      // A working set as large as the cache, filled after an invalidation has emptied it, needs no eviction
+      // as long as an invalid way is always taken before a valid line is evicted.
+      invalidate(8'hA6);
+      set_l2(90, 5, 5, 20, 5, 20);
+      regions.delete();
+      for (int index = 0; index < 4; index++) begin
+        region = fresh_region();
+        map_region(root, region);
+        regions.push_back(region);
+        lines.delete();
+        for (int line = 0; line < 128; line++)
+          lines.push_back(region + {27'd0, 7'(line), 6'd0});
+        warm(8'hA6, lines);
+      end
+      clear_read_counts();
+      lines.delete();
+      foreach (regions[i])
+        for (int line = 0; line < 128; line++)
+          lines.push_back(regions[i] + {27'd0, 7'(line), 6'd0});
+      lines.shuffle();
+      warm(8'hA6, lines);
+      protocol_checks++;
+      if (line_reads.size() != 0)
+        fail($sformatf("%0d lines of a working set that fits the cache were read again", line_reads.size()));
+    endtask
+
+    function automatic void target_pool_from(bit [39:0] lines [$], bit [7:0] asid);
+      foreach (lines[i]) begin
+        region_t target;
+        target.asid = asid;
+        target.region = {lines[i][39:13], 13'd0};
+        traffic_pool.push_back(target);
+      end
+    endfunction
+
+    // walks
+    task automatic run_walks();
+      bit [26:0] root;
+      bit [39:0] region;
+      bit [39:0] regions [$];
+      bit [39:0] lines [$];
+
+      setup_asid(4, 8'hC3, root);
+
+      // TLB misses
+      traffic_pool.delete();
+      for (int index = 0; index < 20; index++) begin
+        region_t target;
+        target.asid = 8'hC3;
+        target.region = fresh_region();
+        map_region(root, target.region);
+        traffic_pool.push_back(target);
+        regions.push_back(target.region);
+      end
+      set_l2(75, 10, 5, 40, 5, 25);
+      set_traffic(8, 20);
+      traffic_on = 1'b1;
+      wait_edges(700);
+      traffic_on = 1'b0;
+      wait_idle();
+
+      // both walkers busy
+      set_l2(75, 10, 5, 20, 40, 60);
+      regions.delete();
+      for (int index = 0; index < 6; index++) begin
+        region = fresh_region();
+        map_region(root, region);
+        regions.push_back(region);
+      end
+      @(posedge vif.gpu_clk);
+      for (int port = 0; port < PORTS; port++)
+        for (int count = 0; count < 4; count++)
+          send(port, 8'hC3, regions[(port + count) % 6] + any_region_block());
+      wait_idle();
+
+      // Two walks are held at every level and their beats released back to back. A walk alone between the
+      // trials shifts which response buffer entry a pair lands in.
+      set_traffic(8, 0);
+      set_l2(100, 0, 5, 10, 5, 8);
+      for (int trial = 0; trial < 2; trial++) begin
+        int issued;
+        issued = table_read_count();
+        l2_hold_walks = 1'b1;
+        for (int port = 0; port < 2; port++) begin
+          region = fresh_region();
+          map_region(root, region);
+          send(port, 8'hC3, line_va(region, port, port));
+        end
+        for (int level = 1; level <= 3; level++) begin
+          for (int cycle = 0; cycle < 400 && table_read_count() < issued + 2 * level; cycle++)
+            @(negedge vif.gpu_clk);
+          wait_edges(12);
+          l2_in_order = 1'b1;
+          l2_hold_walks = 1'b0;
+          wait_edges(3);
+          l2_hold_walks = 1'b1;
+        end
+        l2_hold_walks = 1'b0;
+        wait_idle();
+        l2_in_order = 1'b0;
+        region = fresh_region();
+        map_region(root, region);
+        send(2, 8'hC3, line_va(region, 2, 2));
+        wait_idle();
+      end
+
+      // sixteen translations stay in the TLB
+      invalidate(8'hC3);
+      regions.delete();
+      lines.delete();
+      for (int index = 0; index < 8; index++) begin
+        region = fresh_region();
+        map_region(root, region);
+        regions.push_back(region);
+        lines.push_back(line_va(region, index, index % 4));
+        lines.push_back(line_va(region, 16 + index, index % 4));
+      end
+      warm(8'hC3, lines);
+      clear_read_counts();
+      lines.delete();
+      foreach (regions[i]) begin
+        lines.push_back(line_va(regions[i], 8 + i, (i + 1) % 4));
+        lines.push_back(line_va(regions[i], 24 + i, (i + 1) % 4));
+      end
+      warm(8'hC3, lines);
+      protocol_checks++;
+      if (table_reads.size() != 0)
+        fail($sformatf("%0d table reads for sixteen pages whose translations were just made", table_reads.size()));
+
+      // one walk per page
+      set_l2(75, 0, 5, 20, 40, 60);
+      for (int trial = 0; trial < 2; trial++) begin
+        region = fresh_region();
+        map_region(root, region);
+        clear_read_counts();
+        @(posedge vif.gpu_clk);
+        for (int port = 0; port < PORTS; port++)
+          send(port, 8'hC3, line_va(region, port + 8 * (trial % 2), port % 4, port / 4));
+        wait_idle();
+        check_walk_reads(root, region, "page missed by eight cores at once");
+      end
+
+      // walk after an invalidation
+      invalidate(8'hC3);
+      clear_read_counts();
+      send(3, 8'hC3, line_va(region, 13, 2));
+      wait_idle();
+      check_walk_reads(root, region, "page missed after its ASID was invalidated");
+    endtask
+
+    task automatic check_walk_reads(bit [26:0] root, bit [39:0] va, string what);
+      for (int level = 1; level <= 3; level++) begin
+        bit [35:0] block;
+        int count;
+        block = model.memory.entry_block(root, va, level);
+        count = table_reads.exists(block) ? table_reads[block] : 0;
+        protocol_checks++;
+        if (count != 1)
+          fail($sformatf("%s: level %0d entry read %0d times, expected once", what, level, count));
+      end
+    endtask
+
+    // faults and the replay queue
+    task automatic run_faults();
+      bit [26:0] root;
+      bit [26:0] other_root;
+      bit [26:0] lower_root;
+      bit [26:0] upper_root;
+      bit [39:0] region_ok;
+      bit [39:0] region;
+      bit [39:0] abort_region;
+      bit [39:0] replay_region;
+      bit [39:0] regions [$];
+      bit [39:0] ok_lines [$];
+      bit [39:0] lines [$];
+      bit [7:0]  asid;
+      bit [31:0] data;
+      int        handled;
+      int        index;
+      int        spare;
+      int        case_cause [12];
+      int        case_level [12];
+      bit        case_abort [12];
+      bit        table_error;
+
+      setup_asid(5, 8'h9D, root);
+      region_ok = fresh_region();
+      map_region(root, region_ok);
+      for (int index = 0; index < 16; index++)
+        ok_lines.push_back(line_va(region_ok, 16 + index, index % 4));
+      set_traffic(8, 0);
+      set_l2(80, 10, 5, 30, 5, 30);
+      warm(8'h9D, ok_lines);
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+      check_irq(1'b0, "with no fault parked");
+
+      // each cause and level
+      case_cause = '{0, 0, 0, 1, 2, 2, 2, 0, 1, 2, 3, 3};
+      case_level = '{1, 2, 3, 3, 1, 2, 3, 3, 3, 2, 0, 0};
+      case_abort = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1};
+      for (int i = 0; i < 12; i++) begin
+        if (case_cause[i] == CAUSE_NO_CONTEXT) begin
+          asid = case_abort[i] ? 8'h0F : 8'hF6;
+          other_root = model.memory.new_root();
+          region = fresh_region();
+          map_region(other_root, region);
+          if (case_abort[i])
+            model.abort_page[{asid, region[39:12]}] = 1'b1;
+          else
+            add_repair(REPAIR_CONTEXT, asid, other_root, region, 0, 6);
+          refresh_resolved();
+        end else begin
+          asid = 8'h9D;
+          region = broken_region(asid, root, case_cause[i], case_level[i], case_abort[i]);
+        end
+        broken_view = model.copy();
+        send(i % PORTS, asid, line_va(region, i, i % 4));
+        wait_queue_count(1);
+        check_irq(1'b1, "after a fault was parked");
+        // Whether an L2 error on a table read also sets the L2_ERROR bits is left open, so they are masked.
+        table_error = (case_cause[i] == CAUSE_L2_ERROR);
+        ahb.check(REG_IRQ_STATUS, table_error ? 32'h1 : 32'h3, 32'h1, "IRQ_STATUS after a fault");
+        ahb.check(REG_STATUS, table_error ? 32'h3F04 : 32'h3F0C, 32'h0104, "STATUS with one parked fault");
+        ahb.read(REG_QUEUE_VALID, data);
+        register_checks++;
+        if (popcount32(data) != 1)
+          fail($sformatf("QUEUE_VALID %08h with one parked fault", data));
+
+        if (i == 2) begin
+          // replay without a repair
+          index = 0;
+          while (!data[index])
+            index++;
+          ahb.write(REG_REPLAY_CMD, 32'(index));
+          wait_edges(40);
+          wait_queue_count(1);
+          ahb.read(REG_QUEUE_VALID, data);
+          spare = 0;
+          while (data[spare])
+            spare++;
+          // commands to an empty entry
+          ahb.write(REG_REPLAY_CMD, 32'h100 | 32'(spare));
+          ahb.write(REG_REPLAY_CMD, 32'(spare));
+          wait_edges(80);
+          ahb.check(REG_STATUS, 32'h3F04, 32'h0104, "STATUS after commands to an empty entry");
+          if (pending_count() != 1)
+            fail("a command to an empty queue entry answered a fetch");
+        end
+
+        check_freed = 1'b1;
+        service_queue(handled);
+        check_freed = 1'b0;
+        if (handled != 1)
+          fail($sformatf("%0d queue entries serviced, expected one", handled));
+        wait_idle();
+        write_irq_status(2'b11);
+        ahb.check(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after its clear");
+        check_irq(1'b0, "after IRQ_STATUS was cleared");
+      end
+
+      // full replay queue
+      abort_region = broken_region(8'h9D, root, 0, 3, 1);
+      replay_region = broken_region(8'h9D, root, 0, 3, 0);
+      broken_view = model.copy();
+      set_traffic(8, 0);
+      for (int index = 0; index < 40; index++)
+        send(index % PORTS, 8'h9D, line_va((index % 2 == 1) ? abort_region : replay_region, (index / 2) % 16, index / 32 + 2 * (index % 2)));
+      wait_queue_count(32);
+      wait_edges(150);
+      ahb.check(REG_STATUS, 32'h3F04, 32'h2004, "STATUS with the replay queue full");
+      ahb.check(REG_QUEUE_VALID, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "QUEUE_VALID with the replay queue full");
+      keep_finished = 1'b1;
+      finished_fetches.delete();
+      for (int port = 0; port < PORTS; port++)
+        for (int count = 0; count < 2; count++)
+          send(port, 8'h9D, ok_lines[$urandom_range(0, 15)], 77);
+      wait_tag(77, 16, 600, "hits with the replay queue full");
+      foreach (finished_fetches[i])
+        if (finished_fetches[i].tag == 77 && finished_fetches[i].response_edge - finished_fetches[i].transfer_edge > 16)
+          fail($sformatf("hit took %0d cycles with the replay queue full",
+                         finished_fetches[i].response_edge - finished_fetches[i].transfer_edge));
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+      service_enabled = 1'b1;
+      wait_idle();
+      stop_service();
+      write_irq_status(2'b11);
+
+      // every target of each bank parked, then all replayed, then all aborted
+      set_traffic(8, 0);
+      for (int round = 0; round < 2 * BANKS; round++) begin
+        region = broken_region(8'h9D, root, CAUSE_NOT_VALID, 3, round % 2 == 1);
+        broken_view = model.copy();
+        @(posedge vif.gpu_clk);
+        for (int port = 0; port < PORTS; port++)
+          for (int count = 0; count < IDS; count++)
+            send(port, 8'h9D, line_va(region, (port + count) % 4, round / 2, count % 4));
+        wait_edges(120);
+        service_enabled = 1'b1;
+        wait_idle();
+        stop_service();
+      end
+      write_irq_status(2'b11);
+
+      // interrupt enable
+      ahb.write(REG_IRQ_ENABLE, 32'h2);
+      region = broken_region(8'h9D, root, 1, 3, 1);
+      broken_view = model.copy();
+      send(2, 8'h9D, line_va(region, 3, 1));
+      wait_queue_count(1);
+      ahb.check(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS with the fault interrupt disabled");
+      wait_edges(40);
+      if (vif.ahb_irq !== 1'b0)
+        fail("ahb_irq high with the fault interrupt disabled");
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+      check_irq(1'b1, "once the fault interrupt was enabled");
+      write_irq_status(2'b11);
+      check_irq(1'b0, "after IRQ_STATUS was cleared");
+      service_queue(handled);
+      wait_idle();
+
+      // two slots, one ASID
+      lower_root = model.memory.new_root();
+      upper_root = model.memory.new_root();
+      region = fresh_region();
+      map_region(lower_root, region);
+      map_region(upper_root, region);
+      write_context(8, 1'b1, 8'h99, lower_root);
+      write_context(9, 1'b1, 8'h99, upper_root);
+      lines.delete();
+      for (int index = 0; index < 12; index++)
+        lines.push_back(line_va(region, index * 2, index % 4));
+      warm(8'h99, lines);
+      write_context(8, 1'b0, 8'h99, 27'd0);
+      warm(8'h99, lines);
+    endtask
+
+    // L2 errors
+    task automatic run_l2_error();
+      bit [26:0] root;
+      bit [39:0] region;
+      bit [39:0] error_lines [$];
+      bit [39:0] good_lines [$];
+      int        handled;
+
+      setup_asid(12, 8'hA6, root);
+      ahb.write(REG_IRQ_ENABLE, 32'h2);
+
+      // line beat errors
+      region = fresh_region();
+      map_region(root, region);
+      for (int index = 0; index < 6; index++) begin
+        error_lines.push_back(line_va(region, index, index % 4));
+        good_lines.push_back(line_va(region, 8 + index, index % 4));
+        model.memory.line_error[physical_line(8'hA6, error_lines[index])] = 1'b1;
+      end
+      set_l2(80, 10, 10, 40, 5, 20);
+      set_traffic(8, 0);
+      clear_read_counts();
+      @(posedge vif.gpu_clk);
+      for (int index = 0; index < 6; index++) begin
+        for (int copy = 0; copy < 3; copy++)
+          send((index + 3 * copy) % PORTS, 8'hA6, error_lines[index] + any_block());
+        send((index + 5) % PORTS, 8'hA6, good_lines[index]);
+      end
+      wait_idle();
+      foreach (error_lines[i])
+        if (reads_of_line(8'hA6, error_lines[i]) < 1)
+          fail("line with an error never read");
+      ahb.check(REG_STATUS, 32'h8, 32'h8, "STATUS.L2_ERROR after an L2 error");
+      ahb.check(REG_IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after an L2 error");
+      check_irq(1'b1, "after an L2 error");
+
+      // errored lines not installed
+      model.memory.line_error.delete();
+      write_irq_status(2'b10);
+      ahb.check(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after its clear");
+      ahb.check(REG_STATUS, 32'h8, 32'h0, "STATUS.L2_ERROR after IRQ_STATUS was cleared");
+      check_irq(1'b0, "after IRQ_STATUS was cleared");
+      clear_read_counts();
+      warm(8'hA6, error_lines);
+      foreach (error_lines[i]) begin
+        protocol_checks++;
+        if (reads_of_line(8'hA6, error_lines[i]) != 1)
+          fail($sformatf("line %010h read %0d times after its error, expected once", error_lines[i],
+                         reads_of_line(8'hA6, error_lines[i])));
+      end
+
+      // table read errors
+      ahb.write(REG_IRQ_ENABLE, 32'h3);
+      for (int level = 1; level <= 3; level++) begin
+        region = broken_region(8'hA6, root, CAUSE_L2_ERROR, level, 1'b0);
+        broken_view = model.copy();
+        send(level, 8'hA6, line_va(region, 5, 2));
+        wait_queue_count(1);
+        check_freed = 1'b1;
+        service_queue(handled);
+        check_freed = 1'b0;
+        wait_idle();
+        write_irq_status(2'b11);
+      end
+
+      // every target of each bank on lines with an error
+      set_l2(100, 0, 20, 40, 5, 10);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        region = fresh_region();
+        map_region(root, region);
+        send(0, 8'hA6, line_va(region, 8, (bank + 1) % BANKS));
+        wait_idle();
+        for (int set = 0; set < 4; set++)
+          model.memory.line_error[physical_line(8'hA6, line_va(region, set, bank))] = 1'b1;
+        @(posedge vif.gpu_clk);
+        for (int port = 0; port < PORTS; port++)
+          for (int count = 0; count < IDS; count++)
+            send(port, 8'hA6, line_va(region, (port + count) % 4, bank, count % 4));
+        wait_idle();
+      end
+      model.memory.line_error.delete();
+      write_irq_status(2'b11);
+
+      // random errors under traffic
+      ahb.write(REG_IRQ_ENABLE, 32'h0);
+      traffic_pool.delete();
+      for (int index = 0; index < 2; index++) begin
+        region_t target;
+        target.asid = 8'hA6;
+        target.region = fresh_region();
+        map_region(root, target.region);
+        traffic_pool.push_back(target);
+        for (int line = 0; line < 128; line++)
+          if ($urandom_range(0, 7) == 0)
+            model.memory.line_error[physical_line(8'hA6, target.region + {27'd0, line[6:0], 6'd0})] = 1'b1;
+      end
+      set_l2(75, 10, 5, 60, 5, 30);
+      set_traffic(6, 20);
+      traffic_on = 1'b1;
+      wait_edges(600);
+      traffic_on = 1'b0;
+      wait_idle();
+      ahb.check(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS after errors with the interrupt disabled");
+      if (vif.ahb_irq !== 1'b0)
+        fail("ahb_irq high with its enables clear");
+      model.memory.line_error.delete();
+      write_irq_status(2'b11);
+    endtask
+
+    // invalidation
+    task automatic run_invalidate();
+      bit [26:0] root;
+      bit [26:0] other_root;
+      bit [26:0] second_root;
+      bit [39:0] regions [2];
+      bit [39:0] other_region;
+      bit [39:0] lines [$];
+      bit [39:0] other_lines [$];
+
+      setup_asid(10, 8'h3A, root);
+      setup_asid(11, 8'hE5, other_root);
+      regions[0] = fresh_region();
+      regions[1] = fresh_region();
+      other_region = fresh_region();
+      map_region(root, regions[0]);
+      map_region(root, regions[1]);
+      map_region(other_root, other_region);
+      for (int index = 0; index < 16; index++) begin
+        lines.push_back(line_va(regions[0], index, index % 4));
+        other_lines.push_back(line_va(other_region, index, index % 4));
+      end
+      set_traffic(8, 0);
+      set_l2(80, 10, 5, 30, 5, 30);
+      warm(8'h3A, lines);
+      warm(8'hE5, other_lines);
+
+      // other ASID untouched
+      clear_read_counts();
+      invalidate(8'hE5);
+      warm(8'h3A, lines);
+      foreach (lines[i])
+        if (reads_of_line(8'h3A, lines[i]) != 0)
+          fail($sformatf("line %010h lost to the invalidation of another ASID", lines[i]));
+
+      // own ASID cleared
+      clear_read_counts();
+      invalidate(8'h3A);
+      warm(8'h3A, lines);
+      foreach (lines[i]) begin
+        protocol_checks++;
+        if (reads_of_line(8'h3A, lines[i]) != 1)
+          fail($sformatf("line %010h read %0d times after its ASID was invalidated", lines[i], reads_of_line(8'h3A, lines[i])));
+      end
+      check_walk_reads(root, regions[0], "page fetched after its ASID was invalidated");
+
+      // remaps under traffic
+      traffic_pool.delete();
+      foreach (regions[i]) begin
+        region_t target;
+        target.asid = 8'h3A;
+        target.region = regions[i];
+        traffic_pool.push_back(target);
+      end
+      set_l2(70, 20, 10, 80, 10, 80);
+      set_traffic(8, 20);
+      traffic_on = 1'b1;
+      // the first round remaps a page, the second replaces a third-level table
+      for (int round = 0; round < 2; round++) begin
+        bit [39:0] region;
+        bit [39:0] probes [$];
+        region = regions[round];
+        probes.delete();
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int set = 0; set < 2; set++)
+            probes.push_back(line_va(region, 31 - set, bank));
+        send_lines(8'h3A, probes);
+        wait_edges($urandom_range(60, 120));
+        open_window();
+        if (round == 1) begin
+          model.memory.replace_third_table(root, region);
+          model.memory.map_page(root, region, model.memory.new_page());
+        end
+        model.memory.map_page(root, region + 40'h1000, model.memory.new_page());
+        widen_outstanding();
+        invalidate(8'h3A);
+        close_window();
+
+        // the last sets of every bank's sweep, straight after INV_BUSY has fallen
+        send_lines(8'h3A, probes);
+      end
+
+      // new root
+      second_root = model.memory.new_root();
+      map_region(second_root, regions[0]);
+      map_region(second_root, regions[1]);
+      write_context(10, 1'b1, 8'h3A, second_root);
+      wait_edges(100);
+
+      // back-to-back commands
+      open_window();
+      model.memory.map_page(second_root, regions[0], model.memory.new_page());
+      widen_outstanding();
+      ahb.write(REG_INV_CMD, 32'h3A);
+      ahb.write(REG_INV_CMD, 32'h3A);
+      wait_invalidation();
+      close_window();
+      wait_edges(100);
+
+      // A bank busy with fill beats sweeps late. Its lines of the remapped region are fetched as soon as
+      // INV_BUSY is seen low.
+      traffic_on = 1'b0;
+      wait_idle();
+      other_region = fresh_region();
+      map_region(other_root, other_region);
+      lines.delete();
+      other_lines.delete();
+      for (int set = 0; set < 32; set++) begin
+        lines.push_back(line_va(regions[0], set, 2));
+        other_lines.push_back(line_va(other_region, set, 2));
+      end
+      set_l2(100, 0, 5, 8, 5, 8);
+      warm(8'h3A, lines);
+      l2_hold_lines = 1'b1;
+      send_lines(8'hE5, other_lines);
+      wait_edges(80);
+      open_window();
+      model.memory.map_page(second_root, regions[0], model.memory.new_page());
+      model.memory.map_page(second_root, regions[0] + 40'h1000, model.memory.new_page());
+      widen_outstanding();
+      l2_in_order = 1'b1;
+      ahb.write(REG_INV_CMD, 32'h3A);
+      l2_hold_lines = 1'b0;
+      wait_invalidation();
+      close_window();
+      send_lines(8'h3A, lines);
+      wait_idle();
+      l2_in_order = 1'b0;
+    endtask
+
+    // gpu_clk reset
+    task automatic run_reset_gpu();
+      bit [26:0] root;
+      bit [26:0] later_root;
+      bit [39:0] regions [2];
+      bit [39:0] broken;
+      bit [39:0] lines [$];
+      region_t   target;
+
+      setup_asid(13, 8'hA6, root);
+      regions[0] = fresh_region();
+      regions[1] = fresh_region();
+      map_region(root, regions[0]);
+      map_region(root, regions[1]);
+      for (int set = 0; set < 32; set++)
+        for (int bank = 0; bank < BANKS; bank++)
+          lines.push_back(line_va(regions[0], set, bank));
+      set_traffic(8, 0);
+      set_l2(80, 10, 5, 30, 5, 30);
+      warm(8'hA6, lines);
+
+      // parked fault
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+      broken = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+      broken_view = model.copy();
+      send(7, 8'hA6, line_va(broken, 2, 2));
+      wait_queue_count(1);
+      check_irq(1'b1, "with a fault parked");
+
+      // reads in flight at the reset
+      traffic_pool.delete();
+      foreach (regions[i]) begin
+        target.asid = 8'hA6;
+        target.region = regions[i];
+        traffic_pool.push_back(target);
+      end
+      set_l2(70, 20, 30, 150, 20, 80);
+      set_traffic(6, 20);
+      traffic_on = 1'b1;
+      wait_edges(250);
+      l2_hold_lines = 1'b1;
+      wait_edges(60);
+      traffic_on = 1'b0;
+
+      // The ASID maps to other pages after the reset, so a line that outlived it would return the wrong code.
+      later_root = model.memory.new_root();
+      map_region(later_root, regions[0]);
+      map_region(later_root, regions[1]);
+      reset_with_first_fetches(13, later_root, lines, 1'b1, 40);
+      if (stale_beats == 0)
+        fail("no beat of a read from before the reset reached the drain");
+
+      traffic_on = 1'b1;
+      wait_edges(300);
+
+      // reset with walks in flight
+      target.region = fresh_region();
+      map_region(later_root, target.region);
+      traffic_pool.push_back(target);
+      l2_hold_walks = 1'b1;
+      wait_edges(100);
+      traffic_on = 1'b0;
+      reset_with_first_fetches(13, later_root, lines, 1'b0, 20);
+      traffic_on = 1'b1;
+      wait_edges(250);
+      traffic_on = 1'b0;
+      wait_idle();
+      stop_service();
+    endtask
+
+    // reset with fetches waiting
+    task automatic reset_with_first_fetches(int slot, bit [26:0] root, bit [39:0] lines [$], bit probe_ahb, int hold_edges);
+      icache_ref planned;
+      bit [31:0] status;
+      longint    status_edge;
+      int        first_cycle;
+
+      assert_gpu_reset(probe_ahb);
+      planned = model.copy();
+      planned.resolved = null;
+      planned.context_valid[slot] = 1'b1;
+      planned.context_asid[slot] = 8'hA6;
+      planned.context_root[slot] = root;
+      model.resolved = planned;
+      l2_hold_lines = 1'b0;
+      l2_hold_walks = 1'b0;
+
+      keep_finished = 1'b1;
+      finished_fetches.delete();
+      for (int port = 0; port < PORTS; port++)
+        send(port, 8'hA6, lines[$urandom_range(0, lines.size() - 1)] + any_block());
+      release_gpu_reset(hold_edges, status, status_edge);
+      check_reset_registers(1'b1);
+      wait_ready();
+      if (status_edge + 16 < ready_rise_edge && !status[STATUS_INIT_BUSY])
+        fail("STATUS.INIT_BUSY low during the initialization");
+      write_context(slot, 1'b1, 8'hA6, root);
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+      service_enabled = 1'b1;
+      wait_idle();
+
+      first_cycle = 0;
+      foreach (finished_fetches[i])
+        if (finished_fetches[i].transfer_edge == ready_rise_edge)
+          first_cycle++;
+      $display("reset: %0d fetches transferred in the cycle that fetch_req_ready rose", first_cycle);
+      if (first_cycle == 0)
+        fail("no fetch transferred in the cycle that fetch_req_ready rose");
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+    endtask
+
+    // fabric reset
+    task automatic run_reset_fab();
+      bit [26:0] root;
+      bit [39:0] regions [2];
+      bit [39:0] broken;
+      bit [39:0] lines [$];
+      bit [31:0] data;
+      bit        error;
+      bit        abandoned;
+      bit        crossing;
+      longint    responses_before;
+      int        handled;
+
+      setup_asid(14, 8'hA6, root);
+      regions[0] = fresh_region();
+      regions[1] = fresh_region();
+      map_region(root, regions[0]);
+      map_region(root, regions[1]);
+      for (int index = 0; index < 32; index++)
+        lines.push_back(line_va(regions[0], index, index % 4));
+      set_traffic(8, 0);
+      set_l2(80, 10, 5, 30, 5, 30);
+      warm(8'hA6, lines);
+
+      // A parked fault keeps IRQ_STATUS set, so the interrupt must come back after each fabric reset.
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+      broken = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+      broken_view = model.copy();
+      send(7, 8'hA6, line_va(broken, 4, 0));
+      wait_queue_count(1);
+      check_irq(1'b1, "with a fault parked");
+
+      traffic_pool.delete();
+      foreach (regions[i]) begin
+        region_t target;
+        target.asid = 8'hA6;
+        target.region = regions[i];
+        traffic_pool.push_back(target);
+      end
+      set_l2(75, 15, 5, 40, 5, 20);
+      set_traffic(6, 30);
+      traffic_on = 1'b1;
+      wait_edges(100);
+
+      for (int episode = 0; episode < 3; episode++) begin
+        responses_before = responses_checked;
+        crossing = 1'b0;
+        if (episode < 2) begin
+          // access cut off
+          fork
+            begin
+              if (episode == 0)
+                ahb.transfer(1'b1, REG_IRQ_ENABLE, 32'h3, 3'd2, data, error, abandoned);
+              else
+                ahb.transfer(1'b0, REG_ID, 32'd0, 3'd2, data, error, abandoned);
+            end
+            begin
+              for (int cycle = 0; cycle < 8 && !crossing; cycle++) begin
+                @(negedge vif.fab_clk);
+                #0.001;
+                crossing = (vif.ahb_hsel === 1'b0 && vif.ahb_hreadyout === 1'b0);
+              end
+              #0.4;
+              vif.fab_rst_n = 1'b0;
+            end
+          join
+          if (!crossing)
+            fail("register access finished before the fabric reset could cut it off");
+        end else begin
+          @(negedge vif.fab_clk);
+          #0.4;
+          vif.fab_rst_n = 1'b0;
+        end
+        repeat (12) @(negedge vif.fab_clk);
+        if (responses_checked == responses_before)
+          fail("no fetch answered during the fabric reset");
+
+        // first-cycle access
+        @(posedge vif.fab_clk);
+        #0.3;
+        vif.fab_rst_n = 1'b1;
+        case (episode)
+          0: begin
+            ahb.write(REG_CONTEXT_ASID + 12'(8 * 15), 32'h5A);
+            ahb.check(REG_CONTEXT_ASID + 12'(8 * 15), 32'h8000_00FF, 32'h5A, "CONTEXT_ASID[15] written in the first cycle after the fabric reset");
+          end
+          1: ahb.check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID read in the first cycle after the fabric reset");
+          default: ahb.check(REG_CONTEXT_ASID + 12'(8 * 15), 32'h8000_00FF, 32'h5A, "CONTEXT_ASID[15] read in the first cycle after the fabric reset");
+        endcase
+        ahb.read(REG_IRQ_ENABLE, data);
+        register_checks++;
+        if (data[1:0] != 2'b01 && data[1:0] != 2'b11)
+          fail($sformatf("IRQ_ENABLE %08h after a cut-off write of 3 over 1", data));
+        ahb.write(REG_IRQ_ENABLE, 32'h1);
+        check_irq(1'b1, "after the fabric reset with a fault still parked");
+        wait_edges(50);
+      end
+
+      traffic_on = 1'b0;
+      service_queue(handled);
+      wait_idle();
+      write_irq_status(2'b01);
+      check_irq(1'b0, "after IRQ_STATUS was cleared");
+      wait_invalidation();
+    endtask
+
+    // design review cases
+    task automatic wait_line_reads(bit [7:0] asid, bit [39:0] lines [$], int limit);
+      int waited = 0;
+      forever begin
+        bit all_read = 1'b1;
+        foreach (lines[i])
+          if (reads_of_line(asid, lines[i]) == 0)
+            all_read = 1'b0;
+        if (all_read)
+          return;
+        @(negedge vif.gpu_clk);
+        waited++;
+        if (waited > limit) begin
+          fail("line reads not issued in time");
+          return;
+        end
+      end
+    endtask
+
+    // R1: replays from two banks to one port
+    task automatic review_replay_collision(bit [26:0] root);
+      bit [39:0] region;
+      bit [39:0] lines [$];
+      int        ports [5] = '{0, 1, 2, 6, 3};
+      for (int trial = 0; trial < 2; trial++) begin
+        region = fresh_region();
+        map_region(root, region);
+        send(0, 8'hA6, line_va(region, 7, 3));
+        wait_idle();
+        lines.delete();
+        lines.push_back(line_va(region, 2, trial));
+        lines.push_back(line_va(region, 2, trial + 2));
+        set_traffic(8, 0);
+        set_l2(100, 0, 4, 4, 4, 4);
+        clear_read_counts();
+        l2_hold_lines = 1'b1;
+        @(posedge vif.gpu_clk);
+        foreach (ports[i])
+          send(ports[i], 8'hA6, lines[trial] + any_block());
+        send(3, 8'hA6, lines[1 - trial]);
+        if (trial > 0) begin
+          send(4, 8'hA6, lines[1]);
+          send(5, 8'hA6, lines[0]);
+        end
+        wait_line_reads(8'hA6, lines, 400);
+        wait_edges(10);
+        l2_in_order = 1'b1;
+        l2_hold_lines = 1'b0;
+        wait_idle();
+        l2_in_order = 1'b0;
+      end
+      $display("review R1: merged targets on two banks filled back to back, 2 trials");
+    endtask
+
+    // R2: victim fetched while evicted
+    task automatic review_victim(bit [26:0] root);
+      bit [39:0] region;
+      bit [39:0] ways [$];
+      bit [39:0] newcomer [$];
+      int        reread;
+      for (int way = 0; way < 4; way++) begin
+        region = fresh_region();
+        map_region(root, region);
+        ways.push_back(line_va(region, 6, 3));
+      end
+      region = fresh_region();
+      map_region(root, region);
+      newcomer.push_back(line_va(region, 6, 3));
+      send(0, 8'hA6, line_va(region, 1, 0));
+      set_traffic(8, 0);
+      set_l2(100, 0, 5, 10, 5, 10);
+      warm(8'hA6, ways);
+      clear_read_counts();
+      l2_hold_lines = 1'b1;
+      send(1, 8'hA6, newcomer[0]);
+      wait_line_reads(8'hA6, newcomer, 400);
+      for (int way = 0; way < 4; way++) begin
+        send(2 + way, 8'hA6, ways[way] + any_block());
+        send(6, 8'hA6, ways[way]);
+      end
+      wait_edges(60);
+      reread = 0;
+      foreach (ways[i])
+        reread += reads_of_line(8'hA6, ways[i]);
+      protocol_checks++;
+      if (reread == 0)
+        fail("every old line of the set still hit after the new line's read was issued");
+      l2_hold_lines = 1'b0;
+      set_l2(100, 60, 5, 30, 5, 10);
+      for (int round = 0; round < 4; round++)
+        for (int way = 0; way < 4; way++)
+          send(way, 8'hA6, ways[way] + any_block());
+      wait_idle();
+      $display("review R2: victim fetched while evicted, %0d old lines read again", reread);
+    endtask
+
+    // R3: misses to one line
+    task automatic review_back_to_back(bit [26:0] root);
+      bit [39:0] region;
+      bit [39:0] line;
+      set_traffic(8, 0);
+      set_l2(100, 10, 10, 30, 5, 10);
+      for (int offset = 0; offset < 6; offset += 1 + (offset / 2)) begin
+        region = fresh_region();
+        map_region(root, region);
+        line = line_va(region, 10, offset % 4);
+        send(0, 8'hA6, line_va(region, 11, offset % 4));
+        wait_idle();
+        clear_read_counts();
+        @(posedge vif.gpu_clk);
+        send(0, 8'hA6, line);
+        send(2, 8'hA6, line + 40'h10);
+        repeat (offset) @(posedge vif.gpu_clk);
+        send(1, 8'hA6, line + 40'h20);
+        wait_idle();
+        protocol_checks++;
+        if (reads_of_line(8'hA6, line) != 1)
+          fail($sformatf("misses %0d cycles apart read their line %0d times", offset, reads_of_line(8'hA6, line)));
+      end
+      $display("review R3: misses to one line 0 to 4 cycles apart, one read each");
+    endtask
+
+    // R4, S5: full MSHR file
+    task automatic review_bank_full(bit [26:0] root, int bank, int free_port, bit with_faults);
+      bit [39:0] hit_region;
+      bit [39:0] translated;
+      bit [39:0] abort_region;
+      bit [39:0] walk_regions [2];
+      bit [39:0] hits [$];
+      int        others [$];
+      int        handled;
+      longint    slowest;
+
+      for (int port = 0; port < PORTS; port++)
+        if (port != free_port)
+          others.push_back(port);
+      hit_region = fresh_region();
+      map_region(root, hit_region);
+      for (int index = 0; index < 4; index++)
+        hits.push_back(line_va(hit_region, 20 + index, bank));
+      set_traffic(8, 0);
+      set_l2(100, 0, 5, 10, 5, 10);
+      warm(8'hA6, hits);
+      translated = fresh_region();
+      map_region(root, translated);
+      send(free_port, 8'hA6, line_va(translated, 1, (bank + 1) % BANKS));
+      wait_idle();
+
+      if (with_faults) begin
+        abort_region = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+        broken_view = model.copy();
+        foreach (others[k])
+          for (int count = 0; count < 2; count++)
+            send(others[k], 8'hA6, line_va(abort_region, 2 * k + count, bank));
+        wait_queue_count(14);
+      end
+
+      walk_regions[0] = fresh_region();
+      walk_regions[1] = fresh_region();
+      map_region(root, walk_regions[0]);
+      map_region(root, walk_regions[1]);
+      l2_hold_walks = 1'b1;
+      foreach (others[k])
+        for (int count = 0; count < 6; count++)
+          send(others[k], 8'hA6, line_va(walk_regions[(6 * k + count) / 32], (6 * k + count) % 32, bank));
+      wait_edges(100);
+
+      keep_finished = 1'b1;
+      finished_fetches.delete();
+      foreach (hits[i])
+        send(free_port, 8'hA6, hits[i], 41);
+      wait_tag(41, 4, 200, "hits to a bank whose line entries wait on walks");
+      slowest = 0;
+      foreach (finished_fetches[i])
+        if (finished_fetches[i].response_edge - finished_fetches[i].transfer_edge > slowest)
+          slowest = finished_fetches[i].response_edge - finished_fetches[i].transfer_edge;
+      if (slowest > 16)
+        fail($sformatf("hits took up to %0d cycles behind misses waiting on walks", slowest));
+      send(free_port, 8'hA6, line_va(translated, 2, bank), 42);
+      wait_tag(42, 1, 300, "miss of a translated page behind misses waiting on walks");
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+
+      l2_hold_walks = 1'b0;
+      if (with_faults)
+        service_queue(handled);
+      wait_idle();
+      write_irq_status(2'b01);
+      $display("review %s: %0s42 misses on held walks in bank %0d, hits from port %0d within %0d cycles, its translated miss answered",
+               with_faults ? "R4, S5" : "S5", with_faults ? "14 parked faults and " : "", bank, free_port, slowest);
+    endtask
+
+    // R7, S2: invalidation under traffic
+    task automatic review_invalidation(bit [26:0] root);
+      bit [39:0] regions [2];
+      bit [39:0] lines [$];
+      region_t   target;
+
+      traffic_pool.delete();
+      for (int index = 0; index < 2; index++) begin
+        regions[index] = fresh_region();
+        map_region(root, regions[index]);
+        target.asid = 8'hA6;
+        target.region = regions[index];
+        traffic_pool.push_back(target);
+      end
+      set_l2(70, 20, 20, 100, 20, 100);
+      set_traffic(6, 20);
+      traffic_on = 1'b1;
+      for (int round = 0; round < 2; round++) begin
+        wait_edges(120);
+        open_window();
+        if (round == 1) begin
+          model.memory.replace_third_table(root, regions[1]);
+          model.memory.map_page(root, regions[1], model.memory.new_page());
+          model.memory.map_page(root, regions[1] + 40'h1000, model.memory.new_page());
+        end else begin
+          model.memory.map_page(root, regions[0] + 40'h1000 * round[1], model.memory.new_page());
+        end
+        widen_outstanding();
+        invalidate(8'hA6);
+        close_window();
+      end
+      traffic_on = 1'b0;
+      wait_idle();
+
+      // walks during an invalidation
+      set_l2(100, 0, 5, 10, 20, 30);
+      set_traffic(8, 0);
+      send(0, 8'hA6, line_va(regions[0], 0, 0));
+      wait_idle();
+      open_window();
+      model.memory.replace_third_table(root, regions[0]);
+      model.memory.map_page(root, regions[0], model.memory.new_page());
+      model.memory.map_page(root, regions[0] + 40'h1000, model.memory.new_page());
+      widen_outstanding();
+      ahb.write(REG_INV_CMD, 32'hA6);
+      for (int port = 0; port < PORTS; port++)
+        send(port, 8'hA6, line_va(regions[0], port + 1, port % 4));
+      wait_invalidation();
+      close_window();
+      wait_idle();
+      for (int index = 0; index < 8; index++)
+        lines.push_back(line_va(regions[0], 16 + index, index % 4));
+      warm(8'hA6, lines);
+      $display("review R7, S2: 2 invalidations under traffic, walks started during an invalidation");
+    endtask
+
+    // R8, R10: allocation rule, idle and loaded latency
+    task automatic review_allocation(bit [26:0] root);
+      bit [39:0] region;
+      bit [39:0] lines [$];
+      int        largest;
+
+      region = fresh_region();
+      map_region(root, region);
+      for (int bank = 0; bank < BANKS; bank++)
+        lines.push_back(line_va(region, 4 * bank + 1, bank));
+      set_traffic(8, 0);
+      warm(8'hA6, lines);
+      wait_edges(40);
+      single_hits(8'hA6, lines, largest);
+      accept_conflict(8'hA6, lines);
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+
+      lines.delete();
+      for (int line = 0; line < 128; line++)
+        lines.push_back(region + {27'd0, 7'(line), 6'd0});
+      warm(8'hA6, lines);
+      latency_sum = 0;
+      latency_count = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        stream_region[port].asid = 8'hA6;
+        stream_region[port].region = region;
+        stream_pc[port] = line_va(region, 4 * (port % 4) + 1, port % 4);
+      end
+      streaming = 1'b1;
+      wait_edges(200);
+      streaming = 1'b0;
+      wait_idle();
+      $display("review R8, R10: 32 idle hits of %0d cycles, accept conflict as predicted; mean under load %.2f cycles, which has no limit",
+               largest, real'(latency_sum) / real'(latency_count));
+    endtask
+
+    // S1: five lines of one set
+    task automatic review_five_lines(bit [26:0] root);
+      bit [39:0] region;
+      bit [39:0] lines [$];
+      set_traffic(8, 0);
+      set_l2(100, 0, 10, 10, 5, 5);
+      for (int index = 0; index < 5; index++) begin
+        region = fresh_region();
+        map_region(root, region);
+        lines.push_back(line_va(region, 11, 1));
+        send(index, 8'hA6, line_va(region, 12, 1));
+      end
+      wait_idle();
+      clear_read_counts();
+      l2_in_order = 1'b1;
+      @(posedge vif.gpu_clk);
+      foreach (lines[i]) begin
+        send(i, 8'hA6, lines[i]);
+        send(i + 3, 8'hA6, lines[i] + 40'h30);
+      end
+      wait_idle();
+      l2_in_order = 1'b0;
+      foreach (lines[i]) begin
+        protocol_checks++;
+        if (reads_of_line(8'hA6, lines[i]) != 1)
+          fail($sformatf("line %0d of five in one set read %0d times", i, reads_of_line(8'hA6, lines[i])));
+      end
+      $display("review S1: five lines of one set filled back to back");
+    endtask
+
+    // S3: invalidation with a full queue
+    task automatic review_queue_space(bit [26:0] root);
+      bit [39:0] region;
+      region = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+      broken_view = model.copy();
+      set_traffic(8, 0);
+      set_l2(100, 0, 5, 10, 5, 10);
+      for (int index = 0; index < 34; index++)
+        send(index % PORTS, 8'hA6, line_va(region, index % 16, index / 16));
+      wait_queue_count(32);
+      wait_edges(100);
+      invalidate(8'hA6);
+      service_enabled = 1'b1;
+      wait_idle();
+      stop_service();
+      write_irq_status(2'b01);
+      $display("review S3: invalidation with two faulted misses waiting for queue space");
+    endtask
+
+    // S4: replay into a full bank
+    task automatic review_replay_entries_held(bit [26:0] root);
+      bit [39:0] broken;
+      bit [39:0] walk_region;
+      int        handled;
+      broken = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b0);
+      broken_view = model.copy();
+      set_traffic(8, 0);
+      set_l2(100, 0, 5, 10, 5, 10);
+      send(0, 8'hA6, line_va(broken, 5, 2));
+      wait_queue_count(1);
+      walk_region = fresh_region();
+      map_region(root, walk_region);
+      l2_hold_walks = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        for (int count = 0; count < 3; count++)
+          send(port, 8'hA6, line_va(walk_region, 3 * port + count, 2));
+      wait_edges(100);
+      check_freed = 1'b1;
+      service_queue(handled);
+      check_freed = 1'b0;
+      wait_edges(60);
+      l2_hold_walks = 1'b0;
+      wait_idle();
+      write_irq_status(2'b01);
+      $display("review S4: replay into a bank with every line entry held");
+    endtask
+
+    // R5, R6: stale tags and beats
+    task automatic review_reset(bit [26:0] root);
+      bit [26:0] later_root;
+      bit [39:0] region;
+      bit [39:0] lines [$];
+      region_t   target;
+      longint    stale_before;
+
+      region = fresh_region();
+      map_region(root, region);
+      for (int index = 0; index < 32; index++)
+        lines.push_back(line_va(region, index, index % 4));
+      set_traffic(8, 0);
+      set_l2(80, 10, 5, 30, 5, 30);
+      warm(8'hA6, lines);
+      traffic_pool.delete();
+      target.asid = 8'hA6;
+      target.region = region;
+      traffic_pool.push_back(target);
+      target.region = fresh_region();
+      map_region(root, target.region);
+      traffic_pool.push_back(target);
+      set_l2(70, 20, 30, 100, 20, 60);
+      set_traffic(6, 20);
+      traffic_on = 1'b1;
+      wait_edges(150);
+      l2_hold_lines = 1'b1;
+      wait_edges(50);
+      traffic_on = 1'b0;
+      stale_before = stale_beats;
+      later_root = model.memory.new_root();
+      map_region(later_root, region);
+      map_region(later_root, target.region);
+      reset_with_first_fetches(7, later_root, lines, 1'b0, 24);
+      if (stale_beats == stale_before)
+        fail("no beat of a read from before the reset reached the drain");
+      $display("review R5, R6: reset in mid-traffic, %0d stale beats discarded, cached lines fetched from the first ready cycle",
+               stale_beats - stale_before);
+    endtask
+
+    task automatic run_review();
+      bit [26:0] root;
+      setup_asid(7, 8'hA6, root);
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+      review_replay_collision(root);
+      review_victim(root);
+      review_back_to_back(root);
+      review_bank_full(root, 0, 7, 1'b1);
+      review_bank_full(root, 3, 3, 1'b0);
+      review_invalidation(root);
+      review_allocation(root);
+      review_five_lines(root);
+      review_queue_space(root);
+      review_replay_entries_held(root);
+      review_reset(root);
+    endtask
+
+
+    task automatic run(string name);
+      $display("run %s, gpu_clk %.3f ns, fab_clk %.3f ns", name, gpu_period, fab_period);
+      power_on_reset();
+      check_reset_registers(1'b0, (name == "latency") ? 1 : 5);
+      if (name == "latency" || name == "reset_fab")
+        check_register_access();
+
+      case (name)
+        "workload":   run_workload();
+        "latency":    run_latency();
+        "misses":     run_misses();
+        "walks":      run_walks();
+        "faults":     run_faults();
+        "invalidate": run_invalidate();
+        "l2_error":   run_l2_error();
+        "reset_gpu":  run_reset_gpu();
+        "reset_fab":  run_reset_fab();
+        "review":     run_review();
+        default:      fail($sformatf("unknown run %s", name));
+      endcase
+
+      streaming = 1'b0;
+      traffic_on = 1'b0;
+      wait_idle();
+      stop_service();
+      wait_edges(20);
+    endtask
+  endclass
+endpackage
