@@ -33,6 +33,20 @@ Stages
      - ``flow/common/place.tcl``
      - timing-driven global placement, chain stitching, port buffers, repair, detailed placement (``4_place``,
        with ``4_place.v``)
+   * - Clock tree
+     - ``flow/common/cts.tcl``
+     - the register tree, macro clock buffers, trunk rule, early output registers, setup and hold repair
+       (``5_cts``)
+   * - Global route
+     - ``flow/common/groute.tcl``
+     - global route, repair on its parasitics, overflow and slack gate (``6_groute``)
+   * - Detailed route
+     - ``flow/common/route.tcl``
+     - detailed route and a repair round on extracted wires (``7_route``, with ``7_route.spef``)
+   * - Fill
+     - ``flow/common/fill.tcl``
+     - fill cells, then extraction and the final timing at both corners (``8_fill``, with ``8_fill.v`` and
+       ``8_fill.spef``)
 
 A stage script reads ``flow/LEVEL/settings.tcl`` and the level's own parts (``macros.tcl``, ``pins.tcl``,
 ``grid.tcl``). The procedures shared by both levels are in ``flow/common/`` (``dfm.tcl`` for the yield
@@ -58,6 +72,13 @@ same database leaves the later stages alone. Every tool call uses exactly 6 thre
      - pictures of the placed level (``images/4_place.png``, ``4_place_grid.png``)
    * - ``ci-flow``
      - the partition through placement, its check and its equivalence
+   * - ``LEVEL-cts``, ``-groute``, ``-route``, ``-fill``
+     - runs the back end up to that stage (``flow/common/backend.mk``)
+   * - ``LEVEL-gds``, ``-views``, ``-ir``, ``-route-images``
+     - the GDS, the abstract and the three timing views, the static drop estimate, and pictures of the
+       routed level (``images/8_fill.png``, ``8_fill_upper.png``)
+   * - ``LEVEL-backend``
+     - all of the above
 
 A stage fails on an unconstrained endpoint or any other fault that ``check_setup`` lists, on a constraint
 that names nothing, on an illegal placement or macro, and on a supply shape that is not connected.
@@ -408,6 +429,212 @@ inverter goes if the RTL keeps the complement in these output registers and driv
 inverse, since synthesis then puts the inverter ahead of the flop, where there is slack. The rest needs
 about 20 ps more of the response budget than the plan gives the partition.
 
+Clock tree
+----------
+
+The tree of ``gpu_clk`` starts at the clock pin in the middle of the north edge. It is built of LVT buffers
+(BUFx4, BUFx8 and BUFx12, with a BUFx12 at the root) in clusters of at most 24 sinks within 40 um, and its
+skew is bounded to 30 ps. The clock gates are sinks of the tree like the registers, and the branches behind
+them are balanced against the free ones. The tree has 441 buffers in four or five levels.
+
+The top allows 600 ps of insertion and 100 ps of skew over both levels. The partition takes 300 ps of the
+insertion and leaves the other half to the top, for its trunk across the strip and its own tree. The mean
+arrival at the registers is 205 ps at the slow corner, midway between early and late, so the partition
+keeps 95 ps of its share in hand.
+
+.. list-table:: Clock arrival at the registers of the routed partition (derates included)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner, late
+     - Fast corner, early
+   * - Mean arrival
+     - 224.7 ps
+     - 108.4 ps
+   * - Earliest and latest register
+     - 175.1 and 246.7 ps
+     - 88.4 and 119.7 ps
+   * - Port register farthest from the mean
+     - -49.6 ps (``u_slots.slot_busy``)
+     - -20.0 ps
+
+The macros' clock pins are taken off before the tree is built, since the tree builder gives macros a tree
+of their own that clocks them well ahead of the registers. Each macro then gets a BUFx12 near its pin, fed
+from the net above the nearest leaf buffer that no clock gate precedes, so the macro is clocked with the
+registers around it. Hung on a leaf net directly, a macro's pin and wire slowed that leaf and every register
+on it by up to 80 ps. The tag macros face a channel without rows, so their buffers are placed below the
+macros. Legalized from the channel, both buffers of a pair went to the top row beyond the macros, where the
+VSS rail dropped 7.4 mV (1.06%).
+
+Port budgets count from the mean clock arrival. An output path is timed from its register's late arrival to
+the early arrival of the reference register, so the 5% derates alone cost it about 25 ps. The 121 ps that
+the ``slot_*``, ``miss_*`` and ``inv_*`` outputs leave inside the partition then do not hold the register,
+its inverter and its port buffer (about 110 ps). The output registers that miss by less than 30 ps
+therefore get a BUFx8 for each leaf, fed from the net after the third buffer of the tree, which clocks them
+20 to 50 ps ahead of the mean. Sign-off holds a port register to within 5% of the period of the mean
+(58.8 ps). Their own inputs lose as much, which setup repair takes up in the logic ahead of them. Fed from
+the net just above the leaf, the new buffer slowed that net's driver by as much as it gained, and a fixed
+two levels above the leaf took the shallow leaves 70 ps early.
+
+The trunk is every clock net that reaches no register or macro clock pin. It is bound to M5 and M6 and
+carries a non-default rule of double spacing (135 nets). M5 and M6 allow no width between the least (0.024
+and 0.032 um) and five times it, so the router writes a rule of double width back at the least width and
+drops its spacing too. A strap of the next allowed width would cover a reserved M6 track.
+
+After the tree the constraints are read again with the tree marked as built, so that every port budget
+counts from the tree's mean arrival. Setup is repaired, then hold at the slow and the fast corner together,
+with both libraries and the macros' typical view in one session. The hold margin is 10 ps, since timing
+across both levels reads hold inside a partition 4 to 6 ps worse than the partition alone. The tree spreads
+the registers over 31 ps at the fast corner, mostly between the branches of different clock gates, so
+about 4,200 of the 6,000 hold buffers sit on scan hops into a flop of a later branch.
+
+Routing
+-------
+
+Signal nets are routed on M2 to M6, and on M1 only within the cells' pins. The reserved M6 tracks keep the
+routing blockages of the floorplan, and global routing takes a fifth off the capacity of M6
+(``reserved_track_adjustment``). The global route stage repairs setup and hold on the global routes, routes
+the changed nets again and fails unless both of these hold:
+
+- the congestion report shows an overflow of at most 2 tracks;
+- the worst setup slack on the global routes is no worse than -20 ps.
+
+The overflow left is one track on each of two edges at the west corner of the tag macros, where the north
+pins' wires turn onto M6. Global routing finds free tracks on both, and the detailed route is clean. The gate
+was seen to fail with a limit of 1 track, and with a floor of 0 ps. After the detailed route, one round of
+setup and hold repair on extracted wires runs at margins of 5 and 10 ps, with the touched nets routed again.
+ASAP7 has no antenna rules, and ``check_antennas`` finds nothing.
+
+Fill, extraction and GDS
+------------------------
+
+Every gap in the rows is filled with FILLER and FILLERxp5 cells of the three thresholds, and the taps stay.
+The stage writes its database, DEF and netlist before it extracts, because extraction drops the router's
+patches. The SPEF is read into both corners for the final timing.
+
+The GDS is merged by KLayout from the filled DEF and the kit's cell layouts, with a run-time copy of the
+kit's technology file that names every LEF by its full path. The kit has no layout for the fakeram macros,
+so they stay empty cells, and sign-off takes them as black boxes at their LEF pins.
+
+The static drop is estimated at the typical corner (0.70 V) with the tool's default activity, the
+specification's macro powers and sources along every M6 supply pin, 2.7 um apart. The estimate fails above
+1.0% on either rail. It was seen to fail with the limit set to 0.5%.
+
+.. list-table:: Static drop estimate of the routed partition (27.7 mW in all)
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of 0.70 V
+   * - VDD
+     - 5.2 mV (beside the clock buffer of ``u_tag2``)
+     - 0.74%
+   * - VSS
+     - 4.8 mV (at ``u_data1``)
+     - 0.68%
+
+Hand-off views
+--------------
+
+.. list-table:: Views in ``build/icache_bank/views/`` and beside the databases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``icache_bank.lef``
+     - the abstract: every layer in use obstructed over the frame, the signal pins, and the supply pins on
+       the M6 groups
+   * - ``icache_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing view of each corner
+   * - ``func.sdc``, ``scan.sdc``
+     - the copies of the constraints that the timing views are made from
+   * - ``../8_fill.v``, ``../8_fill.spef``, ``../icache_bank.gds``
+     - the final netlist, its parasitics and the GDS
+
+Each timing view is written in a session of its own with only that corner's libraries and the extracted
+parasitics. With several corners loaded, the fast view gets the slow clock-to-output and hides hold misses at
+the top. The constraints are read without their ``set_driving_cell`` lines, because the driver of the clock
+port would be counted into every arc. The abstract fails unless both supply nets have pins on M6, which was
+seen on a copy with the VDD pin renamed. The clock-to-output of ``rsp_n_data[0]`` is 448 ps in the slow view
+and 242 ps in the fast one, with the tree's insertion included.
+
+Back-end results
+----------------
+
+.. list-table:: Partition by stage (setup at the slow corner, hold at the fast corner, 4 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup
+     - Total negative
+     - Worst hold
+     - Cell area with macros
+     - Other
+     - Run time
+   * - Placement (ideal clocks)
+     - +1.2 ps
+     - 0
+     - +21.5 ps (slow)
+     - 7,290 um2 (63%)
+     -
+     - 10 s
+   * - Clock tree
+     - 0.0 ps
+     - 0
+     - +10.0 ps
+     - 7,785 um2 (68%)
+     - 441 tree buffers, 4,849 hold buffers
+     - 41 s
+   * - Global route
+     - -4.2 ps
+     - -4.2 ps
+     - +9.8 ps
+     - 7,865 um2 (68%)
+     - overflow of 2 tracks
+     - 27 s
+   * - Detailed route (extracted)
+     - +7.0 ps
+     - 0
+     - +10.1 ps
+     - 7,912 um2 (69%)
+     - no router violation
+     - 27 s
+   * - Fill (extracted)
+     - +7.0 ps
+     - 0
+     - +10.1 ps
+     - 7,912 um2 (69%)
+     -
+     - 7 s
+
+The GDS takes 8 s, each timing view about 14 s and a whole sign-off run 15 minutes.
+
+.. list-table:: Sign-off of the routed partition
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func (SS, TT, FF)
+     - +29.5, +60.0, +70.3 ps
+   * - Hold slack, func (SS, TT, FF)
+     - +31.4, +18.1, +9.5 ps
+   * - Mean clock arrival (SS, TT, FF)
+     - 205, 149, 117 ps
+   * - Clock skew, port register from the mean, clock slew at TT
+     - 64 ps, 42 ps (limit 58.8 ps), 31 ps (limit 60 ps)
+   * - Cell area, utilization (cells, taps and macros over the core)
+     - 4,793 um2, 68.7%
+   * - Signal wire, vias
+     - 225,111 um, 314,073
+   * - Router and DRC markers
+     - 0 and 0 (18,263 stock markers)
+
+Placement, grid, routing, LVS, DRC, equivalence, structure, crossings and every timing check pass. The
+checks that run the testbench (bench, gate simulation, coverage, mutants, power and drop) could not run
+because the testbench did not build, so sign-off has no figure for the static drop, and the estimate above
+stands in for it.
+
 Top level
 ---------
 
@@ -733,6 +960,175 @@ The check was seen to fail on a copy of the placed DEF with the west data macro 
 equivalence check was seen to fail (exit 1) on a copy of the placed netlist with one AND2 turned into an
 OR2. A constraint naming a port that does not exist stopped both synthesis and the floorplan, and an SDC
 without the output delays of the miss port stopped placement on its unconstrained endpoints.
+
+Own checks
+----------
+
+The sign-off tool judges each level in a run of its own. The checks in ``scripts/checks/`` measure what it
+does not: the scan chains, timing and the ``gpu_clk`` tree over both levels, the SLVT share, the drop where
+the levels stack, the partition's utilization and channels, and the DFM rules in the routed layout. Each has
+a make target in ``signoff.mk`` and writes ``build/checks/CHECK/result.txt`` with one line per item:
+
+.. code-block:: text
+
+   FAIL icache:clock_tree SS/skew: 149.5 ps (at most 100) over 32898 sinks, 26 of them macros, ...
+
+The second word is the key under which a miss can be listed in ``signoff/pending``. A check whose input is
+missing, whose tool stops or whose run exceeds an hour writes a failing ``run`` item, never a pass. The
+checks read the final netlists and parasitics that sign-off wrote (``build/signoff/LEVEL/layout/final.v``
+and ``parasitics/CORNER.spef``) and the routed databases (``build/LEVEL/8_fill.odb``). With
+``CHECK_SOURCE=flow`` they read the flow's own ``8_fill.v`` and ``8_fill.spef`` instead. Fill, tap and decap
+cells are removed from the netlists first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Target
+     - Keys
+     - Bar
+   * - ``check-scan-shift``
+     - ``LEVEL:scan_shift``
+     - a pattern leaves every chain of each level intact, and ``scan_en`` keeps each value for two
+       ``gpu_clk`` cycles around every change
+   * - ``check-flat-timing``
+     - ``icache:flat_timing``
+     - no negative setup or hold slack, and every loaded net annotated, in ``func`` and ``shift`` at SS and FF
+   * - ``check-clock-tree``
+     - ``icache:clock_tree``
+     - ``gpu_clk`` skew at most 100 ps and insertion delay at most 600 ps at SS, TT and FF
+   * - ``check-slvt``
+     - ``LEVEL:slvt_share``
+     - at most 32% of the logic cells of each level are SLVT
+   * - ``check-ir-stack``
+     - ``icache:ir_stack``
+     - the top's drop at each partition plus the partition's own drop is at most 2.5% on each rail
+   * - ``check-floorplan``
+     - ``icache_bank:utilization``, ``icache:channels``
+     - placed partition within 50% to 60%, channels between partitions at most 12 um
+   * - ``check-dfm``
+     - ``LEVEL:dfm``
+     - no violation of the three DFM rules in either level or in the die
+
+``make checks`` runs all seven and lists each result in ``build/checks/checks.txt``. ``make check-faults``
+runs each check once on a bad input and passes only if every one fails on the item expected.
+
+Scan shift
+~~~~~~~~~~
+
+``scan_chains.py`` traces each chain in the netlist from ``scan_in[c]`` through the SI pins to
+``scan_out[c]``. Buffers and inverters are followed, and the top's chains are followed through the
+partitions' ports. The trace fails on a chain that breaks, forks, passes a flop twice, ends on another port
+or takes flops of two clocks. Every SDFH inverts (QN only), and the inverters on the way are counted too, so
+the parity of each chain comes from the netlist and not from the plan.
+
+The testbench ``tb/scan/scan_tb.sv`` runs the netlist in the four-state simulator with cell models written
+from the slow-corner Liberty (``cell_models.py``). The clock gate's model is written by hand, since Liberty
+gives its latch as a state table. Both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
+A random pattern of 64 bits is shifted through every chain and compared at ``scan_out`` after exactly the
+traced length. ``scan_en`` then drops for a capture window of two cycles, and a second pattern unloads the
+chains. The assertion ``enable_held`` fails if ``scan_en`` changes without having held its value for the
+two ``gpu_clk`` cycles before, or keeps the new value for less than two. The two-cycle path from
+``scan_en`` in the functional SDC is valid only under this condition.
+
+Flat timing and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are read as one design: the partition's netlist and the top's, linked at ``icache``, with the
+top's parasitics and the partition's read once for each instance (``read_spef -path``). Each corner and mode
+runs in a session of its own with that corner's Liberty and the committed SDC of the mode. The SDC sets
+its port budgets from the mean clock arrival, which in the flat design includes the partitions' registers,
+so the port slack differs from that of the top's own run.
+
+Skew is the spread of the ``gpu_clk`` arrivals over every register clock pin and macro clock pin of both
+levels, taken over the late arrivals and over the early arrivals, whichever is wider. Clock gates pass the
+clock on and are not sinks. Insertion delay is the latest late arrival, from the clock port with its driving
+cell. ``arrival_CORNER.tsv`` lists every sink.
+
+SLVT share and stacked drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SLVT share counts the cells of each level's netlist that end in ``_SL``, fill and taps aside. The
+top's count leaves out the partitions, which are counted at their own level.
+
+Sign-off judges the drop of each level against its share (1.0% and 1.5%). ``ir_stack.py`` reads both runs'
+``ir`` items and the top's voltage file, takes the worst drop of the top's grid at each partition's pins,
+adds the partition's own worst drop on the same rail, and holds the sum to the 2.5% of the rail. The supply
+is read from the top's figures. The check cannot run until both sign-off runs have an ``ir`` result.
+
+Utilization and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as in the floorplan: standard cells with one site of padding on each side where they
+have five or more signal pins, over the core less the macros. The sizing target is 52%, and the placed
+partition is held to 52% less 2 or plus 8 points. The routed figure is printed as a note, since the tree and
+the hold buffers add to it after sizing. The channels are the gaps between neighbouring partitions in the
+top's routed database.
+
+DFM rules
+~~~~~~~~~
+
+``dfm.tcl`` reads each routed database and ``dfm_report.py`` writes the compliance report,
+``build/checks/dfm/dfm.rst``, with the count of each rule for the partition, the top and the die, and the
+places of the violations in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Rule
+     - As checked
+   * - Reserved tracks
+     - No wire, via landing, special wire, pin or fill on M6 or M7 overlaps the width of a reserved track.
+       The tracks are taken from the die's own track grid: index 0 is the die's first track, and every fifth
+       M6 and every fourth M7 track is reserved. The partition's shapes are mapped into the die at each of
+       its four placements.
+   * - Clock trunk
+     - Trunk nets are traced from each clock port through buffers and inverters. A net that drives any flop,
+       macro or clock gate is a leaf, and the trunk stops there. At the top a net into a partition's clock pin
+       is still trunk. Trunk wires must lie on M6 and M7 at the top and on M5 and M6 in the partition. A
+       segment on another layer passes only as pin access, inside 1 um of a pin of its own net.
+   * - Padding
+     - Every placed cell with five or more signal pins has a free site on each side in its row. Fill cells
+       count as free, taps and every other cell do not.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` builds the partition to its GDS and hand-off views (``icache_bank-gds``,
+``icache_bank-views``), runs ``signoff run signoff/icache_bank.toml``, builds the top to its GDS
+(``icache-partition-views``, ``icache-gds``), runs ``signoff run signoff/icache.toml``, each with its own
+``--out`` under ``build/signoff/``, and then ``make checks``. It passes only if both runs end in
+``SIGNOFF PASS`` and every own check passes. ``build/checks/signoff.txt`` holds the verdicts. From a clean
+checkout the whole run takes hours and is not part of CI.
+
+Bad inputs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case in ``tests/cases/``
+     - Failing item
+   * - ``scan_se_tied_low.sed``
+     - SE of the partition's first scan flop tied low: ``icache_bank:scan_shift chain0``
+   * - ``scan_short_capture.args``
+     - capture window of one cycle: ``icache_bank:scan_shift enable_held``
+   * - ``flat_timing_uncertainty.sdc``
+     - 300 ps of setup uncertainty on ``gpu_clk``: ``icache:flat_timing func/SS/setup``
+   * - ``clock_tree_late_leaf.tcl``
+     - a leaf buffer in ``u_bank0`` made 150 ps slower: ``icache:clock_tree SS/insertion``
+   * - ``slvt_all_slvt.sed``
+     - every RVT and LVT cell renamed to SLVT: ``icache_bank:slvt_share``
+   * - ``ir_stack/``
+     - a partition at 1.3% under a top that drops 1.3% at ``u_bank3``: ``icache:ir_stack VDD/u_bank3``
+   * - ``floorplan_moved_partition.tcl``
+     - ``u_bank1`` moved 6.912 um east and 2,000 cells added to the placed partition:
+       ``icache:channels u_bank0-u_bank1``, ``icache_bank:utilization placed``
+   * - ``dfm_violations.tcl``
+     - an M6 strap on a reserved track and a tap against a scan flop in the partition:
+       ``icache_bank:dfm reserved_tracks``, ``icache_bank:dfm padding``
 
 Not yet covered
 ---------------

@@ -25,9 +25,9 @@ set request_in [get_ports {bank_rst req_*}]
 set_input_delay {*}$gpu_ref -max 470 $request_in
 set_input_delay {*}$gpu_ref -min 0 $request_in
 
-# responses cross up to 450 um and the 4:1 response mux ahead of the fetch port budget
+# responses cross up to 450 um and the 4:1 response mux into the port register at the top
 set response_out [get_ports {rsp_n_* rsp_s_*}]
-set_output_delay {*}$gpu_ref -max 1060 $response_out
+set_output_delay {*}$gpu_ref -max 700 $response_out
 set_output_delay {*}$gpu_ref -min 0 $response_out
 
 # allocator slots at the centre

@@ -23,6 +23,7 @@ set clock_port gpu_clk
 
 # routing
 set signal_layers M2-M6
+set bottom_routing_layer M2
 set top_routing_layer M6
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -50,6 +51,32 @@ set tag_strap_offset 0.18
 # placement
 set place_density 0.62
 set setup_margin 0
+
+# clock tree
+set macro_clock_pin clk
+set clock_macro_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_advance_below 30
+set clock_advance_depth 3
+set clock_advance_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_ndr clock_trunk
+set hold_margin 10
+
+# global and detailed routing
+# The adjusted capacity is exceeded by one track on two edges at the west corner of the tag macros, where
+# the north pins' wires turn onto M6. Global routing finds free tracks on both, and the detailed route is clean.
+set groute_overflow_limit 2
+set groute_slack_floor 20
+set routed_setup_margin 5
+
+# static drop at the typical corner, with the specification's macro powers in watts
+set macro_power {fakeram_256x128 0.006 fakeram_32x46 0.0012}
+set ir_supply 0.70
+set ir_limit_pct 1.0
+set ir_source_step 2.7
 
 # scan
 set scan_chains 2

@@ -1,0 +1,21 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/dfm.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/corners.tcl
+
+open_built 6_groute
+clock_trunk_layers
+run_hook route
+
+detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+  -output_drc $build/reports/7_route.drc.rpt
+pad_cells
+run_hook routed
+check_antennas -report_file $build/reports/7_route.antenna.rpt
+
+save_stage 7_route
+
+extract_corners 7_route
+report_stage 7_route
+report_corners 7_route
