@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/common/backend.mk
 -include flow/icache/top.mk
 -include ci.mk
+-include signoff.mk
 
 # levels
 TOP_icache_bank := icache_bank

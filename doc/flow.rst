@@ -1112,7 +1112,7 @@ Bad inputs
    * - Case in ``tests/cases/``
      - Failing item
    * - ``scan_se_tied_low.sed``
-     - SE of the partition's first scan flop tied low: ``icache_bank:scan_shift chain0``
+     - SE of the partition's first scan flop tied low: the chain of ``icache_bank`` that holds it
    * - ``scan_short_capture.args``
      - capture window of one cycle: ``icache_bank:scan_shift enable_held``
    * - ``flat_timing_uncertainty.sdc``
