@@ -215,8 +215,12 @@ its bank is busy, and one port's waiting never holds another port's request.
 
 Responses to fetches from the same core that hit return in the order in which
 the allocator granted them, which is not always the order of transfer, since
-each port's buffer is issued per bank. No ordering holds between a hit and a
-miss.
+each port's buffer is issued per bank. A hit is answered exactly seven cycles
+after its grant. No ordering holds between a hit and a miss.
+
+The cache is virtually tagged, so a fetch that hits needs no translation: a
+line of an ASID stays readable while it is cached, even when no context slot
+holds the ASID any longer. Only a miss is translated.
 
 Allocation
 ----------
@@ -287,7 +291,12 @@ A fetch that misses is held by its bank in a miss status register (MSHR) file of
 reserved for its line from allocation until the last waiting fetch has been
 answered, and the way's old line is invalidated before the L2 read is issued.
 A miss to a line that already has an entry joins it as a target and sends no
-second read. The translation unit translates a new entry's line by its 16-entry
+second read. The reserved way is an invalid way of the set if there is one,
+else the way that a 3-bit tree pseudo-LRU names if no entry holds it, else the
+lowest way that no entry holds. A hit and an allocation each make their way
+the most recently used. The TLB replaces its entries in round-robin order, and
+neither the TLB nor the walk cache ever holds an entry that is not valid, nor
+the TLB a page that is not executable. The translation unit translates a new entry's line by its 16-entry
 TLB or, on a TLB miss, by one of two page walkers, and the L2 read is then
 issued. When the line's four beats have been written, each waiting fetch is
 answered from the bank's store, as a replay. A miss waiting on a walk never
@@ -348,6 +357,8 @@ Outcomes where requests meet
        flag. ``STATUS.L2_ERROR`` and ``IRQ_STATUS.L2_ERROR`` are set.
    * - An L2 error on a walk read
      - The walk faults with cause 2 at its level and is parked.
+       ``STATUS.L2_ERROR`` and ``IRQ_STATUS.L2_ERROR`` are set as for a line
+       beat.
    * - ASID invalidation with fills and walks of that ASID in flight
      - Every line, TLB entry and walk-cache entry of the ASID is invalid when
        ``STATUS.INV_BUSY`` falls. Fills and walks of the ASID that started before
@@ -370,8 +381,9 @@ Outcomes where requests meet
 Replay queue
 ------------
 
-The queue holds up to 32 parked faults. Entry ``q`` holds VA[39:6], the ASID,
-the cause and the level of the table read that failed. A later miss to a parked
+The queue holds up to 32 parked faults. A fault takes the lowest free entry.
+Entry ``q`` holds VA[39:6], the ASID, the cause and the level of the table
+read that failed. A later miss to a parked
 line walks again and, if it faults, takes another entry. The driver reads the
 entry, mends the table, and writes ``REPLAY_CMD`` to replay or abort it.
 
@@ -456,7 +468,11 @@ both with an OKAY response. Write-one-to-clear bits are marked W1C.
      - 1:0 VA[39:38]; 9:2 ASID; 11:10 cause; 13:12 level; 31 valid
 
 When two context slots hold the same valid ASID, the lower slot is used. Reads of
-``QUEUE_ADDR`` and ``QUEUE_INFO`` of an invalid entry return zero.
+``QUEUE_ADDR`` and ``QUEUE_INFO`` of an invalid entry return zero. A write to
+``INV_CMD`` or a context slot completes only once the invalidation has
+started, so a read of ``STATUS`` after it shows ``INV_BUSY`` high until the
+invalidation ends. ``ahb_irq`` follows a change of ``IRQ_STATUS`` or
+``IRQ_ENABLE`` within six ``fab_clk`` cycles.
 
 Every register access crosses to ``gpu_clk`` by a four-phase handshake, so each
 AHB transfer takes several ``fab_clk`` cycles with ``ahb_hreadyout`` low. Only
@@ -482,23 +498,26 @@ own clock by the block.
        flight are abandoned, parked faults are lost, and the registers and
        context slots return to their reset values. The AHB slave answers ERROR
        to every transfer from the moment the fabric side sees the reset until
-       the ``gpu_clk`` side is out of reset. A request on ``l2_req_valid`` can be
-       withdrawn in the first cycles of the reset, unaccepted.
+       the ``gpu_clk`` side is out of reset, including a transfer already in
+       its data phase. A request on ``l2_req_valid`` can be withdrawn
+       unaccepted in the first four cycles of the reset.
    * - ``gpu_rst_n`` released
-     - Four ``gpu_clk`` cycles later the initialization starts: every tag valid
-       bit and every walk-cache entry is written invalid, and for 256 cycles
-       ``l2_rsp_ready`` is high and every beat that arrives is discarded.
-       ``STATUS.INIT_BUSY`` is high meanwhile. ``fetch_req_ready`` and
-       ``l2_req_valid`` rise only when both have ended, and the first request
-       transferred in the cycle that ``fetch_req_ready`` rises is served
-       normally.
+     - From the fifth ``gpu_clk`` edge after the release the initialization
+       runs: every tag valid bit and every walk-cache entry is written invalid,
+       and for 256 cycles ``l2_rsp_ready`` is high and every beat that arrives
+       is discarded. ``STATUS.INIT_BUSY`` is high meanwhile.
+       ``fetch_req_ready`` rises in the cycle after both have ended, and
+       ``l2_req_valid`` may rise from then on. The first request transferred
+       in the cycle that ``fetch_req_ready`` rises is served normally.
    * - ``fab_rst_n`` asserted
      - Within four ``fab_clk`` cycles ``ahb_hreadyout`` is high and ``ahb_irq`` low. A register access that
        was crossing is abandoned: it has taken effect or not, and the
        ``gpu_clk`` side is left consistent. The cache keeps serving fetches.
    * - ``fab_rst_n`` released
-     - The slave accepts a transfer in the first ``fab_clk`` cycle after
-       release. If an abandoned access is still being cleared on the
-       ``gpu_clk`` side, that transfer waits with ``ahb_hreadyout`` low.
+     - The slave accepts a transfer in the first ``fab_clk`` cycle after the
+       ``fab_rst_n`` pin rises, although its own logic is released four cycles
+       later: the transfer waits with ``ahb_hreadyout`` low until it can be
+       served. It also waits while an abandoned access is still being cleared
+       on the ``gpu_clk`` side.
 
 The integration notes state what the L2 and the cores must do around a reset.
