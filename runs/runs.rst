@@ -48,6 +48,16 @@ the standard-cell area reported by the layout tool, without macros.
      - not run
      - 52,955
 
+   * - r04
+     - ``icache_bank``
+     - routed, filled, signed off
+     - +29.5 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 2 (global route)
+     - 0
+     - 4,793
+
 The records below give the cause and the fix of each run that decided
 something.
 
@@ -56,3 +66,4 @@ something.
    r01_icache_bank_place
    r02_icache_bank_place
    r03_icache_place
+   r04_icache_bank_route

@@ -15,6 +15,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
+# the walk cache is in the top's RTL, which the bench runs around the partition
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/icache_bank/func.sdc", "constraints/icache_bank/scan.sdc"]
