@@ -24,7 +24,8 @@ covers the finding.
      - A replay is a token matched by the allocator like a request, taking
        the bank's slot and the port's response slot, and it wins over new
        requests.
-     - ``review``, ``misses``; assertion of one response per port per cycle
+     - ``review``, ``misses``; the bench's check that every fetch is answered
+       exactly once
    * - R2
      - A fetch of the victim line reads a valid tag while the new line's
        beats overwrite its data.

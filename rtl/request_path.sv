@@ -130,12 +130,6 @@ module request_path (
       assign bank_fault = rsp_s_fault;
     end
 
-    // two banks answering one port in a cycle would lose a response, as there is no ready
-    always_ff @(posedge gpu_clk) begin
-      if (!rst)
-        assert ((bank_valid & (bank_valid - 4'd1)) == 4'd0);
-    end
-
     response_mux u_mux (
       .gpu_clk        (gpu_clk),
       .rst            (rst),
