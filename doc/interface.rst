@@ -291,10 +291,12 @@ A fetch that misses is held by its bank in a miss status register (MSHR) file of
 reserved for its line from allocation until the last waiting fetch has been
 answered, and the way's old line is invalidated before the L2 read is issued.
 A miss to a line that already has an entry joins it as a target and sends no
-second read. The reserved way is an invalid way of the set if there is one,
-else the way that a 3-bit tree pseudo-LRU names if no entry holds it, else the
-lowest way that no entry holds. A hit and an allocation each make their way
-the most recently used. The TLB replaces its entries in round-robin order, and
+second read. The reserved way is the lowest invalid way of the set that no
+entry holds if there is one, else the way that a 3-bit tree pseudo-LRU names if
+no entry holds it, else the lowest way that no entry holds. A hit of a new
+request and an allocation each make their way the most recently used; a replay
+does not. The TLB replaces its entries in round-robin order, with a pointer
+that neither an invalidation nor an entry's validity moves, and
 neither the TLB nor the walk cache ever holds an entry that is not valid, nor
 the TLB a page that is not executable. The translation unit translates a new entry's line by its 16-entry
 TLB or, on a TLB miss, by one of two page walkers, and the L2 read is then

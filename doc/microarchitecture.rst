@@ -479,7 +479,9 @@ cycle later. Ready rises one cycle after ``init_busy`` falls.
 ``slot_replay_credit`` is high in exactly the cycle in which ``req_valid`` and
 ``req_replay`` carry the token to the bank, and the bank may push again from
 the next cycle. A bank's tokens are replayed in the order they were pushed. On
-a replay the fields ``req_tag`` to ``req_id`` are zero, and on a new request
+a replay ``req_port`` carries the token's port, which the bank does not read,
+and the fields ``req_tag``, ``req_set``, ``req_block``, ``req_asid`` and
+``req_id`` are zero. On a new request
 ``req_target`` holds the head of the token queue and is ignored by the bank.
 
 Translation

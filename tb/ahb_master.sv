@@ -124,6 +124,33 @@ package ahb_master_pkg;
       lock.put(1);
     endtask
 
+    // back-to-back reads of one address
+    task automatic read_back_to_back(input bit [11:0] address, input int count, output bit error [$],
+                                     output bit [31:0] data [$]);
+      bit completed;
+      bit response_error;
+      lock.get(1);
+      error.delete();
+      data.delete();
+      @(negedge vif.fab_clk);
+      drive_address(1'b0, address, 3'd2);
+      wait_ready(completed, response_error);
+      for (int index = 0; index < count && completed; index++) begin
+        @(negedge vif.fab_clk);
+        if (index == count - 1)
+          drive_idle();
+        wait_ready(completed, response_error);
+        if (completed) begin
+          error.push_back(response_error);
+          data.push_back(vif.ahb_hrdata);
+          ahb_transfers++;
+        end
+      end
+      @(negedge vif.fab_clk);
+      drive_idle();
+      lock.put(1);
+    endtask
+
     task automatic read(input bit [11:0] address, output bit [31:0] data);
       bit error;
       bit abandoned;

@@ -866,6 +866,132 @@ package icache_bench_pkg;
       protocol_checks++;
       if (line_reads.size() != 0)
         fail($sformatf("%0d lines of a working set that fits the cache were read again", line_reads.size()));
+
+      invalidate(8'hA6);
+      replacement_order(root);
+      for (int bank = 0; bank < BANKS; bank += 3)
+        port_entries_with_victims(root, bank);
+      replay_after_wrap(root);
+    endtask
+
+    // Targets 54 and 55 of bank 0 become ready after every other target has been replayed or parked, so the
+    // replay pointer has passed them.
+    task automatic replay_after_wrap(bit [26:0] root);
+      bit [39:0] broken;
+      bit [39:0] walked;
+      bit [39:0] translated;
+      int        handled;
+
+      set_traffic(8, 0);
+      set_l2(100, 0, 3, 6, 3, 6);
+      translated = fresh_region();
+      map_region(root, translated);
+      walked = fresh_region();
+      map_region(root, walked);
+      send(0, 8'hA6, line_va(translated, 15, 1));
+      wait_idle();
+      broken = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+      broken_view = model.copy();
+
+      // targets 0 to 53 parked on one fault
+      l2_hold_walks = 1'b1;
+      for (int fetch = 0; fetch < 54; fetch++)
+        send(fetch / 8, 8'hA6, line_va(broken, 3, 0, fetch % 4));
+      wait_edges(120);
+      l2_hold_walks = 1'b0;
+      wait_queue_count(1);
+
+      // 54 and 55 on a held walk, 56 to 63 replayed
+      l2_hold_walks = 1'b1;
+      send(6, 8'hA6, line_va(walked, 4, 0));
+      send(6, 8'hA6, line_va(walked, 4, 0, 1));
+      wait_edges(30);
+      for (int fetch = 0; fetch < 8; fetch++)
+        send(7, 8'hA6, line_va(translated, 5 + fetch % 2, 0, fetch % 4));
+      wait_outstanding(56, 1000);
+      l2_hold_walks = 1'b0;
+      wait_outstanding(54, 3000);
+      service_queue(handled);
+      wait_idle(3000);
+      write_irq_status(2'b11);
+      $display("misses: targets replayed after the replay pointer wrapped");
+    endtask
+
+    // eight lines of each set in random order, one fetch per set at a time, from empty sets
+    task automatic replacement_order(bit [26:0] root);
+      int             banks [10] = '{0, 0, 0, 0, 1, 1, 2, 2, 3, 3};
+      int             sets [10] = '{17, 5, 4, 28, 9, 22, 17, 26, 30, 11};
+      bit [39:0]      lines [10][8];
+      set_replacement sets_seen [10];
+      int             chosen [10];
+      int             earlier_reads [10];
+      int             reads;
+      string          outcome [2] = '{"hit", "missed"};
+
+      set_traffic(8, 0);
+      set_l2(100, 0, 2, 4, 2, 4);
+      for (int line = 0; line < 8; line++) begin
+        bit [39:0] region;
+        region = fresh_region();
+        map_region(root, region);
+        foreach (sets[i])
+          lines[i][line] = line_va(region, sets[i], banks[i]);
+      end
+      foreach (sets_seen[i])
+        sets_seen[i] = new();
+
+      for (int step = 0; step < 32; step++) begin
+        foreach (sets[i]) begin
+          chosen[i] = (step < 4) ? step : $urandom_range(0, 7);
+          earlier_reads[i] = reads_of_line(8'hA6, lines[i][chosen[i]]);
+          send(i % PORTS, 8'hA6, lines[i][chosen[i]] + any_block());
+        end
+        wait_idle();
+        foreach (sets[i]) begin
+          reads = reads_of_line(8'hA6, lines[i][chosen[i]]) - earlier_reads[i];
+          protocol_checks++;
+          if (reads > 1)
+            fail($sformatf("line %010h read %0d times for one fetch", lines[i][chosen[i]], reads));
+          else if (sets_seen[i].candidates.size() > 0 && sets_seen[i].access(chosen[i], reads == 0) == 0)
+            fail($sformatf("bank %0d set %0d: fetch %0d of line %0d %s, which no way choice allows", banks[i], sets[i],
+                           step, chosen[i], outcome[reads]));
+        end
+      end
+      $display("misses: replacement order in ten sets, 32 fetches each");
+    endtask
+
+    // own line entries of a bank, each over a valid way
+    task automatic port_entries_with_victims(bit [26:0] root, int bank);
+      bit [39:0] regions [2];
+      bit [39:0] lines [$];
+
+      set_traffic(8, 0);
+      set_l2(100, 0, 3, 6, 3, 6);
+      for (int way = 0; way < 4; way++) begin
+        bit [39:0] region;
+        region = fresh_region();
+        map_region(root, region);
+        for (int set = 0; set < 8; set++)
+          lines.push_back(line_va(region, set, bank));
+      end
+      warm(8'hA6, lines);
+
+      foreach (regions[i]) begin
+        regions[i] = fresh_region();
+        map_region(root, regions[i]);
+      end
+      // the second round comes one port at a time from the top, so each victim write waits alone
+      l2_hold_walks = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        send(port, 8'hA6, line_va(regions[0], port, bank, port % 4));
+      wait_edges(60);
+      for (int port = PORTS - 1; port >= 0; port--) begin
+        send(port, 8'hA6, line_va(regions[1], port, bank, port % 4));
+        wait_edges(16);
+      end
+      l2_hold_walks = 1'b0;
+      wait_idle(3000);
+      $display("misses: every line entry of bank %0d allocated over valid ways", bank);
     endtask
 
     function automatic void target_pool_from(bit [39:0] lines [$], bit [7:0] asid);
@@ -971,6 +1097,24 @@ package icache_bench_pkg;
       if (table_reads.size() != 0)
         fail($sformatf("%0d table reads for sixteen pages whose translations were just made", table_reads.size()));
 
+      tlb_round_robin(root);
+
+      // the L2 is slow to take requests, so the table reads of both walkers queue
+      traffic_pool.delete();
+      for (int index = 0; index < 12; index++) begin
+        region_t target;
+        target.asid = 8'hC3;
+        target.region = fresh_region();
+        map_region(root, target.region);
+        traffic_pool.push_back(target);
+      end
+      set_l2(12, 0, 5, 10, 5, 10);
+      set_traffic(4, 0);
+      traffic_on = 1'b1;
+      wait_edges(150);
+      traffic_on = 1'b0;
+      wait_idle();
+
       // one walk per page
       set_l2(75, 0, 5, 20, 40, 60);
       for (int trial = 0; trial < 2; trial++) begin
@@ -990,6 +1134,47 @@ package icache_bench_pkg;
       send(3, 8'hC3, line_va(region, 13, 2));
       wait_idle();
       check_walk_reads(root, region, "page missed after its ASID was invalidated");
+    endtask
+
+    // round robin keeps the sixteen pages written last. each round fetches from the oldest of them, which must
+    // not walk, together with a new page whose walk ends well after that lookup.
+    task automatic tlb_round_robin(bit [26:0] root);
+      bit [39:0] base;
+      bit [39:0] pages [$];
+      bit [35:0] block;
+      int        reads;
+
+      set_traffic(8, 0);
+      set_l2(100, 0, 3, 5, 3, 5);
+      base = fresh_region();
+      for (int page = 0; page < 32; page++) begin
+        pages.push_back({base[39:21], 9'(page), 12'h000});
+        model.memory.map_page(root, pages[page], model.memory.new_page());
+      end
+      for (int page = 0; page < 16; page++) begin
+        send(page % PORTS, 8'hC3, pages[page]);
+        wait_idle();
+      end
+
+      for (int page = 16; page < 32; page++) begin
+        block = model.memory.entry_block(root, pages[page - 16], 3);
+        reads = table_reads.exists(block) ? table_reads[block] : 0;
+        send(0, 8'hC3, pages[page - 16] + 40'h040);
+        send(1, 8'hC3, pages[page]);
+        wait_idle();
+        protocol_checks++;
+        if ((table_reads.exists(block) ? table_reads[block] : 0) != reads)
+          fail($sformatf("page %010h walked again with fifteen newer pages in the TLB", pages[page - 16]));
+      end
+
+      // the page replaced last
+      reads = table_read_count();
+      send(0, 8'hC3, pages[15] + 40'h080);
+      wait_idle();
+      protocol_checks++;
+      if (table_read_count() == reads)
+        fail($sformatf("page %010h still translated after sixteen newer pages", pages[15]));
+      $display("walks: TLB replacement in round-robin order over 32 pages");
     endtask
 
     task automatic check_walk_reads(bit [26:0] root, bit [39:0] va, string what);
@@ -1386,34 +1571,44 @@ package icache_bench_pkg;
       wait_edges(100);
 
       // A bank busy with fill beats sweeps late. Its lines of the remapped region are fetched as soon as
-      // INV_BUSY is seen low.
+      // INV_BUSY is seen low, and the other ASID's lines filled meanwhile must stay.
       traffic_on = 1'b0;
       wait_idle();
-      other_region = fresh_region();
-      map_region(other_root, other_region);
-      lines.delete();
-      other_lines.delete();
-      for (int set = 0; set < 32; set++) begin
-        lines.push_back(line_va(regions[0], set, 2));
-        other_lines.push_back(line_va(other_region, set, 2));
+      for (int bank = 2; bank >= 0; bank -= 2) begin
+        other_region = fresh_region();
+        map_region(other_root, other_region);
+        lines.delete();
+        other_lines.delete();
+        for (int set = 0; set < 32; set++) begin
+          lines.push_back(line_va(regions[0], set, bank));
+          other_lines.push_back(line_va(other_region, set, bank));
+        end
+        set_l2(100, 0, 5, 8, 5, 8);
+        warm(8'h3A, lines);
+        clear_read_counts();
+        l2_hold_lines = 1'b1;
+        send_lines(8'hE5, other_lines);
+        wait_edges(80);
+        open_window();
+        model.memory.map_page(second_root, regions[0], model.memory.new_page());
+        model.memory.map_page(second_root, regions[0] + 40'h1000, model.memory.new_page());
+        widen_outstanding();
+        l2_in_order = 1'b1;
+        ahb.write(REG_INV_CMD, 32'h3A);
+        l2_hold_lines = 1'b0;
+        wait_invalidation();
+        close_window();
+        send_lines(8'h3A, lines);
+        wait_idle();
+        l2_in_order = 1'b0;
+        warm(8'hE5, other_lines);
+        foreach (other_lines[i]) begin
+          protocol_checks++;
+          if (reads_of_line(8'hE5, other_lines[i]) != 1)
+            fail($sformatf("line %010h of ASID E5 read %0d times around an invalidation of ASID 3A", other_lines[i],
+                           reads_of_line(8'hE5, other_lines[i])));
+        end
       end
-      set_l2(100, 0, 5, 8, 5, 8);
-      warm(8'h3A, lines);
-      l2_hold_lines = 1'b1;
-      send_lines(8'hE5, other_lines);
-      wait_edges(80);
-      open_window();
-      model.memory.map_page(second_root, regions[0], model.memory.new_page());
-      model.memory.map_page(second_root, regions[0] + 40'h1000, model.memory.new_page());
-      widen_outstanding();
-      l2_in_order = 1'b1;
-      ahb.write(REG_INV_CMD, 32'h3A);
-      l2_hold_lines = 1'b0;
-      wait_invalidation();
-      close_window();
-      send_lines(8'h3A, lines);
-      wait_idle();
-      l2_in_order = 1'b0;
     endtask
 
     // gpu_clk reset
@@ -1484,6 +1679,64 @@ package icache_bench_pkg;
       traffic_on = 1'b0;
       wait_idle();
       stop_service();
+
+      // register reads back to back across a reset
+      reads_across_gpu_reset();
+    endtask
+
+    // back-to-back reads leave the slave no idle cycle, so the read cut off by the reset must not block the rest
+    task automatic reads_across_gpu_reset();
+      bit        error [$];
+      bit [31:0] data [$];
+      int        errors_seen;
+      int        last_error;
+      bit        was_ready;
+
+      stop_service();
+      fork
+        ahb.read_back_to_back(REG_ID, 40, error, data);
+        begin
+          repeat (16) @(negedge vif.fab_clk);
+          was_ready = 1'b0;
+          forever begin
+            @(negedge vif.fab_clk);
+            #0.001;
+            if (was_ready && vif.ahb_hreadyout === 1'b0)
+              break;
+            was_ready = (vif.ahb_hreadyout === 1'b1);
+          end
+          @(negedge vif.fab_clk);
+          #0.4;
+          vif.gpu_rst_n = 1'b0;
+          model.clear_contexts();
+          broken_view = model.copy();
+          repeat (12) @(negedge vif.gpu_clk);
+          vif.gpu_rst_n = 1'b1;
+        end
+      join
+
+      errors_seen = 0;
+      last_error = -1;
+      foreach (error[i]) begin
+        register_checks++;
+        if (error[i]) begin
+          if (last_error >= 0 && last_error != i - 1)
+            fail($sformatf("read %0d of a back-to-back stream answered ERROR after an OKAY that followed the gpu_clk reset", i));
+          errors_seen++;
+          last_error = i;
+        end else if (data[i] !== ID_VALUE) begin
+          fail($sformatf("read %0d of a back-to-back stream returned %08h", i, data[i]));
+        end
+      end
+      if (error.size() != 40)
+        fail($sformatf("%0d of 40 back-to-back reads completed", error.size()));
+      else if (errors_seen == 0)
+        fail("no read answered ERROR across the gpu_clk reset");
+      else if (last_error >= 30)
+        fail($sformatf("back-to-back read %0d of 40 still answered ERROR after the gpu_clk reset", last_error));
+      $display("reset: %0d of 40 back-to-back reads across the gpu_clk reset answered ERROR", errors_seen);
+      wait_ready();
+      check_reset_registers(1'b0, 15);
     endtask
 
     // reset with fetches waiting

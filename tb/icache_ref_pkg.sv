@@ -343,6 +343,81 @@ package icache_ref_pkg;
     endfunction
   endclass
 
+  // replacement in one set of one bank
+  // a new line may take any invalid way, so every choice is kept as a candidate until a hit or a miss disagrees
+  // with it. the tree holds the half to replace next and the way to replace next in each half.
+  class set_candidate;
+    int line [4];
+    int next_half;
+    int next_way [2];
+
+    function new();
+      foreach (line[way])
+        line[way] = -1;
+      next_half = 0;
+      next_way = '{0, 2};
+    endfunction
+
+    function set_candidate copy();
+      set_candidate other = new();
+      other.line = line;
+      other.next_half = next_half;
+      other.next_way = next_way;
+      return other;
+    endfunction
+
+    function void touch(int way);
+      next_half = 1 - way / 2;
+      next_way[way / 2] = way ^ 1;
+    endfunction
+
+    function int find(int wanted);
+      foreach (line[way])
+        if (line[way] == wanted)
+          return way;
+      return -1;
+    endfunction
+  endclass
+
+  class set_replacement;
+    set_candidate candidates [$];
+
+    function new();
+      set_candidate empty = new();
+      candidates.push_back(empty);
+    endfunction
+
+    // a fetch seen to hit or miss while no other line entry of the set is in flight
+    function int access(int wanted, bit hit);
+      set_candidate kept [$];
+      foreach (candidates[i]) begin
+        set_candidate current = candidates[i];
+        int way = current.find(wanted);
+        if ((way >= 0) != hit)
+          continue;
+        if (hit) begin
+          current.touch(way);
+          kept.push_back(current);
+        end else if (current.find(-1) >= 0) begin
+          foreach (current.line[free])
+            if (current.line[free] < 0) begin
+              set_candidate choice = current.copy();
+              choice.line[free] = wanted;
+              choice.touch(free);
+              kept.push_back(choice);
+            end
+        end else begin
+          way = current.next_way[current.next_half];
+          current.line[way] = wanted;
+          current.touch(way);
+          kept.push_back(current);
+        end
+      end
+      candidates = kept;
+      return candidates.size();
+    endfunction
+  endclass
+
   // fetch in flight
   class fetch_record;
     int        port;
