@@ -646,13 +646,16 @@ which the placement stage sources when a level has one.
 Partition views
 ~~~~~~~~~~~~~~~
 
-The top reads the partition through views written from the partition's placed database
-(``PARTITION_SOURCE`` in ``flow/icache/top.mk``) by ``flow/icache/views.tcl`` into ``build/icache/partition/``.
-The abstract obstructs M1 to M6 over the whole frame and keeps the signal pins and the M6 supply pins. The
-timing views are written for the slow, typical and fast corners, each in a session of its own with only
-that corner's libraries, from the partition's SDC with the ``set_driving_cell`` lines removed. Each session
-also records the partition's Liberty power at its corner, which the drop analysis of the top takes for
-every copy. The views are estimates while they come from a placed partition with ideal clocks.
+The top reads the partition's routed hand-off views (its abstract, its timing views at SS, TT and FF, and
+its stream), which ``flow/icache/top.mk`` copies as one set into ``build/icache/partition/``. The copy keeps
+the top's layout, its stream and sign-off on the same partition while the partition's own flow goes on.
+With ``PARTITION_SOURCE=4_place`` the top reads views written from the partition's placed database by
+``flow/icache/views.tcl`` instead, which lets the top start before the partition is routed. Those are
+estimates with ideal clocks. The abstract obstructs M1 to M6 over the whole frame and keeps the signal pins
+and the M6 supply pins. The timing views are written for each corner in a session of its own with only
+that corner's libraries, from the partition's SDC with the ``set_driving_cell`` lines removed. The
+partition's Liberty power at each corner, which the drop analysis of the placed top takes for every copy,
+is read from the partition's database in the same way.
 
 .. list-table:: Make targets of the top beside the common ones
    :header-rows: 1
@@ -661,7 +664,7 @@ every copy. The views are estimates while they come from a placed partition with
    * - Target
      - Action
    * - ``icache-partition-views``
-     - the partition's abstract, its three timing views and its power
+     - the partition's abstract, its three timing views, its stream and its power
    * - ``icache-bands``
      - a global route of the placed top, with the wires across each band (``bands/overflow.rpt``)
    * - ``icache-drop``
@@ -936,6 +939,171 @@ no partition, through the wrong one or through one already used, and a partition
 supply pins. The top has no utilization target, so the check reports it only. The check was seen to fail
 on copies of the placed DEF with ``u_bank1`` moved 3.456 um east, one M7 blockage removed, a pin of port 0
 moved to x = 300 um, and the scan inputs of ``u_bank2`` and ``u_bank3`` swapped.
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's stages after placement run scripts of their own in ``flow/icache/`` (``cts.tcl``, ``groute.tcl``,
+``route.tcl``, ``fill.tcl``) with the procedures of ``flow/common/``. Every session reads the partition's own
+timing view at each corner, the slow view in the slow corner and the fast view in the fast corner.
+
+``gpu_clk`` reaches the four partitions through a trunk of its own (``trunk.tcl``), an H of BUFx12 cells: one
+3 um below the clock pin, one between each pair of partitions 12 um above their north edge, and one 2 um
+above each partition's clock pin. The tree builder then builds the registers' tree from the clock pin with
+the trunk's nets left out, and balances the registers against the trunk and the partitions' own insertion
+as their timing views give it. Built as one tree with the registers, the partitions hung five levels down
+and their clock pins were reached after 285 ps. With the 155 to 280 ps inside a partition that brought the
+die to 589 ps of insertion, and to 610 ps in a later run.
+
+The tree builder lines the registers up with the latest of the partitions' clock tree paths. That left the
+top's registers about 65 ps after the mean of the partitions' own, so two BUFx4 after each leaf of the trunk
+delay each partition by 60 ps (``clock_partition_delay``). The delay is added after the tree is built and
+before timing repair, which then sees the responses lose as much as the requests gain. The SRAM clock pins
+hang on the register tree as in the partition, and ``fab_clk`` has its own tree of 21 buffers for 104 sinks.
+
+The trunk rule of the partition (double spacing, here on M6 and M7) covers the trunk's nets. The nets into
+the partitions' clock pins reach a block, which the rule counts as a leaf, so they get the rule and the
+trunk's layers from ``partition_clock_rule``.
+
+.. list-table:: Clock arrival of ``gpu_clk`` over both levels (routed, late arrivals, 5% derates)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - Insertion delay, latest sink
+     - 526.8 ps
+     - 330.4 ps
+     - 600 ps
+   * - Skew over both levels
+     - 121.8 ps
+     - 86.2 ps
+     - 100 ps
+   * - Top's registers and macros
+     - 442.8 to 488.8 ps
+     - 268.3 to 305.3 ps
+     -
+   * - Registers and macros of the partitions
+     - 405.0 to 526.8 ps
+     - 244.2 to 330.4 ps
+     -
+
+The figures are measured as in the flat timing of both levels (see Flat timing and clock tree). The skew at
+the slow corner is the spread inside the partitions alone, from the output register ``u_slots.slot_busy``,
+which the partition clocks early, to the clock pins of its data macros. The top's registers lie inside that
+spread, so the skew over both levels comes down only with the partition's own.
+
+Long buses
+~~~~~~~~~~
+
+A bus bit is the tree of nets from its driver through the repeaters that placement gave it to its loads.
+``buses.tcl`` keeps every such tree of at most eight loads to upper layers by its span: M4 to M7 from
+150 um, which keeps it off M2 and M3, and M6 and M7 from 400 um. The responses of every bank reach all four
+port stages of their band, so nearly all of them span more than 400 um, and so do the translation results
+from the east end to ``u_bank0`` and ``u_bank1``. Nets shorter than 20 um stay free, so that a repeater
+beside its load needs no via stack. The ranges are given again in every routing session, and the nets
+behind new repeaters take them over.
+
+.. list-table:: Worst response and translation paths, slow corner
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Path
+     - First global route of the top
+     - Routed top
+   * - ``u_bank0`` response to the register of port 3
+     - -127.1 ps: 8 repeaters (674 ps) and 206 ps of wire
+     - met; the worst bank (``u_bank1``) leaves +193 ps, with 5 repeaters of BUFx2 to BUFx5 and 616 ps
+       from the partition pin to the register, 1.37 ps/um
+   * - Invalidation ASID from the east end to ``u_bank0``
+     - -128.5 ps: 7 repeaters (534 ps) and 212 ps of wire
+     - +322.5 ps: 6 repeaters, 328 ps
+
+On the placed top, with ideal clocks, the same response crossed ten BUFx2 at about 2 ps/um, mostly on M2
+and M4.
+
+The layout tool's repair also buffers nets over and into hardened blocks against switching neighbours,
+which no sign-off limit asks for. At the first global route of the top it added 26,577 buffers, which took
+the top to 64,437 cells. The top's stages turn it off, and the same repair then adds fewer than 100.
+
+Routing of the top
+~~~~~~~~~~~~~~~~~~
+
+Signal nets are routed on M2 to M7. Global routing takes a fifth off M6 and a quarter off M7 for the
+reserved tracks. Setup repair on the global routes aims 10 ps past zero. Aimed at zero, it left the stage
+21 ps short at a clock gate's enable, a path that the routed top then met. The stage fails on a worst
+setup slack below -20 ps and on an overflow of more than 10 tracks. The overflow that remains lies in the
+gcells that straddle the partitions' north edges near the centre, which keep only a few tracks above the
+blocks. The router finds free tracks on every one of them, and the detailed route has no violation. A full
+second route to clear them lost 23 ps of setup. After the detailed route, setup and hold are repaired on
+extracted wires as in the partition.
+
+Stream of the top
+~~~~~~~~~~~~~~~~~
+
+The filled DEF is streamed with the kit's cells, the partition left empty. ``merge_partition.py`` then copies
+the partition's own stream into that cell: its shapes and its instances, which name the kit's cells already
+in the stream. Read whole into the top's stream, the partition's file would add a second copy of every kit
+cell to the first. The partition's stream is copied with its views into ``build/icache/partition/``, so
+that the top's layout, its stream and sign-off see the same partition while the partition goes on.
+
+The picture ``images/8_fill.png`` shows the placement density under the macros and partitions, since at the
+strip's scale a cell is smaller than a pixel.
+
+.. list-table:: Back-end stages of the top (slow and fast corners, 5% derates, the macros' typical view)
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - Stage
+     - WNS
+     - TNS
+     - Hold, slow and fast
+     - Routing
+   * - ``4_place`` (ideal clocks)
+     - +92.2 ps
+     - 0
+     -
+     -
+   * - ``5_cts``
+     - +39.5 ps
+     - 0
+     - +21.8, +10.0 ps
+     -
+   * - ``6_groute``, first route
+     - -128.5 ps
+     - -4,362 ps
+     - +2.4, -16.2 ps
+     - 12 edges one track over
+   * - ``6_groute``
+     - +43.0 ps
+     - 0
+     - +29.0, +10.3 ps
+     - overflow of 3 tracks
+   * - ``7_route``, ``8_fill``
+     - +82.6 ps
+     - 0
+     - +33.6, +13.2 ps
+     - no router violation
+
+The routed top holds 48,322 cells besides fill and taps, of which 23,988 are buffers, in 6,354 um2, and
+6.4% of them are SLVT. The placed top had 40,601. The worst setup path of the routed top runs from the fill
+port's ``l2_req_ready`` to the address registers of the fill unit. From the floorplan to fill the stages
+take about five minutes on 6 threads, 96 s of them in detailed routing.
+
+.. list-table:: Make targets of the top's back end
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``icache-cts``, ``-groute``, ``-route``, ``-fill``
+     - ``5_cts`` to ``8_fill`` in ``build/icache/``, each a database and a DEF
+   * - ``icache-gds``
+     - ``icache.gds``, the top with the kit's cells and the partition's stream
+   * - ``icache-route-images``
+     - ``images/8_fill.png``, 960 px wide
 
 Checks
 ------

@@ -2,6 +2,11 @@ include = "signoff/icache.limits.toml"
 design = "designs/icache.json"
 patience = 4
 
+[files]
+synth = "build/icache/synth/icache.v"
+def = "build/icache/8_fill.def"
+gds = "build/icache/icache.gds"
+
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
@@ -17,7 +22,73 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "icache_bank"
 lef = "build/icache/partition/icache_bank.lef"
+gds = "build/icache/partition/icache_bank.gds"
 lib = { slow = "build/icache/partition/icache_bank_slow.lib", typical = "build/icache/partition/icache_bank_typical.lib", fast = "build/icache/partition/icache_bank_fast.lib" }
+
+# Inputs that the design reads in part, by its interface specification.
+[[allow]]
+what = "unread_input"
+names = ["fetch_req_vaddr[0]", "fetch_req_vaddr[1]", "fetch_req_vaddr[2]", "fetch_req_vaddr[3]",
+         "fetch_req_vaddr[40]", "fetch_req_vaddr[41]", "fetch_req_vaddr[42]", "fetch_req_vaddr[43]",
+         "fetch_req_vaddr[80]", "fetch_req_vaddr[81]", "fetch_req_vaddr[82]", "fetch_req_vaddr[83]",
+         "fetch_req_vaddr[120]", "fetch_req_vaddr[121]", "fetch_req_vaddr[122]", "fetch_req_vaddr[123]",
+         "fetch_req_vaddr[160]", "fetch_req_vaddr[161]", "fetch_req_vaddr[162]", "fetch_req_vaddr[163]",
+         "fetch_req_vaddr[200]", "fetch_req_vaddr[201]", "fetch_req_vaddr[202]", "fetch_req_vaddr[203]",
+         "fetch_req_vaddr[240]", "fetch_req_vaddr[241]", "fetch_req_vaddr[242]", "fetch_req_vaddr[243]",
+         "fetch_req_vaddr[280]", "fetch_req_vaddr[281]", "fetch_req_vaddr[282]", "fetch_req_vaddr[283]",
+         "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
+         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "A fetch reads a whole 16-byte block, so address bits 3:0 of each port are not read. Registers take word accesses only, so the byte address and the size are not read, and htrans[0] (SEQ against NONSEQ) changes nothing for a single-word slave. No register has a field in bits 30:27."
+
+# Crossings of the top, as the control group's handshake and the reset synchronizers build them.
+[[crossing]]
+scheme = "reset"
+from = ["gpu_rst_n"]
+to = ["u_gpu_reset.release_stage", "u_gpu_reset.assert_stage"]
+modes = ["func"]
+reason = "gpu_rst_n is asserted asynchronously and released through the two-flop synchronizer of u_gpu_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.release_stage", "u_fab_reset.assert_stage"]
+modes = ["func"]
+reason = "fab_rst_n is asserted asynchronously and released through the two-flop synchronizer of u_fab_reset"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["func"]
+reason = "test_mode is held low in functional use and changes only between test sessions"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_cdc_handshake.fab_req"]
+to = ["u_control.u_cdc_handshake.u_req_sync.first_stage"]
+reason = "the fabric's request of the four-phase handshake into gpu_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_cdc_handshake.gpu_ready", "u_control.u_cdc_handshake.gpu_busy", "u_control.u_cdc_handshake.gpu_ack"]
+to = ["u_control.u_cdc_handshake.u_status_sync.first_stage"]
+reason = "ready, busy and acknowledge of the handshake back into fab_clk, each a level held over the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_register_block.irq"]
+to = ["u_control.u_cdc_handshake.u_irq_sync.first_stage"]
+reason = "the interrupt level into fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_cdc_handshake.payload"]
+reason = "written before the request rises and held until the acknowledge returns; gpu_clk captures it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_register_block.access_rdata"]
+to = ["u_control.u_ahb_slave.ahb_hrdata"]
+reason = "held by the register block until the synchronized acknowledge lets the slave load it"
 
 [[mode]]
 name = "func"
@@ -28,10 +99,10 @@ name = "shift"
 sdc = ["constraints/icache/shift.sdc", "constraints/icache/scan.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement. The RTL takes each partition's scan inputs from the top's scan_in ports, and the stitched chains reach them through the top's own flops, so those pins are held like the enable."
 
 # the four-state reset check must catch a register that loses its reset
 [[fault]]

@@ -46,6 +46,7 @@ set reset_port gpu_rst_n
 
 # routing
 set signal_layers M2-M7
+set bottom_routing_layer M2
 set top_routing_layer M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -78,6 +79,39 @@ set centre_half_width 66.0
 set port_stage_width 40.0
 set port_stage_depth 36.0
 set east_margin 12.0
+
+# clock tree
+set macro_clock_pin clk
+set partition_clock_pin gpu_clk
+set clock_macro_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_advance_below 30
+set clock_advance_depth 3
+set clock_advance_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_ndr clock_trunk
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_root_depth 3.0
+set clock_trunk_branch_height 12.0
+set clock_trunk_leaf_height 2.0
+set clock_partition_delay 60
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10
+
+# global and detailed routing
+set long_bus_loads 8
+set long_bus_segment 20.0
+set long_bus_layers {150 M4-M7 400 M6-M7}
+# The gcells that straddle the partitions' north edges near the centre keep only a few tracks above the
+# blocks, and up to ten of their edges end one track over the capacity that the reserved tracks leave.
+# The router finds free tracks on every one, and a route with four such edges was detailed with no
+# violation. A full second route to clear them lost 23 ps of setup.
+set groute_overflow_limit 10
+set groute_slack_floor 20
+set groute_setup_margin 10
+set routed_setup_margin 5
 
 # scan: chain 2b+c runs through u_bank<b> scan_in[c] and scan_out[c], chain 8 takes fab_clk
 set scan_chains 9

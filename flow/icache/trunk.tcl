@@ -1,0 +1,76 @@
+# trunk to the partitions
+# The clock port feeds an H of three levels to the four partition clock pins: a root buffer below the
+# port, a buffer between each pair of partitions and one above each partition pin. Hung on the registers'
+# tree instead, the partitions were reached after 285 ps, five levels down, and the die came to 590 to
+# 610 ps of insertion. The tree builder leaves the trunk's nets alone and balances the registers against
+# the trunk and the partitions' own insertion.
+
+proc trunk_buffer {name x y input} {
+  set block [block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc build_partition_trunk {} {
+  set port_net [[[block] findBTerm $::clock_port] getNet]
+  set pins [lmap inst [partitions] { $inst findITerm $::partition_clock_pin }]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+
+  lassign [core_box] core_left core_bottom core_right core_top
+  set pin_y [microns [[[lindex $pins 0] getBBox] yMax]]
+  set pin_xs [lmap iterm $pins { microns [lindex [pin_location $iterm] 0] }]
+  set root_x [microns [lindex [pin_location [lindex [[[block] findBTerm $::clock_port] getBPins] 0]] 0]]
+
+  set nets {}
+  set root [trunk_buffer clock_trunk_root $root_x [expr {$core_top - $::clock_trunk_root_depth}] $port_net]
+  lappend nets $root
+  foreach side {west east} first {0 2} {
+    set x [expr {([lindex $pin_xs $first] + [lindex $pin_xs $first+1]) / 2}]
+    set branch [trunk_buffer clock_trunk_$side $x [expr {$pin_y + $::clock_trunk_branch_height}] $root]
+    lappend nets $branch
+    foreach index [list $first [expr {$first + 1}]] {
+      set inst [[lindex $pins $index] getInst]
+      set leaf [trunk_buffer clock_trunk_[$inst getName] [lindex $pin_xs $index] [expr {$pin_y + $::clock_trunk_leaf_height}] $branch]
+      [lindex $pins $index] connect $leaf
+      lappend nets $leaf
+    }
+  }
+  set names [lmap net $nets { $net getName }]
+  set_cts_config -skip_nets $names
+  puts "partition trunk: [join $names {, }]"
+  return $names
+}
+
+# The tree builder lines the registers up with the latest of the partitions' own clock tree paths, which
+# clocks the top about 65 ps after the partitions' mean. Buffers after each leaf of the trunk delay the
+# partition by clock_partition_delay, which centres the two levels on each other. Setup repair then sees
+# the responses lose as much as the requests gain.
+proc delay_partition_clocks {} {
+  foreach inst [partitions] {
+    set pin [get_pins [$inst getName]/$::partition_clock_pin]
+    lassign [pin_location [$inst findITerm $::partition_clock_pin]] x y
+    estimate_parasitics -placement
+    set start [get_property $pin arrival_max_rise]
+    set count 0
+    set step 0.0
+    while {[get_property $pin arrival_max_rise] - $start + $step / 2 < $::clock_partition_delay} {
+      set before [get_property $pin arrival_max_rise]
+      set name clock_delay_[$inst getName]_$count
+      insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list [get_full_name $pin]] \
+        -buffer_name $name -net_name ${name}_net -location [list [microns $x] [expr {[microns $y] + $::clock_trunk_leaf_height}]]
+      estimate_parasitics -placement
+      set step [expr {[get_property $pin arrival_max_rise] - $before}]
+      incr count
+    }
+    puts [format "%s clock delayed %.1f ps by %d buffers" [$inst getName] [expr {[get_property $pin arrival_max_rise] - $start}] $count]
+  }
+}
