@@ -109,4 +109,4 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 name = "request_buffer_no_reset"
 patch = "tests/faults/request_buffer_no_reset.patch"
 command = "make reset-check"
-says = "unknown control output"
+says = "had an unknown control output"

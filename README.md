@@ -1,0 +1,85 @@
+# Shader instruction cache
+
+The shared instruction cache, with address translation, of one GPU cluster:
+eight shader cores fetch 16-byte blocks by virtual address and ASID from a
+32 KB, 4-way, virtually tagged cache of four address-interleaved banks. Misses
+are translated by a 16-entry TLB and two page walkers with a walk cache, lines
+are read from the cluster L2, and faulting fetches are parked until the driver
+replays them over an AHB-Lite slave. The block is built in ASAP7 at 850 MHz in
+two levels: the partition `icache_bank`, placed four times, and the top
+`icache`, with 26 SRAM macros in all.
+
+![The routed icache_bank partition](runs/images/r04_icache_bank_route.png)
+
+## Targets and results
+
+Figures from the commit that carries this table. The partition's come from
+the sign-off tool's runs on the routed partition (run r04 in `runs/`); the
+top's come from the project's own checks on the routed top. Macro timing and
+power rest on the kits' typical-only SRAM views, so every slack and drop is an
+estimate.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| `gpu_clk` setup, partition, SS | 1.176 ns | +29.5 ps | sign-off, r04 | met |
+| hold, partition, FF | 8 ps uncertainty | +9.5 ps | sign-off, r04 | met |
+| setup, both levels flat, SS, func | 1.176 ns | +20.4 ps | own flat timing, routed top | met |
+| hold, both levels flat, FF | 8 ps uncertainty | +1.6 ps | own flat timing, routed top | met |
+| hit latency, idle cache | at most 9 cycles | 8 | bench, `+test=latency` | met |
+| sustained rate, eight cores | at least 3.2 blocks/cycle | 3.49 | bench, `+test=workload` | met |
+| partition utilization | 52% | 54.1% placed (68.7% routed, with tree and hold buffers) | own check, r02; sign-off, r04 | met |
+| channels between partitions | at most 12 um | 8.96 um | own check, r03 | met |
+| SLVT share | at most 32% | partition 11.3%, top 14.5% | own check | met |
+| `gpu_clk` skew over both levels | 100 ps | 149.5 ps SS, 109.1 TT, 88.0 FF | own check, routed top | **missed** |
+| `gpu_clk` insertion over both levels | 600 ps | 589.4 ps SS | own check, routed top | met |
+| static IR drop, partition | 1.0% | 0.63% | sign-off, partition | met |
+| static IR drop, top, and the levels stacked | 1.5%, 2.5% | top not yet measured by sign-off | | **open** |
+| reserved tracks | none used | 0 in both levels and the die | own DFM report | met |
+| clock trunk layers | M5-M6 in partition, M6-M7 at top | 2 partition nets, 21 top nets off layers | own DFM report | **missed** |
+| padding of cells with five or more signal pins | every cell | 0 misses in the partition, 19 at the top | own DFM report | **missed** |
+| line and branch coverage | 90% | partition 97.3% lines, 96.3% branches | sign-off, partition | met |
+| mutants caught | 26 of 30, 14 of 20 in control | top 21 of 30, 16 of 20 | sign-off, top | **missed** |
+| cells | about 23,000 per partition, 18,000 top | 21,172 per partition, 22,752 top (first synthesis) | synthesis | see below |
+
+The design is not signed off. The open items are listed in `signoff/pending`
+with their figures. Every level is routed and has a GDS. The partition passes
+every physical sign-off check; the top's full sign-off run and the items
+above are the next work.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | targets, levels, clocks, floorplan, power grid, clock tree, hit pipeline |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, allocation rule and the outcome wherever requests meet |
+| [doc/microarchitecture.rst](doc/microarchitecture.rst) | units, partition ports and the buses of the top |
+| [doc/integration.rst](doc/integration.rst) | what the cores, the L2 and the driver must do |
+| [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the runs that cover them |
+| [doc/models.rst](doc/models.rst) | the protocol models and what they show |
+| [doc/flow.rst](doc/flow.rst) | the implementation flow and the derivation of sizes and budgets |
+| [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+tool's function checks (lock, design, bench and mutants) at both levels, the
+unit benches, the four-state reset check, the partition's flow through
+placement with its floorplan check and equivalence check, and the early
+constraint checks of both levels. It ends with a line `N passed, N failed`.
+
+| Target | Action |
+|---|---|
+| `make ci` | the continuous-integration checks above |
+| `make unit` | the unit benches in `tb/unit/` |
+| `make sim TEST=workload` | one run of the top-level testbench |
+| `make reset-check` | four-state simulation: no control output unknown after reset |
+| `make model` | the protocol models (outside CI) |
+| `make icache_bank-place`, `make icache-place` | a level through placement |
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools listed with their
+versions in [tools/README.rst](tools/README.rst). Every file that names those
+tools is in `tools/`. Verilator, OpenROAD and KLayout come from the machine's
+installation, and `make model` needs the Debian package `rumur`.
+
+`build/` holds every result and is rebuilt from committed files by `make`.
