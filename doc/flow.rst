@@ -372,7 +372,12 @@ and repaired too. The padding is set again in every session, since the database 
 placement is timing-driven at a density of 0.62. The chains are stitched, every port gets a buffer, and
 repair fixes slew, capacitance and fanout and then setup, before detailed placement.
 
-.. list-table:: Placed partition (slow corner, ideal clocks, 5% derates, uncertainty)
+The figures below are those of run r01, with the first response budget of
+1,060 ps. They led to the response register at each port stage, after which
+the partition's response outputs have 700 ps and the partition places with
++1.2 ps (run r02).
+
+.. list-table:: Placed partition, run r01 (slow corner, ideal clocks, 5% derates, uncertainty)
    :header-rows: 1
 
    * - Figure
@@ -1301,8 +1306,11 @@ Bad inputs
 Not yet covered
 ---------------
 
-The flow ends at placement. The clock tree, routing, extraction and the hold repair that scan shift needs
-follow. Placement timing uses ideal clocks, and the timing of the macros rests on their typical view. The
-drop figures are estimates from the layout tool at the slow corner with the macros' Liberty power, not the
-specification's macro powers at the typical corner that sign-off uses. The top is timed with views of
-the placed partition, and its clock trunk, routing and the repeaters of its long buses follow.
+Both levels are routed, filled and streamed to GDS, and each has a whole
+sign-off run on record. The items still open stand in ``signoff/pending``
+with their figures: the top's static drop at the replay-queue macro, the
+clock skew over both levels, the clock-trunk and padding misses of the DFM
+report, gate-level simulation of each level around the other's RTL
+assertions, the top's equivalence runs and crossing entries, and the
+partition's mutant score. The timing of the macros rests on their typical
+view, so every slack that involves them is an estimate.
