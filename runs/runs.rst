@@ -58,6 +58,16 @@ the standard-cell area reported by the layout tool, without macros.
      - 0
      - 4,793
 
+   * - r05
+     - ``icache``
+     - routed, filled, signed off
+     - +101.4 (sign-off, SS)
+     - 0
+     - +12.7 (sign-off, FF)
+     - 3 (global route)
+     - 0
+     - 6,354
+
 The records below give the cause and the fix of each run that decided
 something.
 
@@ -67,3 +77,4 @@ something.
    r02_icache_bank_place
    r03_icache_place
    r04_icache_bank_route
+   r05_icache_route
