@@ -56,10 +56,12 @@ at SS against 100 ps: the partitions' earliest flops against the top's port 4
 request buffer, which sits at the far end of the trunk. The insertion delay is
 589.4 ps against 600 ps.
 
-The drop at the replay-queue macro comes from the east end of the grid, where
-the macro sits against the core edge beyond the last M8 and M9 straps that
-the sign-off tool feeds. Every failing item is listed in ``signoff/pending``
-with its cause.
+The drop peaks at the replay-queue macro at the east end of the strip. Its
+cause was not diagnosed in this run: the flow's own estimate on the placed top
+had been 1.21% on VDD, with slow-corner Liberty power and the flow's own feed
+points, while the sign-off tool uses the workload's activity at the typical
+corner and its own feed points. Every failing item is listed in
+``signoff/pending``.
 
 .. image:: images/r05_icache_route.png
 
