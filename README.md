@@ -23,6 +23,8 @@ estimate.
 |---|---|---|---|---|
 | `gpu_clk` setup, partition, SS | 1.176 ns | +29.5 ps | sign-off, r04 | met |
 | hold, partition, FF | 8 ps uncertainty | +9.5 ps | sign-off, r04 | met |
+| setup, top with partition views, SS | 1.176 ns | +101.4 ps | sign-off, r05 | met |
+| hold, top with partition views, FF | 8 ps uncertainty | +12.7 ps | sign-off, r05 | met |
 | setup, both levels flat, SS, func | 1.176 ns | +20.4 ps | own flat timing, routed top | met |
 | hold, both levels flat, FF | 8 ps uncertainty | +1.6 ps | own flat timing, routed top | met |
 | hit latency, idle cache | at most 9 cycles | 8 | bench, `+test=latency` | met |
@@ -33,18 +35,23 @@ estimate.
 | `gpu_clk` skew over both levels | 100 ps | 149.5 ps SS, 109.1 TT, 88.0 FF | own check, routed top | **missed** |
 | `gpu_clk` insertion over both levels | 600 ps | 589.4 ps SS | own check, routed top | met |
 | static IR drop, partition | 1.0% | 0.63% | sign-off, partition | met |
-| static IR drop, top, and the levels stacked | 1.5%, 2.5% | top not yet measured by sign-off | | **open** |
+| static IR drop, top | 1.5% | 2.84% VDD, 2.12% VSS at the replay-queue macro | sign-off, r05 | **missed** |
+| static IR drop, levels stacked | 2.5% | not computed | own check | **open** |
 | reserved tracks | none used | 0 in both levels and the die | own DFM report | met |
 | clock trunk layers | M5-M6 in partition, M6-M7 at top | 2 partition nets, 21 top nets off layers | own DFM report | **missed** |
 | padding of cells with five or more signal pins | every cell | 0 misses in the partition, 19 at the top | own DFM report | **missed** |
-| line and branch coverage | 90% | partition 97.3% lines, 96.3% branches | sign-off, partition | met |
-| mutants caught | 26 of 30, 14 of 20 in control | top 21 of 30, 16 of 20 | sign-off, top | **missed** |
-| cells | about 23,000 per partition, 18,000 top | 21,172 per partition, 22,752 top (first synthesis) | synthesis | see below |
+| line and branch coverage | 90% | partition 97.3% lines, 96.3% branches; top 98.2%, 97.0% | sign-off | met |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants run on the bench before its last additions | met |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 24 of 30, 20 of 20 | sign-off mutants run | **missed** |
+| cells | about 23,000 per partition, 18,000 top | 21,172 per partition at 16 line entries, 22,746 top | synthesis | partition nearest at 17 entries (22,681), not yet built |
 
-The design is not signed off. The open items are listed in `signoff/pending`
-with their figures. Every level is routed and has a GDS. The partition passes
-every physical sign-off check; the top's full sign-off run and the items
-above are the next work.
+The design is not signed off, and the RTL is not frozen. The open items are
+listed in `signoff/pending` with their figures and causes. Both levels are
+routed and have a GDS and a whole sign-off run on record (runs r04 and r05).
+The partition passes every physical sign-off check. The top's own logic has
+more cells than planned because each port's response is registered at its
+port stage (about 1,100 flops), which gives the response a cycle of its own
+across the strip.
 
 ## Documents
 
