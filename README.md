@@ -49,9 +49,9 @@ The design is not signed off, and the RTL is not frozen. The open items are
 listed in `signoff/pending` with their figures and causes. Both levels are
 routed and have a GDS and a whole sign-off run on record (runs r04 and r05).
 The partition passes every physical sign-off check. The top's own logic has
-more cells than planned because each port's response is registered at its
-port stage (about 1,100 flops), which gives the response a cycle of its own
-across the strip.
+22,746 cells against the 18,000 planned and the 36,000 ceiling; about 1,100 of
+them are the port-stage response registers, which give each response a cycle
+of its own across the strip.
 
 ## Documents
 
