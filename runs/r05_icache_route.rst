@@ -51,16 +51,24 @@ Sign-off figures of the top, with the partitions timed by their Liberty view:
 
 Flat timing over both levels, the project's own check on the routed netlists
 and parasitics of the flow, gives +20.4 ps of setup at SS and +1.6 ps of hold
-at FF in functional mode. The skew of ``gpu_clk`` over both levels is 149.5 ps
-at SS against 100 ps: the partitions' earliest flops against the top's port 4
-request buffer, which sits at the far end of the trunk. The insertion delay is
-589.4 ps against 600 ps.
+at FF in functional mode. On that layout the skew of ``gpu_clk`` over both
+levels was 149.5 ps at SS against 100 ps, and the insertion 589.4 ps against
+600 ps, with the partitions hung five levels down the register tree. The
+partitions now have an H trunk of their own from the clock pin, each
+partition pin delayed 60 ps after the tree is built to centre the two levels.
+The layout tool's flat report of that layout gives 526.8 ps of insertion and
+121.8 ps of skew at SS. The partitions alone spread from 405 to 527 ps, from
+their early-clocked output registers to their data-macro clock pins, so the
+top cannot meet the skew limit on its own.
 
-The drop peaks at the replay-queue macro at the east end of the strip. Its
-cause was not diagnosed in this run: the flow's own estimate on the placed top
-had been 1.21% on VDD, with slow-corner Liberty power and the flow's own feed
-points, while the sign-off tool uses the workload's activity at the typical
-corner and its own feed points. Every failing item is listed in
+The drop peaks at the replay-queue macro at the east end of the strip, which
+draws its current from one M8 strap through a few via stacks on minimum-width
+M7 and M6 wires. The flow's own estimate on the placed top had been 1.21%,
+with slow-corner Liberty power. The proposed fix, not yet tried, puts M6 and M7
+group wires on every free track over the two east macros. The top's
+equivalence and crossing checks, which stopped on an ``[[inserted]]`` entry and
+on missing ``[[crossing]]`` entries, pass in a later run of those checks alone
+(``build/signoff/icache.fix``). Every failing item is listed in
 ``signoff/pending``.
 
 .. image:: images/r05_icache_route.png

@@ -65,19 +65,22 @@ reason = "test_mode is held low in functional use and changes only between test 
 scheme = "synchroniser"
 from = ["u_control.u_cdc_handshake.fab_req"]
 to = ["u_control.u_cdc_handshake.u_req_sync.first_stage"]
-reason = "the fabric's request of the four-phase handshake into gpu_clk"
+gated_by = ["u_gpu_reset.assert_stage"]
+reason = "the fabric's request of the four-phase handshake into gpu_clk, whose synchronizer the gpu_clk reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_cdc_handshake.gpu_ready", "u_control.u_cdc_handshake.gpu_busy", "u_control.u_cdc_handshake.gpu_ack"]
 to = ["u_control.u_cdc_handshake.u_status_sync.first_stage"]
-reason = "ready, busy and acknowledge of the handshake back into fab_clk, each a level held over the handshake"
+gated_by = ["u_fab_reset.assert_stage"]
+reason = "ready, busy and acknowledge of the handshake back into fab_clk, each a level held over the handshake, whose synchronizer the fab_clk reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_register_block.irq"]
 to = ["u_control.u_cdc_handshake.u_irq_sync.first_stage"]
-reason = "the interrupt level into fab_clk"
+gated_by = ["u_fab_reset.assert_stage"]
+reason = "the interrupt level into fab_clk, whose synchronizer the fab_clk reset clears"
 
 [[crossing]]
 scheme = "qualified"

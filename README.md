@@ -32,8 +32,8 @@ estimate.
 | partition utilization | 52% | 54.1% placed (68.7% routed, with tree and hold buffers) | own check, r02; sign-off, r04 | met |
 | channels between partitions | at most 12 um | 8.96 um | own check, r03 | met |
 | SLVT share | at most 32% | partition 11.3%, top 14.5% | own check | met |
-| `gpu_clk` skew over both levels | 100 ps | 149.5 ps SS, 109.1 TT, 88.0 FF | own check, routed top | **missed** |
-| `gpu_clk` insertion over both levels | 600 ps | 589.4 ps SS | own check, routed top | met |
+| `gpu_clk` skew over both levels | 100 ps | 121.8 ps SS, 86.2 ps FF | layout tool's flat report, r05 | **missed** |
+| `gpu_clk` insertion over both levels | 600 ps | 526.8 ps SS | layout tool's flat report, r05 | met |
 | static IR drop, partition | 1.0% | 0.63% | sign-off, partition | met |
 | static IR drop, top | 1.5% | 2.84% VDD, 2.12% VSS at the replay-queue macro | sign-off, r05 | **missed** |
 | static IR drop, levels stacked | 2.5% | not computed | own check | **open** |
