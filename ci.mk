@@ -15,7 +15,7 @@ ci:
 	    echo "FAIL $$step" | tee -a build/ci/results.txt; tail -25 build/ci/$$step.log; \
 	  fi; \
 	done
-	@passed=$$(grep -c '^pass' build/ci/results.txt); failed=$$(grep -c '^FAIL' build/ci/results.txt); \
+	@passed=$$(grep -c '^pass' build/ci/results.txt || true); failed=$$(grep -c '^FAIL' build/ci/results.txt || true); \
 	  echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; test $$failed -eq 0
 
 # the sign-off tool's function checks at each level
