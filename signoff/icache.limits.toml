@@ -94,3 +94,8 @@ min = 3.2
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: the strip around the row of partitions, 758.528 x 182.72 um.
+[[goal]]
+figure = "die_area_um2"
+max = 138599

@@ -26,3 +26,8 @@ name = "gpu_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the partition at 52% utilization, 129.28 x 95.04 um.
+[[goal]]
+figure = "die_area_um2"
+max = 12287
