@@ -153,3 +153,14 @@ covers the finding.
      - Two plain flops follow the synchronizer, so every register sees the
        assertion synchronously.
      - ``reset_gpu``; clock-domain crossing check
+   * - S7
+     - Each bank's pool holds four targets per line entry, 68 at 17 entries,
+       but the ports can have only 64 fetches outstanding, so four targets
+       per bank can never be taken. Two mutants of the frozen RTL in those
+       targets survived every test, since no state of the ports reaches them.
+     - medium
+     - The pool holds the smaller of four targets per line entry and 64, and
+       fewer than 16 line entries are refused at elaboration, since a smaller
+       pool would let a miss find no target (R4). Target indexes are 6 bits.
+     - mutant check of the partition; ``misses`` fills all 64 targets of a
+       bank

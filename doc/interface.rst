@@ -287,7 +287,8 @@ Misses, fills and translation
 -----------------------------
 
 A fetch that misses is held by its bank in a miss status register (MSHR) file of
-17 line entries and a pool of 68 targets. Each line entry has one way of its set
+17 line entries and a pool of 64 targets, one for every fetch that the ports
+can have outstanding. Each line entry has one way of its set
 reserved for its line from allocation until the last waiting fetch has been
 answered, and the way's old line is invalidated before the L2 read is issued.
 A miss to a line that already has an entry joins it as a target and sends no

@@ -136,9 +136,10 @@ in consecutive cycles merge.
 Partition ports
 ---------------
 
-``icache_bank`` has one parameter, ``MSHR_ENTRIES`` (8 to 20, 17 by default). The target pool
-has ``TARGETS = max(64, 4 * MSHR_ENTRIES)`` entries. Entry indexes are 5 bits
-and target indexes 7 bits wide whatever the parameter. All outputs are driven
+``icache_bank`` has one parameter, ``MSHR_ENTRIES`` (16 to 20, 17 by default). The target pool
+has ``TARGETS = min(64, 4 * MSHR_ENTRIES)`` entries, which is 64 over the whole range, since
+fewer than 64 would let a miss find no target and more can never be taken. Entry indexes are 5 bits
+and target indexes 6 bits wide whatever the parameter. All outputs are driven
 from registers.
 
 .. list-table::
@@ -166,7 +167,7 @@ from registers.
      - in
      - the operation is a replay of target ``req_target``; the other fields are then unused
    * - ``req_target``
-     - 7
+     - 6
      - in
      - target index of a replay
    * - ``req_tag``, ``req_set``, ``req_block``
@@ -202,7 +203,7 @@ from registers.
      - out
      - push a replay token into this bank's queue in the allocator; needs a credit
    * - ``slot_replay_port``, ``slot_replay_target``
-     - 3, 7
+     - 3, 6
      - out
      - the token: the port to answer and the target to replay
    * - ``slot_replay_credit``
@@ -385,10 +386,20 @@ from the last target pushed.
 
 The bank's own operations are chosen in the order fill beats, tag writes,
 victim writes, sweep writes, sweep reads and reset writes. A sweep read is
-issued only when its write is sure to fit in a two-entry write buffer, so a
+issued only while at most one other sweep read or write is outstanding, and a
+set with ways to clear waits in a single held write until its slot, so a
 sweep takes about 2.5 slots per set. The reservation counts queued beats
 exactly and the other kinds as one or two slots, so up to two reserved slots
 can go unused at the end of a burst.
+
+One held write is enough because the work the reservation counts never falls
+by more than the own slot just taken, except when the reset sweep ends.
+Outside the reset sweep a sweep read is issued only when nothing else is
+pending, so the reservation grants no own slot in the next two cycles, and
+the read's result arrives before another sweep read can issue. The spare slots at the end of the reset
+sweep can issue two reads close together, but the sets they read have already
+been written zero and no fill arrives before the fetch ports open, so neither
+finds a way to clear.
 
 After reset the bank writes every tag word to zero, one set per slot in all
 four macros, with ``slot_init`` high.

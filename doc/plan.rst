@@ -75,10 +75,15 @@ Levels and memories
 
 The macros have a typical view only, so their timing carries a 10% derate and
 every figure that rests on it is an estimate. The line entries per bank
-(``MSHR_ENTRIES``, 16 planned, 8 to 20 accepted) move the size most, and the
-target pool holds ``max(64, 4 * MSHR_ENTRIES)`` fetches. The partition is built
-with 17, which gives 22,681 cells at synthesis, the nearest to 23,000 (16 gave
-21,172 and 18 gave 23,714).
+(``MSHR_ENTRIES``, 16 planned, 16 to 20 accepted) move the size most. The
+target pool holds the smaller of four targets per line entry and the 64
+fetches that the ports can have outstanding. A larger pool has targets that no
+fetch can ever take, and a smaller one would let a miss find no free target
+(design review R4), which is why fewer than 16 line entries are refused at
+elaboration. At 17 entries the pool holds 64 targets. The partition is built
+with 17, which gives 21,651 cells at synthesis against the planned 23,000.
+Sized before the pool was capped, 17 entries gave 22,681 cells (68 targets), 16
+gave 21,172 and 18 gave 23,714.
 
 Clocks, resets and modes
 ------------------------

@@ -6,11 +6,11 @@ module allocator (
   input  logic [3:0]  slot_busy,
   input  logic [3:0]  slot_replay_push,
   input  logic [11:0] slot_replay_port,
-  input  logic [27:0] slot_replay_target,
+  input  logic [23:0] slot_replay_target,
   output logic [31:0] issue,
   output logic [3:0]  replay_issue,
   output logic [11:0] replay_port,
-  output logic [27:0] replay_target
+  output logic [23:0] replay_target
 );
   // request and issue bit 4*port+bank
   logic [2:0] grant_pointer [4];
@@ -64,11 +64,11 @@ module allocator (
       .scan_en    (scan_en),
       .push       (slot_replay_push[b]),
       .push_port  (slot_replay_port[3*b +: 3]),
-      .push_target(slot_replay_target[7*b +: 7]),
+      .push_target(slot_replay_target[6*b +: 6]),
       .pop        (replay_issue[b]),
       .head_valid (head_valid[b]),
       .head_port  (replay_port[3*b +: 3]),
-      .head_target(replay_target[7*b +: 7])
+      .head_target(replay_target[6*b +: 6])
     );
   end
 

@@ -5,7 +5,7 @@ module bank_pipeline (
 
   input  logic                req_valid,
   input  logic                req_replay,
-  input  logic [6:0]          req_target,
+  input  logic [5:0]          req_target,
   input  logic [26:0]         req_tag,
   input  logic [4:0]          req_set,
   input  logic [1:0]          req_block,
@@ -67,7 +67,7 @@ module bank_pipeline (
   output logic                s2_beat_done,
   output logic                s2_tag_done,
   output logic                s2_has_target,
-  output logic [6:0]          s2_target,
+  output logic [5:0]          s2_target,
   output logic [26:0]         s2_tag,
   output logic [4:0]          s2_set,
   output logic [7:0]          s2_asid,
@@ -100,7 +100,7 @@ module bank_pipeline (
   logic [3:0]  s0_tag_enable;
   logic [3:0]  s0_tag_write_mask;
   logic        s0_has_target;
-  logic [6:0]  s0_target;
+  logic [5:0]  s0_target;
   logic [26:0] s0_tag;
   logic [4:0]  s0_set;
   logic [7:0]  s0_asid;
@@ -121,7 +121,7 @@ module bank_pipeline (
   logic        s1_tag_write;
   logic        s1_sweep_read;
   logic        s1_has_target;
-  logic [6:0]  s1_target;
+  logic [5:0]  s1_target;
   logic [26:0] s1_tag;
   logic [4:0]  s1_set;
   logic [7:0]  s1_asid;

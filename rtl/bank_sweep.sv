@@ -22,24 +22,24 @@ module bank_sweep (
   logic       sweep_active;
   logic [4:0] sweep_set;
   logic [2:0] reads_in_flight;
-  logic [1:0] write_valid;
-  logic [4:0] write_set [2];
-  logic [3:0] write_mask [2];
+  logic       write_valid;
+  logic [4:0] write_set;
+  logic [3:0] write_mask;
   logic [2:0] writes_held;
   logic       result_push;
   logic       init_active;
   logic [4:0] init_counter;
 
   // invalidation sweep
-  assign writes_held = 3'(write_valid[0]) + 3'(write_valid[1]);
+  assign writes_held = 3'(write_valid);
   assign result_push = result_valid && result_mask != 4'b0000;
 
-  // a read may only start while its write is sure to find room in the buffer
+  // a read may only start while at most one other sweep operation is in flight
   assign sweep_read_ready = sweep_active && reads_in_flight + writes_held < 3'd2;
   assign sweep_read_set = sweep_set;
-  assign sweep_write_pending = write_valid[0];
-  assign sweep_write_set = write_set[0];
-  assign sweep_write_mask = write_mask[0];
+  assign sweep_write_pending = write_valid;
+  assign sweep_write_set = write_set;
+  assign sweep_write_mask = write_mask;
 
   always_ff @(posedge gpu_clk) begin
     if (rst) begin
@@ -59,47 +59,21 @@ module bank_sweep (
     end
   end
 
-  // write buffer, head in place 0
+  // held write
   always_ff @(posedge gpu_clk) begin
-    if (rst) begin
-      write_valid <= '0;
-    end else begin
-      case ({result_push, sweep_write_issue})
-        2'b01: write_valid <= {1'b0, write_valid[1]};
-        2'b10: write_valid <= write_valid[0] ? 2'b11 : 2'b01;
-        default: ;
-      endcase
-    end
+    if (rst)
+      write_valid <= 1'b0;
+    else if (result_push)
+      write_valid <= 1'b1;
+    else if (sweep_write_issue)
+      write_valid <= 1'b0;
   end
 
   always_ff @(posedge gpu_clk) begin
-    case ({result_push, sweep_write_issue})
-      2'b01: begin
-        write_set[0] <= write_set[1];
-        write_mask[0] <= write_mask[1];
-      end
-      2'b10: begin
-        if (write_valid[0]) begin
-          write_set[1] <= result_set;
-          write_mask[1] <= result_mask;
-        end else begin
-          write_set[0] <= result_set;
-          write_mask[0] <= result_mask;
-        end
-      end
-      2'b11: begin
-        if (write_valid[1]) begin
-          write_set[0] <= write_set[1];
-          write_mask[0] <= write_mask[1];
-          write_set[1] <= result_set;
-          write_mask[1] <= result_mask;
-        end else begin
-          write_set[0] <= result_set;
-          write_mask[0] <= result_mask;
-        end
-      end
-      default: ;
-    endcase
+    if (result_push) begin
+      write_set <= result_set;
+      write_mask <= result_mask;
+    end
   end
 
   // reset sweep
@@ -127,7 +101,7 @@ module bank_sweep (
       inv_sweep_busy <= 1'b0;
     end else begin
       slot_init <= init_active;
-      inv_sweep_busy <= inv_start || sweep_active || reads_in_flight != 3'd0 || write_valid != 2'b00;
+      inv_sweep_busy <= inv_start || sweep_active || reads_in_flight != 3'd0 || write_valid;
     end
   end
 
@@ -146,9 +120,13 @@ module bank_sweep (
 
   a_read_result: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !result_valid || reads_in_flight != 3'd0);
+
+  // After a sweep read takes an own slot, the reservation grants none in the next two cycles, so its result
+  // arrives before another read can issue. Only the end of the reset sweep leaves spare slots, and the sets
+  // read there are already zero, so one held write is enough.
   a_write_room: assert property (@(posedge gpu_clk) disable iff (checks_off)
-      !result_push || !write_valid[1] || sweep_write_issue);
+      !result_push || !write_valid || sweep_write_issue);
   a_write_order: assert property (@(posedge gpu_clk) disable iff (checks_off)
-      !sweep_write_issue || write_valid[0]);
+      !sweep_write_issue || write_valid);
 `endif
 endmodule

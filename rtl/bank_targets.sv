@@ -6,7 +6,7 @@ module bank_targets #(
   input  logic        scan_en,
 
   input  logic        read_valid,
-  input  logic [6:0]  read_index,
+  input  logic [5:0]  read_index,
   output logic        read_hit,
   output logic        read_fault,
   output logic        read_retry,
@@ -20,11 +20,11 @@ module bank_targets #(
   output logic [1:0]  read_way,
 
   input  logic        answer,
-  input  logic [6:0]  answer_index,
+  input  logic [5:0]  answer_index,
 
   input  logic        miss,
   input  logic        miss_has_target,
-  input  logic [6:0]  miss_target,
+  input  logic [5:0]  miss_target,
   input  logic [26:0] miss_tag,
   input  logic [4:0]  miss_set,
   input  logic [7:0]  miss_asid,
@@ -51,9 +51,16 @@ module bank_targets #(
   input  logic        slot_replay_credit,
   output logic        slot_replay_push,
   output logic [2:0]  slot_replay_port,
-  output logic [6:0]  slot_replay_target
+  output logic [5:0]  slot_replay_target
 );
-  localparam int TARGETS = 4 * MSHR_ENTRIES > 64 ? 4 * MSHR_ENTRIES : 64;
+  // The ports can have 64 fetches outstanding, so a larger pool has targets that are never taken.
+  localparam int OUTSTANDING = 64;
+  localparam int TARGETS = 4 * MSHR_ENTRIES < OUTSTANDING ? 4 * MSHR_ENTRIES : OUTSTANDING;
+
+  // a miss must always find a target, so the pool can never be smaller than the fetches outstanding
+  if (TARGETS < OUTSTANDING) begin : g_pool_size
+    $error("MSHR_ENTRIES of %0d gives %0d targets, fewer than the %0d fetches outstanding", MSHR_ENTRIES, TARGETS, OUTSTANDING);
+  end
 
   localparam logic [2:0] TARGET_FREE = 3'd0;
   localparam logic [2:0] TARGET_ATTACHED = 3'd1;
@@ -99,10 +106,10 @@ module bank_targets #(
   logic        any_found;
   logic [6:0]  any_index;
   logic        push;
-  logic [6:0]  push_index;
+  logic [5:0]  push_index;
   logic [2:0]  push_port;
   logic [2:0]  credits;
-  logic [6:0]  pointer;
+  logic [5:0]  pointer;
 
   logic        parked_merge;
   logic [2:0]  miss_state;
@@ -134,9 +141,10 @@ module bank_targets #(
     end
   end
 
-  assign read_hit = read_state == TARGET_HIT;
-  assign read_fault = read_state == TARGET_FAULT;
-  assign read_retry = read_state == TARGET_RETRY;
+  // A replay only reads a target whose state has bit 2 set (a_replay_token), so only the low bits are decoded.
+  assign read_hit = read_state[1:0] == TARGET_HIT[1:0];
+  assign read_fault = read_state[1:0] == TARGET_FAULT[1:0];
+  assign read_retry = read_state[1:0] == TARGET_RETRY[1:0];
   assign read_tag = read_fetch.tag;
   assign read_set = read_fetch.set;
   assign read_asid = read_fetch.asid;
@@ -179,7 +187,7 @@ module bank_targets #(
 
   // replay tokens, round robin from the last one pushed
   for (genvar t = 0; t < TARGETS; t++) begin : g_above
-    assign above[t] = candidate[t] && 7'(t) >= pointer;
+    assign above[t] = candidate[t] && 6'(t) >= pointer;
   end
 
   bank_pick #(.WIDTH(TARGETS)) u_pick_above (
@@ -197,7 +205,7 @@ module bank_targets #(
   );
 
   assign push = any_found && credits != 3'd0;
-  assign push_index = above_found ? above_index : any_index;
+  assign push_index = above_found ? above_index[5:0] : any_index[5:0];
   assign push_grant = !push ? '0 : (above_found ? above_grant : any_grant);
 
   always_ff @(posedge gpu_clk) begin
@@ -212,7 +220,7 @@ module bank_targets #(
       if (push) begin
         slot_replay_port <= push_port;
         slot_replay_target <= push_index;
-        pointer <= push_index + 7'd1;
+        pointer <= push_index + 6'd1;
       end
       credits <= credits - 3'(push) + 3'(slot_replay_credit);
     end
@@ -250,10 +258,10 @@ module bank_targets #(
 
     assign free[t] = target_state[t] == TARGET_FREE;
     assign candidate[t] = target_state[t][2] && !target_pushed[t];
-    assign read_select[t] = read_index == 7'(t);
+    assign read_select[t] = read_index == 6'(t);
 
-    assign answer_here = answer && answer_index == 7'(t);
-    assign miss_here = miss && (miss_has_target ? miss_target == 7'(t) : free_grant[t]);
+    assign answer_here = answer && answer_index == 6'(t);
+    assign miss_here = miss && (miss_has_target ? miss_target == 6'(t) : free_grant[t]);
     assign new_here = miss && !miss_has_target && free_grant[t];
     assign event_here = entry_event_valid && target_state[t] == TARGET_ATTACHED && target_link[t] == entry_event_entry;
     assign parked_here = xlat_valid && xlat_kind == XLAT_PARKED && target_state[t] == TARGET_ATTACHED
@@ -348,7 +356,17 @@ module bank_targets #(
       !g_target[t].push_here || (target_state[t][2] && !target_pushed[t]));
     a_answer_ready: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !g_target[t].answer_here || (target_state[t] == TARGET_HIT || target_state[t] == TARGET_FAULT || target_state[t] == TARGET_RETRY));
+
+    // A free target leaves its state only when a miss takes it, which clears its pushed bit, so the reset
+    // value of that bit is never read.
+    a_taken_by_miss: assert property (@(posedge gpu_clk) disable iff (checks_off)
+      !(target_state[t] == TARGET_FREE && g_target[t].update) || g_target[t].miss_here);
   end
+
+  // An entry is parked only from XLAT and has its fill event only in FILL or TAG_BUSY, so the order of
+  // the two in a target's update never decides.
+  a_event_parked: assert property (@(posedge gpu_clk) disable iff (checks_off)
+      !(entry_event_valid && xlat_valid && xlat_kind == XLAT_PARKED && xlat_entry == entry_event_entry));
 
   a_target_room: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !miss || miss_has_target || free_found);

@@ -74,7 +74,7 @@ module icache (
   // bank-side buses, packed by bank
   logic [3:0]    req_valid;
   logic [3:0]    req_replay;
-  logic [27:0]   req_target;
+  logic [23:0]   req_target;
   logic [107:0]  req_tag;
   logic [19:0]   req_set;
   logic [7:0]    req_block;
@@ -95,7 +95,7 @@ module icache (
   logic [3:0]    slot_init;
   logic [3:0]    slot_replay_push;
   logic [11:0]   slot_replay_port;
-  logic [27:0]   slot_replay_target;
+  logic [23:0]   slot_replay_target;
   logic [3:0]    slot_replay_credit;
 
   logic [3:0]    miss_valid;
@@ -338,7 +338,7 @@ module icache (
     .bank_rst          (bank_rst[0]),
     .req_valid         (req_valid[0]),
     .req_replay        (req_replay[0]),
-    .req_target        (req_target[6:0]),
+    .req_target        (req_target[5:0]),
     .req_tag           (req_tag[26:0]),
     .req_set           (req_set[4:0]),
     .req_block         (req_block[1:0]),
@@ -357,7 +357,7 @@ module icache (
     .slot_init         (slot_init[0]),
     .slot_replay_push  (slot_replay_push[0]),
     .slot_replay_port  (slot_replay_port[2:0]),
-    .slot_replay_target(slot_replay_target[6:0]),
+    .slot_replay_target(slot_replay_target[5:0]),
     .slot_replay_credit(slot_replay_credit[0]),
     .miss_valid        (miss_valid[0]),
     .miss_ready        (miss_ready[0]),
@@ -391,7 +391,7 @@ module icache (
     .bank_rst          (bank_rst[1]),
     .req_valid         (req_valid[1]),
     .req_replay        (req_replay[1]),
-    .req_target        (req_target[13:7]),
+    .req_target        (req_target[11:6]),
     .req_tag           (req_tag[53:27]),
     .req_set           (req_set[9:5]),
     .req_block         (req_block[3:2]),
@@ -410,7 +410,7 @@ module icache (
     .slot_init         (slot_init[1]),
     .slot_replay_push  (slot_replay_push[1]),
     .slot_replay_port  (slot_replay_port[5:3]),
-    .slot_replay_target(slot_replay_target[13:7]),
+    .slot_replay_target(slot_replay_target[11:6]),
     .slot_replay_credit(slot_replay_credit[1]),
     .miss_valid        (miss_valid[1]),
     .miss_ready        (miss_ready[1]),
@@ -444,7 +444,7 @@ module icache (
     .bank_rst          (bank_rst[2]),
     .req_valid         (req_valid[2]),
     .req_replay        (req_replay[2]),
-    .req_target        (req_target[20:14]),
+    .req_target        (req_target[17:12]),
     .req_tag           (req_tag[80:54]),
     .req_set           (req_set[14:10]),
     .req_block         (req_block[5:4]),
@@ -463,7 +463,7 @@ module icache (
     .slot_init         (slot_init[2]),
     .slot_replay_push  (slot_replay_push[2]),
     .slot_replay_port  (slot_replay_port[8:6]),
-    .slot_replay_target(slot_replay_target[20:14]),
+    .slot_replay_target(slot_replay_target[17:12]),
     .slot_replay_credit(slot_replay_credit[2]),
     .miss_valid        (miss_valid[2]),
     .miss_ready        (miss_ready[2]),
@@ -497,7 +497,7 @@ module icache (
     .bank_rst          (bank_rst[3]),
     .req_valid         (req_valid[3]),
     .req_replay        (req_replay[3]),
-    .req_target        (req_target[27:21]),
+    .req_target        (req_target[23:18]),
     .req_tag           (req_tag[107:81]),
     .req_set           (req_set[19:15]),
     .req_block         (req_block[7:6]),
@@ -516,7 +516,7 @@ module icache (
     .slot_init         (slot_init[3]),
     .slot_replay_push  (slot_replay_push[3]),
     .slot_replay_port  (slot_replay_port[11:9]),
-    .slot_replay_target(slot_replay_target[27:21]),
+    .slot_replay_target(slot_replay_target[23:18]),
     .slot_replay_credit(slot_replay_credit[3]),
     .miss_valid        (miss_valid[3]),
     .miss_ready        (miss_ready[3]),

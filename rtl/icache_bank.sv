@@ -6,7 +6,7 @@ module icache_bank #(
 
   input  logic         req_valid,
   input  logic         req_replay,
-  input  logic [6:0]   req_target,
+  input  logic [5:0]   req_target,
   input  logic [26:0]  req_tag,
   input  logic [4:0]   req_set,
   input  logic [1:0]   req_block,
@@ -27,7 +27,7 @@ module icache_bank #(
   output logic         slot_init,
   output logic         slot_replay_push,
   output logic [2:0]   slot_replay_port,
-  output logic [6:0]   slot_replay_target,
+  output logic [5:0]   slot_replay_target,
   input  logic         slot_replay_credit,
 
   output logic         miss_valid,
@@ -114,7 +114,7 @@ module icache_bank #(
   logic        s2_beat_done;
   logic        s2_tag_done;
   logic        s2_has_target;
-  logic [6:0]  s2_target;
+  logic [5:0]  s2_target;
   logic [26:0] s2_tag;
   logic [4:0]  s2_set;
   logic [7:0]  s2_asid;

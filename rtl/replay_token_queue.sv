@@ -4,18 +4,18 @@ module replay_token_queue (
   input  logic       scan_en,
   input  logic       push,
   input  logic [2:0] push_port,
-  input  logic [6:0] push_target,
+  input  logic [5:0] push_target,
   input  logic       pop,
   output logic       head_valid,
   output logic [2:0] head_port,
-  output logic [6:0] head_target
+  output logic [5:0] head_target
 );
   // entry 0 is the head, and filled is a thermometer of the occupied entries
   logic [3:0] filled;
   logic [3:0] filled_upper;
   logic [3:0] filled_lower;
-  logic [9:0] token [4];
-  logic [9:0] token_upper [4];
+  logic [8:0] token [4];
+  logic [8:0] token_upper [4];
   logic [3:0] take_push;
   logic [3:0] load;
 
@@ -45,7 +45,7 @@ module replay_token_queue (
   // token entries
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic       entry_clk;
-    logic [9:0] stored;
+    logic [8:0] stored;
 
     if (i < 3) begin : g_upper
       assign token_upper[i] = token[i+1];
@@ -71,8 +71,8 @@ module replay_token_queue (
   end
 
   assign head_valid = filled[0];
-  assign head_port = token[0][9:7];
-  assign head_target = token[0][6:0];
+  assign head_port = token[0][8:6];
+  assign head_target = token[0][5:0];
 
 `ifndef SYNTHESIS
   // Checks start after four cycles of reset. Before the pin's reset comes through, the random start state

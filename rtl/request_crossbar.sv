@@ -6,10 +6,10 @@ module request_crossbar (
   input  logic [1439:0] head_word,
   input  logic [3:0]    replay_issue,
   input  logic [11:0]   replay_port,
-  input  logic [27:0]   replay_target,
+  input  logic [23:0]   replay_target,
   output logic [3:0]    req_valid,
   output logic [3:0]    req_replay,
-  output logic [27:0]   req_target,
+  output logic [23:0]   req_target,
   output logic [107:0]  req_tag,
   output logic [19:0]   req_set,
   output logic [7:0]    req_block,
@@ -55,7 +55,7 @@ module request_crossbar (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic        bank_clk;
     logic [44:0] word_held;
-    logic [6:0]  target_held;
+    logic [5:0]  target_held;
     logic [2:0]  port_held;
 
     clock_gate u_gate (
@@ -67,11 +67,11 @@ module request_crossbar (
 
     always_ff @(posedge bank_clk) begin
       word_held <= selected[b];
-      target_held <= replay_target[7*b +: 7];
+      target_held <= replay_target[6*b +: 6];
       port_held <= port_code[b];
     end
 
-    assign req_target[7*b +: 7] = target_held;
+    assign req_target[6*b +: 6] = target_held;
     assign req_tag[27*b +: 27] = word_held[44:18];
     assign req_set[5*b +: 5] = word_held[17:13];
     assign req_block[2*b +: 2] = word_held[12:11];

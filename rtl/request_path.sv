@@ -16,7 +16,7 @@ module request_path (
 
   output logic [3:0]    req_valid,
   output logic [3:0]    req_replay,
-  output logic [27:0]   req_target,
+  output logic [23:0]   req_target,
   output logic [107:0]  req_tag,
   output logic [19:0]   req_set,
   output logic [7:0]    req_block,
@@ -35,7 +35,7 @@ module request_path (
   input  logic [3:0]    slot_init,
   input  logic [3:0]    slot_replay_push,
   input  logic [11:0]   slot_replay_port,
-  input  logic [27:0]   slot_replay_target,
+  input  logic [23:0]   slot_replay_target,
   output logic [3:0]    slot_replay_credit
 );
   logic [31:0]   request;
@@ -43,7 +43,7 @@ module request_path (
   logic [1439:0] head_word;
   logic [3:0]    replay_issue;
   logic [11:0]   replay_port;
-  logic [27:0]   replay_target;
+  logic [23:0]   replay_target;
 
   // the reset sweep already holds init_busy high
   logic [3:0] unused_slot_init;

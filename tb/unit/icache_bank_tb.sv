@@ -79,7 +79,7 @@ module icache_bank_tb #(
   logic         bank_rst = 1'b1;
   logic         req_valid = 1'b0;
   logic         req_replay = 1'b0;
-  logic [6:0]   req_target = '0;
+  logic [5:0]   req_target = '0;
   logic [26:0]  req_tag = '0;
   logic [4:0]   req_set = '0;
   logic [1:0]   req_block = '0;
@@ -98,7 +98,7 @@ module icache_bank_tb #(
   logic         slot_init;
   logic         slot_replay_push;
   logic [2:0]   slot_replay_port;
-  logic [6:0]   slot_replay_target;
+  logic [5:0]   slot_replay_target;
   logic         slot_replay_credit = 1'b0;
   logic         miss_valid;
   logic         miss_ready = 1'b0;
@@ -340,14 +340,14 @@ module icache_bank_tb #(
     req_tag <= 27'($urandom);
     req_set <= 5'($urandom);
     req_asid <= 8'($urandom);
-    req_target <= 7'($urandom);
+    req_target <= 6'($urandom);
     if (!bank_rst && !slot_init && !previous_slot_busy) begin
       if (token_queue.size() > 0 && token_queue[0].ready_cycle <= cycle) begin
         token_t token;
         token = token_queue.pop_front();
         req_valid <= 1'b1;
         req_replay <= 1'b1;
-        req_target <= 7'(token.target);
+        req_target <= 6'(token.target);
         slot_replay_credit <= 1'b1;
         replays++;
       end else if (request_queue.size() > 0 && !requests_held) begin

@@ -22,7 +22,7 @@ module request_path_tb;
   logic [23:0]   fetch_rsp_id;
   logic [3:0]    req_valid;
   logic [3:0]    req_replay;
-  logic [27:0]   req_target;
+  logic [23:0]   req_target;
   logic [107:0]  req_tag;
   logic [19:0]   req_set;
   logic [7:0]    req_block;
@@ -41,7 +41,7 @@ module request_path_tb;
   logic [3:0]    slot_init;
   logic [3:0]    slot_replay_push;
   logic [11:0]   slot_replay_port;
-  logic [27:0]   slot_replay_target;
+  logic [23:0]   slot_replay_target;
   logic [3:0]    slot_replay_credit;
 
   request_path dut (.*);
@@ -91,12 +91,12 @@ module request_path_tb;
   logic [2:0]   ring_id [4][8];
   logic [127:0] ring_data [4][8];
   bit           ring_fault [4][8];
-  bit           target_valid [4][128];
-  bit           target_silent [4][128];
-  logic [2:0]   target_port [4][128];
-  logic [2:0]   target_id [4][128];
-  logic [127:0] target_data [4][128];
-  bit           target_fault [4][128];
+  bit           target_valid [4][64];
+  bit           target_silent [4][64];
+  logic [2:0]   target_port [4][64];
+  logic [2:0]   target_id [4][64];
+  logic [127:0] target_data [4][64];
+  bit           target_fault [4][64];
   token_t       token_wait [4][$];
   int           token_sent [4][$];
   int           credits [4];
@@ -110,7 +110,7 @@ module request_path_tb;
   logic [2:0]   next_id [8];
   bit           next_push [4];
   logic [2:0]   next_push_port [4];
-  logic [6:0]   next_push_target [4];
+  logic [5:0]   next_push_target [4];
 
   // measurements
   int cycle;
@@ -177,10 +177,10 @@ module request_path_tb;
 
   function automatic int free_target(input int bank);
     int start;
-    start = int'($urandom_range(127));
-    for (int k = 0; k < 128; k++) begin
-      if (!target_valid[bank][(start + k) % 128])
-        return (start + k) % 128;
+    start = int'($urandom_range(63));
+    for (int k = 0; k < 64; k++) begin
+      if (!target_valid[bank][(start + k) % 64])
+        return (start + k) % 64;
     end
     return -1;
   endfunction
@@ -194,7 +194,7 @@ module request_path_tb;
         count += int'(out_valid[p][i]);
     end
     for (int b = 0; b < 4; b++)
-      for (int t = 0; t < 128; t++)
+      for (int t = 0; t < 64; t++)
         count += int'(target_valid[b][t]);
     return count;
   endfunction
@@ -220,7 +220,7 @@ module request_path_tb;
       slot_busy[b] = busy_now[b];
       slot_replay_push[b] = next_push[b];
       slot_replay_port[3*b +: 3] = next_push[b] ? next_push_port[b] : 3'($urandom());
-      slot_replay_target[7*b +: 7] = next_push[b] ? next_push_target[b] : 7'($urandom());
+      slot_replay_target[6*b +: 6] = next_push[b] ? next_push_target[b] : 6'($urandom());
       rsp_n_valid[4*b +: 4] = '0;
       rsp_s_valid[4*b +: 4] = '0;
       rsp_n_id[3*b +: 3] = 3'($urandom());
@@ -306,7 +306,7 @@ module request_path_tb;
 
       if (req_valid[b] && req_replay[b]) begin
         int target;
-        target = int'(req_target[7*b +: 7]);
+        target = int'(req_target[6*b +: 6]);
         replays++;
         if (token_sent[b].size() == 0 || token_sent[b][0] != target)
           fail($sformatf("bank %0d replays target %0d out of order", b, target));
@@ -376,7 +376,7 @@ module request_path_tb;
         void'(token_wait[b].pop_front());
         next_push[b] = 1'b1;
         next_push_port[b] = target_port[b][target];
-        next_push_target[b] = 7'(target);
+        next_push_target[b] = 6'(target);
         token_sent[b].push_back(target);
         credits[b]--;
       end
@@ -514,9 +514,9 @@ module request_path_tb;
 
   task automatic expect_replay(input string step, input int bank, input int port, input int target);
     if (!req_valid[bank] || !req_replay[bank] || int'(req_port[3*bank +: 3]) != port ||
-        int'(req_target[7*bank +: 7]) != target)
+        int'(req_target[6*bank +: 6]) != target)
       fail($sformatf("%s bank %0d replay valid %0d port %0d target %0d", step, bank, req_valid[bank],
-                     req_port[3*bank +: 3], req_target[7*bank +: 7]));
+                     req_port[3*bank +: 3], req_target[6*bank +: 6]));
   endtask
 
   task automatic snapshot_pointers(output int grant_pointer [4], output int accept_pointer [8]);
