@@ -20,8 +20,13 @@ build/sim/icache_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 sim: build/sim/icache_tb
 	build/sim/icache_tb +test=$(TEST) +period_ns=1.176
 
+# a run passes only on its own BENCH PASS line, with no BENCH FAIL
 bench-all: build/sim/icache_tb
-	for test in $(BENCH_TESTS); do build/sim/icache_tb +test=$$test +period_ns=1.176 | tail -1; done
+	@failed=0; for test in $(BENCH_TESTS); do \
+	  build/sim/icache_tb +test=$$test +period_ns=1.176 >build/sim/$$test.log 2>&1 || true; \
+	  if grep -q "^BENCH PASS" build/sim/$$test.log && ! grep -q "BENCH FAIL" build/sim/$$test.log; then \
+	    echo "$$test: pass"; else echo "$$test: FAIL"; failed=1; fi; \
+	done; exit $$failed
 
 unit:
 	@mkdir -p build/unit
