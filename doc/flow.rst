@@ -77,6 +77,9 @@ same database leaves the later stages alone. Every tool call uses exactly 6 thre
    * - ``LEVEL-gds``, ``-views``, ``-ir``, ``-route-images``
      - the GDS, the abstract and the three timing views, the static drop estimate, and pictures of the
        routed level (``images/8_fill.png``, ``8_fill_upper.png``)
+   * - ``LEVEL-hold-classes``
+     - hold buffers by the pins they delay and scan hops by their clock branches, at the fast corner, for
+       the tree and the filled level (``reports/5_cts.hold_classes.rpt``, ``8_fill.hold_classes.rpt``)
    * - ``LEVEL-backend``
      - all of the above
 
@@ -343,28 +346,43 @@ Scan
 After the power grid every DFFHQNx1, x2 and x3 is replaced by SDFHx1, x2 and x3 of the same threshold,
 keeping its name, place and connections, and its SE pin is tied to ``scan_en``. After the first global
 placement the flops are stitched into the chains by place. Each chain takes the flops of one clock
-(``scan_chain_clocks``). The flops of a clock are cut into its chains from the north down, and each chain
-is a snake over horizontal bands that starts and ends on the west side, near the scan pins. No chain ends
-on the first stage of a synchronizer. SDFH has QN only, so the data inverts at every stage. A hop longer
-than 10 um gets a buffer beside the flop that drives it, so that the chain wire never loads a functional
-net. The scan outputs, tied low in the RTL, are connected to the last flop of each chain, and repair builds
-the buffer tree of ``scan_en``.
+(``scan_chain_clocks``). No chain ends on the first stage of a synchronizer. SDFH has QN only, so the data
+inverts at every stage. A hop longer than 10 um gets a buffer beside the flop that drives it, so that the
+chain wire never loads a functional net. The scan outputs, tied low in the RTL, are connected to the last
+flop of each chain, and repair builds the buffer tree of ``scan_en``.
 
-.. list-table::
+In the partition a chain takes the flops of one clock branch together, a branch being the flops behind
+one clock gate or those on the ungated tree. A hop from one branch to another loses the common path of the
+tree below the split, and the 5% derates on the rest cost it 10 to 20 ps of hold at the fast corner. The
+scan hop is the shortest path in the level, so each such hop took a hold buffer. The branches are cut into
+the chains from the north down by the centre of each branch, so only the branch at the cut is shared. Each
+chain is a snake over the centres of its branches that starts and ends on the west side, near the scan
+pins, and the flops of a branch are taken in nearest-neighbour order from where the last branch ended and
+then untangled. The branches of the target pool and the MSHR lines are spread over up to 30 x 65 um, so
+the chains are longer than a chain by place alone.
+
+.. list-table:: Chains of the partition, run r10
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - Hop buffers
-   * - 0 (north half)
+   * - 0 (north)
      - ``gpu_clk``
-     - 3,313
-     - 4
-   * - 1 (south half)
+     - 3,334
+     - 204
+   * - 1 (south)
      - ``gpu_clk``
-     - 3,314
-     - 1
+     - 3,335
+     - 72
+
+The top's chains pass through the partitions and share one loop over the strip, north half from west to
+east and south half back. They are dealt whole branches in the order of the branches' centres along the
+loop, each branch to the chain with the fewest flops so far, and a branch larger than half a chain's share
+(the ungated tree) is first cut into pieces along the loop. Dealt flop by flop, as before, 3,677 of the
+top's hops crossed branches and carried 5,183 hold buffers (run r07). Dealt by whole branches, the ungated
+tree's 1,700 flops fell to one chain, which then held 2,293 top flops against about 560 in the others.
 
 Placement
 ---------
@@ -477,8 +495,9 @@ Port budgets count from the mean clock arrival. An output path is timed from its
 the early arrival of the reference register, so the 5% derates alone cost it about 25 ps. The 121 ps that
 the ``slot_*``, ``miss_*`` and ``inv_*`` outputs leave inside the partition then do not hold the register,
 its inverter and its port buffer (about 110 ps). The output registers that miss by less than 30 ps
-therefore get a BUFx8 for each leaf, fed from the net after the third buffer of the tree, which clocks them
-20 to 50 ps ahead of the mean. Sign-off holds a port register to within 5% of the period of the mean
+therefore get a BUFx8 for each leaf, fed from the net after the second buffer of the tree, which clocks them
+about 45 ps ahead of the mean. Fed after the third buffer, they hung below a BUFx4 70 um from its driver
+once the 64-target tree grew a fourth level, and were clocked 57 ps after the mean (run r10). Sign-off holds a port register to within 5% of the period of the mean
 (58.8 ps). Their own inputs lose as much, which setup repair takes up in the logic ahead of them. Fed from
 the net just above the leaf, the new buffer slowed that net's driver by as much as it gained, and a fixed
 two levels above the leaf took the shallow leaves 70 ps early.
@@ -491,9 +510,12 @@ drops its spacing too. A strap of the next allowed width would cover a reserved 
 After the tree the constraints are read again with the tree marked as built, so that every port budget
 counts from the tree's mean arrival. Setup is repaired, then hold at the slow and the fast corner together,
 with both libraries and the macros' typical view in one session. The hold margin is 10 ps, since timing
-across both levels reads hold inside a partition 4 to 6 ps worse than the partition alone. The tree spreads
-the registers over 31 ps at the fast corner, mostly between the branches of different clock gates, so
-about 4,200 of the 6,000 hold buffers sit on scan hops into a flop of a later branch.
+across both levels reads hold inside a partition 4 to 6 ps worse than the partition alone. With chains
+stitched by place alone, 4,652 of the partition's 5,831 hold buffers sat on scan hops between clock
+branches (run r06), although the capture clock of such a hop is no later than the launch clock on the
+median. The common path that they lose is what the buffers made up for (see Scan). With the chains stitched
+by branch, the routed partition holds 1,839 hold buffers, of which 409 are on scan hops (run r09), and
+2,265 with the earlier clock of the output registers (run r10).
 
 Routing
 -------
@@ -503,12 +525,12 @@ routing blockages of the floorplan, and global routing takes a fifth off the cap
 (``reserved_track_adjustment``). The global route stage repairs setup and hold on the global routes, routes
 the changed nets again and fails unless both of these hold:
 
-- the congestion report shows an overflow of at most 2 tracks;
+- the congestion report shows no overflow;
 - the worst setup slack on the global routes is no worse than -20 ps.
 
-The overflow left is one track on each of two edges at the west corner of the tag macros, where the north
-pins' wires turn onto M6. Global routing finds free tracks on both, and the detailed route is clean. The gate
-was seen to fail with a limit of 1 track, and with a floor of 0 ps. After the detailed route, one round of
+The groups of north pins beside the request pins stop short of the tag row. Reaching 3 um over its corners,
+where the request pins' wires turn onto M6, they overflowed the global route by 5 tracks on the 64-target
+netlist, and the gate stopped the flow there. After the detailed route, one round of
 setup and hold repair on extracted wires runs at margins of 5 and 10 ps, with the touched nets routed again.
 ASAP7 has no antenna rules, and ``check_antennas`` finds nothing.
 
@@ -963,8 +985,8 @@ The top's stages after placement run scripts of their own in ``flow/icache/`` (`
 timing view at each corner, the slow view in the slow corner and the fast view in the fast corner.
 
 ``gpu_clk`` reaches the four partitions through a trunk of its own (``trunk.tcl``), an H of BUFx12 cells: one
-3 um below the clock pin, one between each pair of partitions 12 um above their north edge, and one 6 um
-above each partition's clock pin, so that the last net climbs to M7 on its way down. From 2 um the router
+in the top row with its input under the clock pin, one between each pair of partitions 12 um above their
+north edge, and one 6 um above each partition's clock pin, so that the last net climbs to M7 on its way down. From 2 um the router
 took that net down on M3 and M5. The tree builder then builds the registers' tree from the clock pin with
 the trunk's nets left out, and balances the registers against the trunk and the partitions' own insertion
 as their timing views give it. Built as one tree with the registers, the partitions hung five levels down
@@ -982,7 +1004,18 @@ the centre band and the router took 16 trunk nets off M6 and M7. The layer range
 loosely, so before detailed routing each trunk net whose global route leaves M6 and M7 away from its pins
 is given guides lifted onto those layers, with a stack of every layer in the gcell of each pin. The router
 joins two pins a few micrometres apart on M2 or M3 whatever the guides say, so a trunk buffer that stands
-0.8 to 4 um from its driver is moved beside it (``join_trunk_buffers``).
+0.8 to 4 um from its driver is moved beside it (``join_trunk_buffers``), or, where no place is free beside
+it, to the nearest free place 4 to 7 um away, from where its net rises to the trunk layers. The partition
+calls the same procedures. With the root buffer 3 um below the clock pin, the port's net ran 1.3 um on M4,
+and two buffers that found no place beside their driver were joined on M2 for 1.8 and 2.9 um; with the
+root under the pin and the move beyond 4 um, no trunk net of the top of r11 or the partition of r10 left its
+layers. The top of r12 has one again, on a net that the new tree put elsewhere (``signoff/pending``).
+
+The top's output registers that leave less than 30 ps of their budget after the tree get an early buffer of
+their own, as in the partition, but fed from the net that feeds the register's own leaf buffer. Three levels
+below the clock pin, as in the partition, is a net beside the root in the top's deeper tree: in run r11 it
+fed the early buffer of port 7's response registers over 420 um, with 0.47 ns of slew at its input, and
+clocked them 250 ps ahead of the mean, which cost 849 hold buffers on ``fetch_rsp_data``.
 
 .. list-table:: Clock arrival of ``gpu_clk`` over both levels (routed, late arrivals, 5% derates)
    :header-rows: 1
@@ -993,25 +1026,27 @@ joins two pins a few micrometres apart on M2 or M3 whatever the guides say, so a
      - Fast corner
      - Limit
    * - Insertion delay, latest sink
-     - 501.9 ps
-     - 309.0 ps
+     - 502.6 ps
+     - 314.6 ps
      - 600 ps
    * - Skew over both levels
-     - 70.5 ps
-     - 43.2 ps
+     - 96.0 ps
+     - 56.3 ps
      - 100 ps
    * - Top's registers and macros
-     - 442.6 to 491.1 ps
-     - 267.3 to 304.9 ps
+     - 437.8 to 481.8 ps
+     - 271.7 to 297.5 ps
      -
    * - Registers and macros of the partitions
-     - 431.4 to 501.9 ps
-     - 265.8 to 309.0 ps
+     - 406.5 to 502.6 ps
+     - 258.4 to 314.6 ps
      -
 
 The figures are measured as in the flat timing of both levels (see Flat timing and clock tree), on the
-netlists and parasitics of the sign-off runs r06 and r07. The spread at the slow corner runs from the
-partitions' early-clocked output registers to their tag macros' clock pins.
+netlists and parasitics of the sign-off runs r10 and r12. The spread at the slow corner runs from the
+partitions' early-clocked output registers to their tag macros' clock pins. It was 70.5 ps on r06 and r07;
+the partitions' output registers are now clocked from two levels below the port (see Clock tree), which
+brings them 25 ps earlier.
 
 Long buses
 ~~~~~~~~~~

@@ -7,9 +7,9 @@ KIT_LYT = $(KIT_DIR)/KLayout/asap7.lyt
 VIEW_CORNERS := SS TT FF
 
 BACKEND = $(COMMON) flow/common/dfm.tcl flow/common/scan.tcl flow/common/report.tcl flow/common/corners.tcl settings.tcl
-STAGE_FILES_5_cts = $(BACKEND) flow/common/clock.tcl flow/common/cts.tcl
+STAGE_FILES_5_cts = $(BACKEND) flow/common/clock.tcl flow/common/trunk.tcl flow/common/cts.tcl
 STAGE_FILES_6_groute = $(BACKEND) flow/common/groute.tcl
-STAGE_FILES_7_route = $(BACKEND) flow/common/route.tcl
+STAGE_FILES_7_route = $(BACKEND) flow/common/clock.tcl flow/common/trunk.tcl flow/common/route.tcl
 STAGE_FILES_8_fill = $(BACKEND) flow/common/fill.tcl
 
 # a layout stage that times the slow and fast corners: $(call corner_layout,LEVEL,SCRIPT,LOG)
@@ -74,6 +74,12 @@ $(BUILD)/$(1)/ir/drop.rpt: $(BUILD)/$(1)/8_fill.odb flow/common/ir.tcl flow/$(1)
 	@FLOW_VIEW_LIBERTY='$$(call corner_lib,$(1),TT)' $$(call layout,$(1),flow/common/ir.tcl,$(BUILD)/$(1)/ir/ir.log)
 	@cat $$@
 
+# hold buffers by the pins they delay, and scan hops by the clock branches at their ends, at FF
+$(BUILD)/$(1)/reports/%.hold_classes.rpt: $(BUILD)/$(1)/%.odb scripts/hold_classes.tcl flow/common/scan.tcl
+	@HOLD_STAGE=$$* HOLD_LIBERTY='$$(call corner_lib,$(1),FF)' HOLD_OUT=$$@ \
+	  $$(call layout,$(1),scripts/hold_classes.tcl,$(BUILD)/$(1)/reports/$$*.hold_classes.log)
+	@cat $$@
+
 # pictures of the routed level
 $(BUILD)/$(1)/images/8_fill.png: $(BUILD)/$(1)/8_fill.odb flow/common/route_image.tcl
 	@echo "$(1): routed pictures"
@@ -83,7 +89,8 @@ $(BUILD)/$(1)/images/8_fill.png: $(BUILD)/$(1)/8_fill.odb flow/common/route_imag
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $$(THREADS) -exit flow/common/route_image.tcl \
 	  > $$(@D)/route_image.log 2>&1 || { tail -20 $$(@D)/route_image.log; exit 1; }
 
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-fill $(1)-gds $(1)-views $(1)-ir $(1)-route-images $(1)-backend
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-fill $(1)-gds $(1)-views $(1)-ir $(1)-route-images $(1)-backend \
+  $(1)-hold-classes
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-groute: $(BUILD)/$(1)/6_groute.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
@@ -92,6 +99,7 @@ $(1)-gds: $(BUILD)/$(1)/$(1).gds
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 $(1)-ir: $(BUILD)/$(1)/ir/drop.rpt
 $(1)-route-images: $(BUILD)/$(1)/images/8_fill.png
+$(1)-hold-classes: $(foreach stage,5_cts 8_fill,$(BUILD)/$(1)/reports/$(stage).hold_classes.rpt)
 $(1)-backend: $(1)-gds $(1)-views $(1)-ir $(1)-route-images
 endef
 

@@ -4,6 +4,7 @@ source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/trunk.tcl
 
 open_corners 4_place
 set_routing_layers -signal $signal_layers
@@ -27,6 +28,7 @@ clock_trunk_layers
 read_built_constraints
 estimate_parasitics -placement
 advance_output_registers
+join_trunk_buffers
 pad_cells
 detailed_placement
 estimate_parasitics -placement

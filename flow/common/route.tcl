@@ -3,10 +3,13 @@ source [file dirname [info script]]/dfm.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/trunk.tcl
 
 open_built 6_groute
 clock_trunk_layers
 run_hook route
+lift_trunk_guides
 
 detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
   -output_drc $build/reports/7_route.drc.rpt

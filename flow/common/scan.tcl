@@ -55,16 +55,16 @@ proc cell_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# order cells as a snake over horizontal bands that starts and ends on the west side
-proc snake_order {cells bands} {
-  set ys [lsort -integer [lmap cell $cells { lindex [cell_centre $cell] 1 }]]
+# order points {item x y} as a snake over horizontal bands that starts and ends on the west side
+proc snake_order {points bands} {
+  set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
   set low [lindex $ys 0]
   set span [expr {max(1, [lindex $ys end] - $low + 1)}]
   set rows [lrepeat $bands {}]
-  foreach cell $cells {
-    lassign [cell_centre $cell] x y
+  foreach point $points {
+    lassign $point item x y
     set band [expr {min($bands - 1, ($y - $low) * $bands / $span)}]
-    lset rows $band [concat [lindex $rows $band] [list [list $x $cell]]]
+    lset rows $band end+1 [list $x $item]
   }
 
   set order {}
@@ -217,31 +217,42 @@ proc partition_passage {chain} {
   return [list [lindex $partitions [expr {$chain / $::scan_partition_chains}]] [expr {$chain % $::scan_partition_chains}]]
 }
 
-# cells in a loop: the north half from west to east, then the south half back, each in columns that
-# alternate in direction, so that the loop starts and ends at the west edge
-proc loop_order {cells column_width} {
-  set core [[block] getCoreArea]
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set width [dbu $column_width]
-  set north {}
-  set south {}
-  foreach cell $cells {
-    lassign [cell_centre $cell] x y
-    set column [expr {$x / $width}]
-    if {$y >= $middle} {
-      lappend north [list $cell $column [expr {$column % 2 ? $y : -$y}]]
-    } else {
-      lappend south [list $cell $column [expr {$column % 2 ? -$y : $y}]]
+# the clock gate whose output clocks a flop, or the clock port for a flop on the ungated tree
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  set north [lsort -integer -index 1 [lsort -integer -index 2 $north]]
-  set south [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $south]]
-  return [lmap entry [concat $north $south] { lindex $entry 0 }]
+  return [clock_source $inst]
 }
 
-# cut cells into equal parts from the north down
-proc cut_cells {cells parts} {
-  set sorted [lsort -integer -decreasing -index 1 [lmap cell $cells { list $cell [lindex [cell_centre $cell] 1] }]]
+# cut cells into equal parts from the north down, a clock branch at a time, so that only the branch
+# at a cut is shared by two chains
+proc cut_branches {cells parts} {
+  set branches {}
+  foreach cell $cells {
+    dict lappend branches [clock_branch $cell] [list $cell {*}[cell_centre $cell]]
+  }
+  set entries {}
+  dict for {branch members} $branches {
+    set middle [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    foreach member $members {
+      lappend entries [list [lindex $member 0] $middle [lindex $member 2]]
+    }
+  }
+  set sorted [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $entries]]
   set count [llength $sorted]
   set result {}
   for {set part 0} {$part < $parts} {incr part} {
@@ -252,12 +263,163 @@ proc cut_cells {cells parts} {
   return $result
 }
 
+# shorten a path of {cell x y} by reversing any stretch whose ends join better the other way round,
+# keeping its first cell in place
+proc untangle {path} {
+  set count [llength $path]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      lassign [lindex $path $i-1] - ax ay
+      lassign [lindex $path $i] - bx by
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $path $j] - cx cy
+        set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $path $j+1] - dx dy
+          set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
+          set after [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$after < $before} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          lassign [lindex $path $i] - bx by
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $path
+}
+
+# Hops between clock branches lose the common path of the tree, and the early and late derates on the
+# uncommon part cost them 10 to 20 ps of hold, so each took a hold buffer. The branches are taken one at
+# a time, and the flops of each branch in nearest-neighbour order from where the previous branch ended,
+# then untangled.
+proc clock_branches {cells} {
+  set branches {}
+  foreach cell $cells {
+    dict lappend branches [clock_branch $cell] [list $cell {*}[cell_centre $cell]]
+  }
+  return $branches
+}
+
+proc branch_centres {branches} {
+  set centres {}
+  dict for {branch members} $branches {
+    set count [llength $members]
+    lappend centres [list $branch [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $count}] \
+      [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $count}]]
+  }
+  return $centres
+}
+
+# flops of the branches in the order given, each branch from the end of the one before
+proc branch_path {branches order x y} {
+  set result {}
+  foreach branch $order {
+    set left [dict get $branches $branch]
+    if {$y eq ""} {
+      lassign [lindex $left 0] - x y
+    }
+    set path {}
+    while {[llength $left]} {
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lappend path [lindex $left $best]
+      lassign [lindex $left $best] - x y
+      set left [lreplace $left $best $best]
+    }
+    set path [untangle $path]
+    lassign [lindex $path end] - x y
+    lappend result {*}[lmap member $path { lindex $member 0 }]
+  }
+  return $result
+}
+
+# branches as a snake over their centres
+proc branch_order {cells} {
+  set branches [clock_branches $cells]
+  set centres [branch_centres $branches]
+  set bands [expr {2 * max(1, round(sqrt([llength $centres]) / 4.0))}]
+  set first [lsearch -inline -exact -index 0 $centres [lindex [snake_order $centres $bands] 0]]
+  return [branch_path $branches [snake_order $centres $bands] [[[block] getCoreArea] xMin] [lindex $first 2]]
+}
+
+# Chains through partitions take whole branches, dealt in the order of their centres along a loop, each
+# to the chain with the fewest flops so far. The loop runs over the north half from west to east and the
+# south half back, in columns that alternate in direction, so that it starts and ends at the west edge.
+proc loop_key {item x y middle width} {
+  set column [expr {$x / $width}]
+  if {$y >= $middle} {
+    return [list $item 0 $column [expr {$column % 2 ? $y : -$y}]]
+  }
+  return [list $item 1 [expr {-$column}] [expr {$column % 2 ? -$y : $y}]]
+}
+
+proc loop_sort {keyed} {
+  return [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]
+}
+
+# A branch larger than half a chain's share, such as the ungated tree, is cut into pieces along the loop,
+# so that the chains stay even.
+proc loop_branch_members {cells column_width chains} {
+  set core [[block] getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set width [dbu $column_width]
+  set limit [expr {max(1, [llength $cells] / $chains / 2)}]
+  set branches {}
+  dict for {branch members} [clock_branches $cells] {
+    if {[llength $members] <= $limit} {
+      dict set branches $branch $members
+      continue
+    }
+    set keyed [loop_sort [lmap member $members { loop_key $member {*}[lrange $member 1 2] $middle $width }]]
+    set piece 0
+    for {set first 0} {$first < [llength $keyed]} {incr first $limit} {
+      dict set branches $branch/$piece [lmap entry [lrange $keyed $first [expr {$first + $limit - 1}]] { lindex $entry 0 }]
+      incr piece
+    }
+  }
+  set keyed [loop_sort [lmap centre [branch_centres $branches] { loop_key {*}$centre $middle $width }]]
+
+  set counts [lrepeat $chains 0]
+  set orders [lrepeat $chains {}]
+  foreach entry $keyed {
+    set branch [lindex $entry 0]
+    set least 0
+    for {set chain 1} {$chain < $chains} {incr chain} {
+      if {[lindex $counts $chain] < [lindex $counts $least]} {
+        set least $chain
+      }
+    }
+    lset counts $least [expr {[lindex $counts $least] + [llength [dict get $branches $branch]]}]
+    lset orders $least end+1 $branch
+  }
+  set start_x [$core xMin]
+  set start_y [$core yMax]
+  return [lmap order $orders { branch_path $branches $order $start_x $start_y }]
+}
+
 # stitch chains by place
 # Each chain holds the flops of one clock, as scan_chain_clocks lists. The flops of a clock are cut
-# into its chains from the north down, each as its own snake, so every chain starts and ends on the west
-# side. SDFH has QN only, so the data inverts at every stage.
-# Chains that pass through partitions share one loop over the whole level instead, dealt out flop by
-# flop, and each enters its partition where the north leg of the loop passes the partition's scan pins.
+# into its chains from the north down, branch by branch of the clock tree, and each chain runs as a snake
+# over its branches that starts and ends on the west side. SDFH has QN only, so the data inverts at every
+# stage.
+# Chains that pass through partitions share one loop over the whole level instead, dealt out branch by
+# branch, and each enters its partition where the north leg of the loop passes the partition's scan pins.
 # Every such chain then starts and ends at the west edge, where the scan ports are.
 proc stitch_scan_chains {} {
   set domains {}
@@ -275,19 +437,13 @@ proc stitch_scan_chains {} {
     set cells [dict get $domains $clock]
     set passages [lmap chain $chains { partition_passage $chain }]
     if {{} in $passages} {
-      set bands [expr {2 * max(1, round(sqrt([llength $cells] / [llength $chains]) / 12.0))}]
-      foreach chain $chains members [cut_cells $cells [llength $chains]] {
-        stitch_chain $chain [keep_end_off_synchronizer [snake_order $members $bands]]
+      foreach chain $chains members [cut_branches $cells [llength $chains]] {
+        stitch_chain $chain [keep_end_off_synchronizer [branch_order $members]]
       }
       continue
     }
 
-    set members [lrepeat [llength $chains] {}]
-    set index 0
-    foreach cell [loop_order $cells $::scan_hop_limit] {
-      lset members [expr {$index % [llength $chains]}] end+1 $cell
-      incr index
-    }
+    set members [loop_branch_members $cells $::scan_hop_limit [llength $chains]]
     set middle [expr {([[[block] getCoreArea] yMin] + [[[block] getCoreArea] yMax]) / 2}]
     foreach chain $chains order $members passage $passages {
       set order [keep_end_off_synchronizer $order]

@@ -21,3 +21,6 @@ set reserved_m7_phase 0
 set pad_min_signal_pins 5
 set pad_sites 1
 set clock_trunk_layers M5-M6
+set clock_join_near 0.8
+set clock_join_far 4.0
+set clock_join_reach 3.0

@@ -5,6 +5,7 @@ source [file dirname [info script]]/../common/report.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/clock.tcl
 source [file dirname [info script]]/levels.tcl
+source [file dirname [info script]]/../common/trunk.tcl
 source [file dirname [info script]]/trunk.tcl
 
 open_corners 4_place

@@ -6,6 +6,7 @@ source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/clock.tcl
 source [file dirname [info script]]/levels.tcl
 source [file dirname [info script]]/buses.tcl
+source [file dirname [info script]]/../common/trunk.tcl
 source [file dirname [info script]]/trunk.tcl
 
 open_built 6_groute

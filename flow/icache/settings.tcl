@@ -91,13 +91,19 @@ set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_advance_below 30
-set clock_advance_depth 3
+# At the top the early buffer of an output register hangs on the net that feeds the register's leaf buffer.
+# Three levels below the port reached a net beside the root, 420 um from the response registers of port 7,
+# which it clocked 250 ps ahead of the mean: 849 hold buffers on fetch_rsp_data and 0.47 ns of slew at the
+# early buffer's input.
+set clock_advance_depth 99
 set clock_advance_buffer BUFx8_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_ndr clock_trunk
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
-set clock_trunk_root_depth 3.0
+# The root buffer stands in the top row with its input under the port, so that the port's net stays within
+# 1 um of its pins. From 3 um down the router ran it over M4.
+set clock_trunk_root_depth 0.27
 set clock_trunk_branch_height 12.0
 # The last buffer above a partition's clock pin stands 6 um up, so that its net climbs to M7 on the way.
 # From 2 um the router took the short way down on M3 and M5.
@@ -106,8 +112,6 @@ set clock_trunk_leaf_height 6.0
 # so 25 ps centres the two levels.
 set clock_partition_delay 25
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_join_near 0.8
-set clock_join_far 4.0
 set hold_margin 10
 
 # global and detailed routing

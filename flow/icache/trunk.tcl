@@ -5,15 +5,20 @@
 # 610 ps of insertion. The tree builder leaves the trunk's nets alone and balances the registers against
 # the trunk and the partitions' own insertion.
 
-proc trunk_buffer {name x y input} {
+# a trunk buffer centred on x, or with its input pin on x
+proc trunk_buffer {name x y input {at centre}} {
   set block [block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu $y]
+  set offset [expr {[[$inst getMaster] getWidth] / 2}]
+  if {$at eq "input"} {
+    set box [[lindex [[[$inst findITerm A] getMTerm] getMPins] 0] getBBox]
+    set offset [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  $inst setLocation [expr {[dbu $x] - $offset}] [dbu $y]
   $inst setPlacementStatus PLACED
   return $net
 }
@@ -31,7 +36,7 @@ proc build_partition_trunk {} {
   set root_x [microns [lindex [pin_location [lindex [[[block] findBTerm $::clock_port] getBPins] 0]] 0]]
 
   set nets {}
-  set root [trunk_buffer clock_trunk_root $root_x [expr {$core_top - $::clock_trunk_root_depth}] $port_net]
+  set root [trunk_buffer clock_trunk_root $root_x [expr {$core_top - $::clock_trunk_root_depth}] $port_net input]
   lappend nets $root
   foreach side {west east} first {0 2} {
     set x [expr {([lindex $pin_xs $first] + [lindex $pin_xs $first+1]) / 2}]
@@ -73,245 +78,4 @@ proc delay_partition_clocks {} {
     }
     puts [format "%s clock delayed %.1f ps by %d buffers" [$inst getName] [expr {[get_property $pin arrival_max_rise] - $start}] $count]
   }
-}
-
-# clock nets from each clock port through buffers and inverters that reach no register, macro or clock gate,
-# with the nets into the partitions' clock pins, as the DFM rule on trunk layers counts them
-proc port_trunk_nets {} {
-  set queue {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend queue [[[block] findBTerm [get_full_name $source]] getNet]
-    }
-  }
-  set trunk {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set sinks 0
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master eq $::partition} {
-        continue
-      }
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set output [output_net $inst]
-        if {$output ne "NULL"} {
-          lappend next $output
-        }
-      } else {
-        incr sinks
-      }
-    }
-    if {$sinks == 0} {
-      lappend trunk $net
-      lappend queue {*}$next
-    }
-  }
-  return $trunk
-}
-
-# trunk guides on M6 and M7
-# The layer ranges bind global routing loosely, and where M6 and M7 are crowded (above the partitions' clock
-# pins, at the centre of the north band) it led trunk nets over M3 to M5, which the router then followed.
-# Such a net keeps the way of its global route, lifted onto M6 and M7, and a stack of every layer in the
-# gcell of each of its pins.
-proc add_guide {net layer box} {
-  set rect [odb::Rect]
-  $rect init {*}$box
-  odb::dbGuide_create $net $layer NULL $rect 0
-}
-
-proc lift_trunk_guides {} {
-  set tech [ord::get_db_tech]
-  lassign [lmap name [split $::clock_trunk_layers -] { [$tech findLayer $name] getRoutingLevel }] bottom top
-  set upper {}
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom && [$layer getRoutingLevel] <= $top} {
-      lappend upper $layer
-    }
-  }
-  set lifted 0
-  foreach net [port_trunk_nets] {
-    set guides [$net getGuides]
-    if {![llength $guides]} {
-      continue
-    }
-    set size [tcl::mathfunc::min {*}[lmap guide $guides { set box [$guide getBox]; expr {min([$box getDX], [$box getDY])} }]]
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-        [[$shape getTechLayer] getRoutingLevel]]
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-            [[$box getTechLayer] getRoutingLevel]]
-        }
-      }
-    }
-    set low {}
-    foreach guide $guides {
-      if {[$guide getLayer] ni $upper} {
-        lappend low $guide
-      }
-    }
-    set away 0
-    foreach guide $low {
-      set box [$guide getBox]
-      set near 0
-      foreach pin $pins {
-        lassign $pin x y
-        if {[$box getDX] == $size && [$box getDY] == $size && [$box xMin] <= $x && [$box xMax] >= $x
-            && [$box yMin] <= $y && [$box yMax] >= $y} {
-          set near 1
-        }
-      }
-      if {!$near} {
-        set away 1
-      }
-    }
-    if {!$away} {
-      continue
-    }
-
-    set boxes [lmap guide $guides { set box [$guide getBox]; list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-    foreach guide $guides {
-      odb::dbGuide_destroy $guide
-    }
-    foreach item $boxes {
-      set box [lrange $item 1 end]
-      if {[lindex $item 0] in $upper} {
-        add_guide $net [lindex $item 0] $box
-      } else {
-        foreach layer $upper {
-          add_guide $net $layer $box
-        }
-      }
-    }
-    foreach pin $pins {
-      lassign $pin x y level
-      set x0 [expr {$x / $size * $size}]
-      set y0 [expr {$y / $size * $size}]
-      foreach layer [$tech getLayers] {
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $level && [$layer getRoutingLevel] <= $top} {
-          add_guide $net $layer [list $x0 $y0 [expr {$x0 + $size}] [expr {$y0 + $size}]]
-        }
-      }
-    }
-    incr lifted
-  }
-  puts "lifted the guides of $lifted trunk nets onto $::clock_trunk_layers"
-}
-
-# buffers of a trunk net close to their driver
-# The router joins two pins a few microns apart on M2 or M3 whatever the guides say, and a trunk net may
-# leave M6 and M7 only within 1 um of a pin. A buffer whose input lies between clock_join_near and
-# clock_join_far from its driver's output is therefore moved to the free place nearest that output, within
-# clock_join_near of it, in the driver's row or the two rows either side. A buffer that finds no such place
-# stays where it is.
-proc join_trunk_buffers {} {
-  set near [dbu $::clock_join_near]
-  set far [dbu $::clock_join_far]
-  set row_step [dbu $::row_height]
-  set site [dbu $::site_width]
-  set rows {}
-  foreach row [[block] getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
-  }
-  set moved 0
-  set left 0
-  foreach net [port_trunk_nets] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set source [$driver getInst]
-    lassign [pin_location $driver] driver_x driver_y
-    set source_y [lindex [$source getLocation] 1]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      lassign [pin_location $iterm] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $near || abs($x - $driver_x) + abs($y - $driver_y) >= $far} {
-        continue
-      }
-
-      # cells around the driver, with a site kept free beside each but the driver
-      set width [[$inst getMaster] getWidth]
-      lassign [$inst getLocation] inst_x inst_y
-      set offset [expr {$x - $inst_x}]
-      set around {}
-      foreach other [[block] getInsts] {
-        set box [$other getBBox]
-        if {$other eq $inst || [$box xMax] < $driver_x - $far - $width || [$box xMin] > $driver_x + $far + $width
-            || [$box yMax] < $source_y - 3 * $row_step || [$box yMin] > $source_y + 4 * $row_step} {
-          continue
-        }
-        set gap [expr {$other eq $source ? 0 : $site}]
-        lappend around [list [expr {[$box xMin] - $gap}] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]]
-      }
-
-      set best ""
-      foreach step {0 1 -1 2 -2} {
-        set place_y [expr {$source_y + $step * $row_step}]
-        set orient ""
-        foreach row $rows {
-          lassign $row row_y row_left row_right row_orient
-          if {$row_y == $place_y} {
-            set orient $row_orient
-          }
-        }
-        if {$orient eq ""} {
-          continue
-        }
-        for {set place_x [expr {($driver_x - $near - $offset) / $site * $site}]} \
-            {$place_x + $offset <= $driver_x + $near} {incr place_x $site} {
-          set inside 0
-          foreach row $rows {
-            lassign $row row_y row_left row_right
-            if {$row_y == $place_y && $row_left <= $place_x && $row_right >= $place_x + $width} {
-              set inside 1
-            }
-          }
-          set free $inside
-          foreach box $around {
-            lassign $box x0 y0 x1 y1
-            if {$x0 < $place_x + $width && $x1 > $place_x && $y0 < $place_y + $row_step && $y1 > $place_y} {
-              set free 0
-              break
-            }
-          }
-          set distance [expr {abs($place_x + $offset - $driver_x) + abs($place_y - $source_y)}]
-          if {$free && ($best eq "" || $distance < [lindex $best 0])} {
-            set best [list $distance $place_x $place_y $orient]
-          }
-        }
-      }
-      if {$best eq ""} {
-        incr left
-        continue
-      }
-      lassign $best distance place_x place_y orient
-      $inst setOrient $orient
-      $inst setLocation $place_x $place_y
-      incr moved
-    }
-  }
-  puts "moved $moved trunk buffers beside their drivers, $left found no place"
 }

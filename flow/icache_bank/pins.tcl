@@ -19,9 +19,11 @@ set middle [expr {$die_width / 2}]
 
 # north edge: request and clock at the centre, responses to the west, slots, misses and
 # invalidation to the east
+# The side groups stop short of the tag row (x 48.5 to 80.8 um). Reaching 3 um over it, they met the
+# request pins' wires where these turn at the row's corners, and global routing overflowed there.
 set_io_pin_constraint -pin_names [ports_like {req_* bank_rst}] -region [edge_span top [expr {$middle - 12}] [expr {$middle + 12}]]
-set_io_pin_constraint -pin_names [ports_like {rsp_n_*}] -region [edge_span top 4 [expr {$middle - 13}]]
-set_io_pin_constraint -pin_names [ports_like {slot_* miss_* xlat_* inv_*}] -region [edge_span top [expr {$middle + 13}] [expr {$die_width - 4}]]
+set_io_pin_constraint -pin_names [ports_like {rsp_n_*}] -region [edge_span top 4 [expr {$middle - 17}]]
+set_io_pin_constraint -pin_names [ports_like {slot_* miss_* xlat_* inv_*}] -region [edge_span top [expr {$middle + 18}] [expr {$die_width - 4}]]
 
 # south edge: responses and fill beats
 set_io_pin_constraint -pin_names [ports_like {rsp_s_*}] -region [edge_span bottom 4 [expr {$middle - 1}]]

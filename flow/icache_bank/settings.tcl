@@ -58,7 +58,10 @@ set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_advance_below 30
-set clock_advance_depth 3
+# Output registers short of slack are clocked from a buffer on the net two levels below the port. On the
+# 64-target netlist the tree grew a fourth level, and from three levels down the early buffer hung below a
+# BUFx4 70 um from its driver and clocked them 57 ps after the mean (miss_tag[13] missed by 30 ps).
+set clock_advance_depth 2
 set clock_advance_buffer BUFx8_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
@@ -66,9 +69,7 @@ set clock_ndr clock_trunk
 set hold_margin 10
 
 # global and detailed routing
-# The adjusted capacity is exceeded by one track on two edges at the west corner of the tag macros, where
-# the north pins' wires turn onto M6. Global routing finds free tracks on both, and the detailed route is clean.
-set groute_overflow_limit 2
+set groute_overflow_limit 0
 set groute_slack_floor 20
 set routed_setup_margin 5
 
