@@ -697,7 +697,7 @@ is read from the partition's database in the same way.
    * - ``icache-bands``
      - a global route of the placed top, with the wires across each band (``bands/overflow.rpt``)
    * - ``icache-drop``
-     - the static drop of the placed top (``drop/drop.rpt``)
+     - the static drop of the routed top, or of ``DROP_STAGE`` (``drop/STAGE/drop.rpt``)
 
 Band heights
 ~~~~~~~~~~~~
@@ -820,18 +820,24 @@ Power grid of the top
    * - M7
      - groups of three minimum-width wires on the three free tracks after a reserved track, every
        2.56 um over the full height, VDD VSS VDD and VSS VDD VSS in turn. They drop onto the M6 groups
-       and onto the partitions' M6 supply pins, and take their supply from M8 through four cuts at
-       0.4 um in each strap they cross.
+       and onto the partitions' M6 supply pins, and take their supply from every M8 strap of their net
+       that they cross.
+   * - M7 over the middle of each partition
+     - a minimum-width wire on every free track within 1.28 um of the middle, VDD and VSS in turn, from
+       0.5 um below the partition's lowest supply pin to 0.5 um above its highest, with a via to every
+       pin and every M8 strap of its net
    * - M8
-     - the bulk: straps of 1.6 um every 10.8 um, VDD and VSS half a pitch apart, to the die edge
+     - the bulk: straps of 0.472 um, VDD and VSS in turn 0.04 um apart (1.024 um pitch for each net),
+       to the die edge. A VDD strap below and a VSS strap above meet over the middle of each of the
+       partitions' M6 groups.
    * - M9
-     - straps of 1.6 um every 21.6 um, VDD and VSS half a pitch apart; the top's supply pins. Vias to M8
-       at a cut pitch of 0.114 um.
+     - pairs of 1.6 um straps, VDD then VSS 1.0 um apart, every 17.28 um, one pair centred on each
+       partition; the top's supply pins. Vias to M8 at a cut pitch of 0.114 um (4 by 14 cuts).
 
-The M6 and M7 groups and their vias are drawn from the database, as in the partition. M8 runs to the die
-edge because the last VDD strap on M9 lies 14 um from the east edge. Ended there, M8 left the replay
-queue 22.5 mV below the supply. pdngen pins M8 where it reaches the edge, so the supply pins are rebuilt
-on M9 alone.
+The M6 and M7 groups, the middle columns and their vias are drawn from the database, as in the partition.
+M8 runs to the die edge because the last VDD strap on M9 lies 13.6 um from the east edge. Ended short of
+it, M8 left the replay queue 22.5 mV below the supply (run r05). pdngen pins M8 where it reaches the edge,
+so the supply pins are rebuilt on M9 alone.
 
 Over the walk cache and the replay queue every free M6 and M7 track carries a minimum-width supply wire,
 VDD and VSS in turn, tied down to the macro's M5 straps and up to the M8 straps. A net whose M9 straps
@@ -840,27 +846,40 @@ since pdngen drops a second stripe set on one layer. Fed only by the M7 groups, 
 current through a few minimum-width wires and single cuts and dropped 2.84% at sign-off (run r05).
 
 The top's share of the drop is 1.5%, which is 10.5 mV at 0.70 V, the typical corner at which sign-off
-judges it. The kit gives M8 and M9 no resistance, so ``flow/icache/drop.tcl`` sets them to the 0.4 ohm a
-square that sign-off takes, feeds the grid over the M9 pins, draws each partition's typical-corner Liberty
-power (24.7 mW each), and gives each macro its own Liberty power beside the specification's. With the
-specification's power alone the replay queue drew a third of the current that sign-off counts, and the
-estimate had read 1.21% where sign-off read 2.84%.
+judges it. ``flow/icache/drop.tcl`` solves the drop of a stage of the top as sign-off does, from the
+stage's DEF: ``make icache-drop`` reads the routed ``8_fill`` and ``DROP_STAGE=4_place`` judges a grid
+before routing. The grid is fed over the M9 pins. M8 and M9, which the kit leaves without resistance,
+take M7's 0.401 ohm a square as in sign-off. Each partition draws the power of its own sign-off run
+(``power_mw`` in ``build/signoff/icache_bank/report.json``, 33.8 mW), each macro its Liberty power beside
+the specification's, and the top's own cells their typical-corner power at the default activity
+(11.6 mW, where sign-off's workload gives 11.2 mW). The estimate writes the voltage at every instance pin
+and the current in every resistor (``drop/STAGE/NET.csv`` and ``NET.current.csv``) and fails above 1.5%.
 
-.. list-table:: Static drop of the placed top (estimate: typical corner, 0.70 V)
+The solver must be sign-off's own. The router's solver spreads a partition's current over all the nodes
+of its pins, while sign-off's draws the whole current of each pin shape at the middle of the shape, which
+for the partition is the middle of a minimum-width M6 wire 128.8 um long. On the routed top of run r07
+the router's solver read 0.64% with the partitions' full 33.8 mW, and the earlier estimate, which also took
+the partitions' power from their typical-corner Liberty view (24.7 mW each), read 0.52% on the placed top.
+
+.. list-table:: Static drop of run r07's routed top, estimate and sign-off
    :header-rows: 1
 
    * - Net
-     - Worst drop
-     - Share of 0.70 V
-     - Where
+     - Estimate before (router's solver, 24.7 mW a partition, placed top)
+     - Estimate
+     - Sign-off
    * - VDD
-     - 3.6 mV
-     - 0.52%
-     - a repair buffer beside the replay queue
+     - 3.6 mV (0.52%)
+     - 27.70 mV (3.96%), ``u_bank1``
+     - 27.72 mV (3.96%), ``u_bank1``
    * - VSS
-     - 6.2 mV
-     - 0.88%
-     - replay queue
+     - 6.2 mV (0.88%)
+     - 27.50 mV (3.93%), ``u_bank0``
+     - 27.52 mV (3.93%), ``u_bank0``
+
+On the routed top of run r08 the estimate read 3.84 mV (0.55%) on VDD and 3.99 mV (0.57%) on VSS, the
+same figures as sign-off. A rail takes about 3.5 minutes on the placed top and 9 minutes on the routed
+top, whose fill cells add about 2.7 million instance pins.
 
 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,23 +1,32 @@
 source [file dirname [info script]]/../common/load.tcl
+package require json
 
 # typical corner at 0.70 V, as sign-off judges the drop
-foreach lib [concat [string map {_SS_ _TT_} $env(FLOW_LIBERTY)] $build/partition/${partition}_typical.lib] {
+read_lef $env(KIT_TECH_LEF)
+foreach lef [concat $env(KIT_CELL_LEF) $env(FLOW_MACRO_LEF) [partition_view lef]] {
+  read_lef $lef
+}
+foreach lib [concat $env(FLOW_LIBERTY) $build/partition/${partition}_typical.lib] {
   read_liberty $lib
 }
-read_db $build/4_place.odb
+read_def $env(DROP_DEF)
 read_constraints
 set_pdnsim_net_voltage -net VDD -voltage $ir_supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-# The kit gives M8 and M9 no resistance, which stops the analysis. Sign-off takes 0.4 ohm a square for
-# both, which is 1e-2 kohm/um at their least width of 0.04 um.
-set_layer_rc -layer M8 -resistance 1.0e-2
-set_layer_rc -layer M9 -resistance 1.0e-2
+# The kit gives M8 and M9 no resistance, which stops the analysis. Sign-off takes M7's 0.401 ohm a square
+# for both, which is 1.0025e-2 kohm/um at their least width of 0.04 um.
+set_layer_rc -layer M8 -resistance 1.0025e-2
+set_layer_rc -layer M9 -resistance 1.0025e-2
 
-# each partition draws its own Liberty power at the typical corner
-set file [open $build/partition/${partition}_typical.power]
-set partition_power [string trim [read $file]]
+# each partition draws the power of its own sign-off run
+set file [open $env(DROP_PARTITION_REPORT)]
+set partition_report [json::json2dict [read $file]]
 close $file
+if {![dict exists $partition_report figures power_mw]} {
+  error "no power_mw in $env(DROP_PARTITION_REPORT)"
+}
+set partition_power [expr {[dict get $partition_report figures power_mw] / 1000.0}]
 foreach name [dict keys $partition_origins] {
   set_pdnsim_inst_power -inst $name -power $partition_power
 }
@@ -28,8 +37,11 @@ foreach name [dict keys $partition_origins] {
 set macros [lmap inst [[block] getInsts] {
   if {[dict exists $macro_power [[$inst getMaster] getName]]} { set inst } else { continue }
 }]
-with_output_to_variable report { report_power -instances [lmap inst $macros { get_cells [$inst getName] }] -digits 9 }
-set macro_lines {}
+report_power -instances [lmap inst $macros { get_cells [$inst getName] }] -digits 9 > $env(DROP_DIR)/macros.rpt
+set file [open $env(DROP_DIR)/macros.rpt]
+set report [read $file]
+close $file
+set lines [list [format "%s, partition power %.2f mW each" [file tail $env(DROP_DEF)] [expr {$partition_power * 1000}]]]
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp -line "^\\s*\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+[string map {. \\. [ \\[ ] \\]} $name]\$" $report -> liberty]} {
@@ -37,17 +49,16 @@ foreach inst $macros {
   }
   set power [expr {$liberty + [dict get $macro_power [[$inst getMaster] getName]]}]
   set_pdnsim_inst_power -inst $name -power $power
-  lappend macro_lines [format "%s %.2f mW (Liberty %.2f mW)" $name [expr {$power * 1000}] [expr {$liberty * 1000}]]
+  lappend lines [format "%s %.2f mW (Liberty %.2f mW)" $name [expr {$power * 1000}] [expr {$liberty * 1000}]]
 }
 
 # fed over the supply pins on M9, as at sign-off
-set lines [list [format "partition power %.1f mW each" [expr {$partition_power * 1000}]] {*}$macro_lines]
 set over {}
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file $build/drop/$net.csv
+  analyze_power_grid -net $net -voltage_file $env(DROP_DIR)/$net.csv -enable_em -em_outfile $env(DROP_DIR)/$net.current.csv
   set worst 0.0
   set where ""
-  set file [open $build/drop/$net.csv]
+  set file [open $env(DROP_DIR)/$net.csv]
   gets $file
   while {[gets $file line] >= 0} {
     lassign [split $line ,] inst pin layer x y voltage
@@ -64,7 +75,7 @@ foreach net {VDD VSS} {
     lappend over $net
   }
 }
-set report [open $build/drop/drop.rpt w]
+set report [open $env(DROP_DIR)/drop.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]

@@ -10,10 +10,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing -pitch $strap_m5_pitch \
   -offset $strap_m5_offset -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing [expr {$strap_m8_pitch / 2 - $strap_m8_width}] \
-  -pitch $strap_m8_pitch -offset $strap_m8_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}] \
-  -pitch $strap_m9_pitch -offset $strap_m9_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_spacing -pitch $strap_m8_pitch \
+  -offset $strap_m8_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing $strap_m9_spacing -pitch $strap_m9_pitch \
+  -offset $strap_m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -210,6 +210,78 @@ foreach x $tracks {
   incr index
 }
 puts "added $groups M7 groups with $vias vias"
+
+# every free M7 track over the middle of each partition
+# Sign-off's solver draws the whole current of a partition's supply pin at the middle of the pin, which is
+# a minimum-width M6 wire across the partition. Over the middle every free track therefore carries a wire,
+# VDD and VSS in turn, with a via to every pin and every M8 strap of its net that it crosses. The column
+# stops short of the partition's edges, where the top reaches the partition's signal pins.
+set column_half [dbu $partition_column_half_width]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} {
+    continue
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pins {}
+  foreach name {VDD VSS} {
+    foreach row [dict get $below $name] {
+      lassign $row x_low x_high y_low y_high
+      if {$x_low >= [$box xMin] && $x_high <= [$box xMax] && $y_low >= [$box yMin] && $y_high <= [$box yMax]} {
+        lappend pins [list $name {*}$row]
+      }
+    }
+  }
+  set column_low [expr {[tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 3 }]] - [dbu 0.5]}]
+  set column_high [expr {[tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 4 }]] + [dbu 0.5]}]
+
+  set taken {}
+  foreach name {VDD VSS} {
+    foreach swire [[[block] findNet $name] getSWires] {
+      foreach wire_box [$swire getWires] {
+        if {![$wire_box isVia] && [$wire_box getTechLayer] eq $m7 && [$wire_box yMin] <= $column_low
+            && [$wire_box yMax] >= $column_high} {
+          dict set taken [expr {([$wire_box xMin] + [$wire_box xMax]) / 2}] $name
+        }
+      }
+    }
+  }
+
+  set index 0
+  set last VSS
+  set added 0
+  set cuts 0
+  foreach x $tracks {
+    if {abs($x - $middle) <= $column_half && ($index + $reserved_m7_shift) % $reserved_m7_every != $reserved_m7_phase} {
+      if {[dict exists $taken $x]} {
+        set last [dict get $taken $x]
+      } else {
+        set last [expr {$last eq "VDD" ? "VSS" : "VDD"}]
+        set wire [dict get $wires $last]
+        odb::dbSBox_create $wire $m7 [expr {$x - $half}] $column_low [expr {$x + $half}] $column_high STRIPE
+        incr added
+        foreach pin $pins {
+          lassign $pin name x_low x_high y_low y_high
+          if {$name eq $last} {
+            odb::dbSBox_create $wire $via67 $x [expr {($y_low + $y_high) / 2}] STRIPE
+            incr cuts
+          }
+        }
+        foreach row [dict get $above $last] {
+          lassign $row x_low x_high y_low y_high
+          if {$x_low <= $x - 2 * $half && $x_high >= $x + 2 * $half && $y_low >= $column_low && $y_high <= $column_high} {
+            for {set y [expr {$y_low + $cut_pitch / 2}]} {$y < $y_high} {incr y $cut_pitch} {
+              odb::dbSBox_create $wire $via78 $x $y STRIPE
+              incr cuts
+            }
+          }
+        }
+      }
+    }
+    incr index
+  }
+  puts [format "%s: %d M7 wires over the middle, %d vias" [$inst getName] $added $cuts]
+}
 
 # every free M6 and M7 track over the two east macros
 # The replay queue took its current through a few M7 group wires and single cuts onto the M6 groups,

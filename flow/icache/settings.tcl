@@ -59,13 +59,17 @@ set strap_m5_pitch 5.4
 set strap_m5_offset 1.0
 set strap_m6_group_pitch 5.12
 set strap_m7_group_pitch 2.56
-set strap_m8_width 1.6
-set strap_m8_pitch 10.8
-set strap_m8_offset 2.0
+# The M8 offset puts the meeting of a VDD and a VSS strap over the middle of every M6 group of the
+# partitions, and the M9 offset centres a VDD and VSS pair on each partition, eight pitches apart.
+set strap_m8_width 0.472
+set strap_m8_spacing 0.04
+set strap_m8_pitch 1.024
+set strap_m8_offset 0.162
 set strap_m9_width 1.6
-set strap_m9_pitch 21.6
-set strap_m9_offset 4.0
 set strap_m9_spacing 1.0
+set strap_m9_pitch 17.28
+set strap_m9_offset 0.916
+set partition_column_half_width 1.28
 set strap_m9_reach 3.2
 set macro_strap_width 0.12
 set macro_strap_spacing 0.12

@@ -52,29 +52,49 @@ endif
 $(BUILD)/icache/1_floorplan.odb: $(PARTITION_VIEWS)/icache_bank.lef
 $(BUILD)/icache/4_place.odb: $(PARTITION_VIEWS)/icache_bank_slow.lib flow/icache/regions.tcl
 
-# first global route and static drop of the placed top, outside the stages
+# first global route and static drop of the top, outside the stages
 $(BUILD)/icache/bands/overflow.rpt: $(BUILD)/icache/4_place.odb flow/icache/bands.tcl
 	@echo "icache: global route of the bands"
 	@mkdir -p $(@D)
 	@$(call layout,icache,flow/icache/bands.tcl,$(@D)/bands.log)
 	@cat $@
 
-$(BUILD)/icache/drop/drop.rpt: $(BUILD)/icache/4_place.odb flow/icache/drop.tcl
-	@echo "icache: static drop"
+# The drop is solved by OpenROAD as at sign-off, since the router's own solver spreads a partition's
+# current over the whole of its pins. DROP_STAGE=4_place judges a grid before routing.
+DROP_STAGE ?= 8_fill
+DROP_PARTITION_REPORT ?= $(BUILD)/signoff/icache_bank/report.json
+
+$(BUILD)/icache/drop/%/drop.rpt: $(BUILD)/icache/%.odb flow/icache/drop.tcl flow/icache/settings.tcl $(PARTITION_VIEWS)/icache_bank.lef \
+  $(DROP_PARTITION_REPORT)
+	@echo "icache: static drop of $*"
 	@mkdir -p $(@D)
-	@$(call layout,icache,flow/icache/drop.tcl,$(@D)/drop.log)
+	@FLOW_LEVEL=icache FLOW_BUILD=$(BUILD)/icache FLOW_SETTINGS=flow/icache FLOW_HOOKS=tools/hooks FLOW_SDC='$(SDC_icache)' \
+	  FLOW_LIBERTY='$(KIT_TT_LIB) $(call macro_lib,icache)' FLOW_MACRO_LEF='$(call macro_lef,icache)' \
+	  KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF='$(KIT_CELL_LEF)' KIT_RC=$(KIT_RC) KIT_DONT_USE='$(KIT_DONT_USE)' \
+	  DROP_DEF=$(BUILD)/icache/$*.def DROP_DIR=$(@D) DROP_PARTITION_REPORT=$(DROP_PARTITION_REPORT) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/icache/drop.tcl > $(@D)/drop.log 2>&1 \
+	  || { tail -20 $(@D)/drop.log; exit 1; }
 	@cat $@
+
+# hold buffers of the top by the pins they delay, and scan hops by the clock branches at their ends, at FF
+$(BUILD)/icache/reports/%.hold_classes.rpt: $(BUILD)/icache/%.odb scripts/hold_classes.tcl flow/common/scan.tcl
+	@HOLD_STAGE=$* HOLD_LIBERTY='$(call corner_lib,icache,FF) $(PARTITION_VIEWS)/icache_bank_fast.lib' HOLD_OUT=$@ \
+	  $(call layout,icache,scripts/hold_classes.tcl,$(BUILD)/icache/reports/$*.hold_classes.log)
+	@cat $@
+
+.PHONY: icache-hold-classes
+icache-hold-classes: $(BUILD)/icache/reports/8_fill.hold_classes.rpt
 
 .PHONY: icache-partition-views icache-bands icache-drop
 icache-partition-views: $(PARTITION_VIEW_FILES)
 icache-bands: $(BUILD)/icache/bands/overflow.rpt
-icache-drop: $(BUILD)/icache/drop/drop.rpt
+icache-drop: $(BUILD)/icache/drop/$(DROP_STAGE)/drop.rpt
 
 # back end of the top
 # The top's stages read the partition's view at each corner and put its long buses and clock trunk on the
 # upper layers, so they run scripts of their own in place of the partition's, with the shared procedures.
 TOP_BACKEND = $(COMMON) flow/common/dfm.tcl flow/common/scan.tcl flow/common/report.tcl flow/common/corners.tcl \
-  flow/common/clock.tcl flow/icache/levels.tcl flow/icache/trunk.tcl flow/icache/buses.tcl flow/icache/settings.tcl \
+  flow/common/clock.tcl flow/common/trunk.tcl flow/icache/levels.tcl flow/icache/trunk.tcl flow/icache/buses.tcl flow/icache/settings.tcl \
   $(SDC_icache) $(wildcard tools/hooks/*.tcl) \
   $(PARTITION_VIEWS)/icache_bank_slow.lib $(PARTITION_VIEWS)/icache_bank_fast.lib
 
