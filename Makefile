@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/icache/top.mk
 -include ci.mk
 -include signoff.mk
+-include flow/handoff.mk
 
 # levels
 TOP_icache_bank := icache_bank

@@ -178,7 +178,8 @@ check-dfm:
 	@$(call finish_check,$(CHECKS)/dfm)
 
 # every own check, each run whatever the others gave
-OWN_CHECKS := check-scan-shift check-flat-timing check-clock-tree check-slvt check-ir-stack check-floorplan check-dfm
+OWN_CHECKS := check-scan-shift check-flat-timing check-clock-tree check-slvt check-ir-stack check-floorplan check-dfm \
+  check-partition-model
 
 .PHONY: checks
 checks:
@@ -194,15 +195,19 @@ checks:
 	@! grep -q '^FAIL' $(CHECKS)/checks.txt
 
 # every level rebuilt to GDS and signed off, then the own checks
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.txt
 	$(MAKE) --no-print-directory icache_bank-gds icache_bank-views
-	signoff run signoff/icache_bank.toml -j $(CHECK_THREADS) --out $(SIGNOFF_OUT)/icache_bank \
+	signoff run signoff/icache_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/icache_bank \
 	  2>&1 | tee $(CHECKS)/signoff_icache_bank.log || true
 	$(MAKE) --no-print-directory icache-partition-views icache-gds
-	signoff run signoff/icache.toml -j $(CHECK_THREADS) --out $(SIGNOFF_OUT)/icache \
+	signoff run signoff/icache.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/icache \
 	  2>&1 | tee $(CHECKS)/signoff_icache.log || true
 	@for level in icache_bank icache; do \
 	  tail -1 $(CHECKS)/signoff_$$level.log | grep -q '^SIGNOFF PASS' && status=pass || status=FAIL; \

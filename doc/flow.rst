@@ -1250,8 +1250,12 @@ cells are removed from the netlists first.
    * - ``check-dfm``
      - ``dfm_LEVEL``
      - no violation of the three DFM rules in either level or in the die
+   * - ``check-partition-model``
+     - ``partition_model``
+     - at no partition pin of the top is the partition's timing view more than 1 ps more optimistic than its
+       netlist and parasitics, in setup or hold at SS and FF
 
-``make checks`` runs all seven and lists each result in ``build/checks/checks.txt``. ``make check-faults``
+``make checks`` runs all eight and lists each result in ``build/checks/checks.txt``. ``make check-faults``
 runs each check once on a bad input and passes only if every one fails on the item expected.
 
 Scan shift
@@ -1285,6 +1289,19 @@ Skew is the spread of the ``gpu_clk`` arrivals over every register clock pin and
 levels, taken over the late arrivals and over the early arrivals, whichever is wider. Clock gates pass the
 clock on and are not sinks. Insertion delay is the latest late arrival, from the clock port with its driving
 cell. ``arrival_CORNER.tsv`` lists every sink.
+
+Partition views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``partition_model.tcl`` times the top in ``func`` at SS and at FF twice, each in a session of its own: once
+with every partition as the cell of its timing view of that corner (the views that the top was signed off
+with), and once flat as above. At each signal pin of each partition instance it takes the worst setup and
+hold slack of the paths through the pin. In the model that is the slack at the cell's pin. Flat, it is the
+worst over the leaf pins that the pin's net reaches inside the partition (its loads for an input, its
+driver for an output), which every path through the pin passes and no other path does.
+``partition_model.py`` joins the two, writes ``partition_model.rst`` with the bus of each pin where the model
+is most optimistic, and lists every pin at which the model slack exceeds the flat slack by more than 1 ps as
+a miss. A pin timed flat but left unconstrained by the model is a miss as well.
 
 SLVT share and stacked drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1370,18 +1387,51 @@ Bad inputs
    * - ``dfm_violations.tcl``
      - an M6 strap on a reserved track and a tap against a scan flop in the partition:
        ``dfm_icache_bank reserved_tracks``, ``dfm_icache_bank padding``
+   * - ``partition_model_fast_view.tcl``
+     - the view of ``u_bank2`` 20% too fast on late arcs (``make check-partition-model-fault``):
+       ``partition_model SS/setup``, 10 ps or more at a pin of ``u_bank2``
+   * - ``abstract_closed_track.sed``
+     - one reserved M7 track closed and the first ``VDD`` pin shape on M8 in the top's abstract
+       (``make handoff-abstract-fault``): ``abstract_icache reserved/M7``, ``abstract_icache supply/VDD``
+
+Hand-off
+--------
+
+``flow/handoff.mk`` writes what chip integration takes of each level into ``build/handoff/LEVEL/``:
+the routed database and its DEF, the GDS, the abstract, the timing views at SS, TT and FF, the routed
+netlist with and without fill, tap, decap and tie cells, the SPEF of each corner that sign-off extracted,
+and the constraints of each mode, with a ``manifest.rst`` that names the run, the checkout and each file's
+source and hash. ``make handoff`` builds both levels, ``make handoff-LEVEL`` one.
+
+The rules read the routed results as they stand and never rebuild them. Each level's folder is keyed on the
+content of its inputs, because the layout stages are keyed on the settings words as well, and a call with
+other words (``THREADS=4``) would otherwise start the whole layout again.
+
+The partition's abstract, timing views and stream are copied from ``build/icache/partition/``, the set that
+the top was laid out, streamed and signed off with. The top's abstract is written by ``abstract.tcl`` with
+``FLOW_ABSTRACT_OPEN_TRACKS=1``, which cuts each reserved M6 and M7 track of the die out of the
+obstructions, by its width and the spacing on either side. ``abstract_tracks.py`` then holds the abstract to
+the track grid of the routed DEF and fails on any obstruction or pin over a reserved track and on a supply
+pin off M9. The top's timing views are written by ``views.tcl`` as the partition's are, one corner to a
+session, with the partition's view of that corner. ``flow/handoff/sdc.tcl`` reads each mode's constraints on
+the final database at both corners with the final parasitics and writes them out, so that the port budgets
+name the reference register that the sign-off tool's SDC procedure chose and need no such procedure at the chip. The kit's
+extraction rules have one corner, so the three SPEF files of a level hold the same extraction.
+
+``make dfm-doc`` runs ``check-dfm`` and writes ``doc/dfm.rst``, the compliance report for chip
+integration. ``make integration-figures`` writes the generated tables of the integration notes into
+``doc/figures/``.
 
 Not yet covered
 ---------------
 
 Both levels are routed, filled and streamed to GDS, and each has a whole
-sign-off run on record (r06 and r07). The items still open stand in
-``signoff/pending`` with their figures: the top's static drop at the
-partitions' centres and the stacked drop that follows from it, the
-partition's mutant score on the draw from the 17-entry netlist, the top's
-check of the level below, which stays open while the partition's run is
-open, and the clock-trunk misses of the DFM report (two nets of the
-partition and one short run of the top). The flow's own drop estimate of
-the top does not yet show the partitions' current. The timing of the macros
-rests on their typical view, so every slack that involves them is an
-estimate.
+sign-off run on record, made by ``make signoff`` in a clean clone: r10 for the
+partition and r12 for the top. The partition also passed under the release
+bars (r13). The top had no release run, since such a run compares its figures
+with a record that an earlier whole run must write, and the top's whole run
+takes about two hours. The own checks that fail stand in ``signoff/pending``
+with their figures: one trunk net of the top off its layers, and the
+partition's timing views, which are optimistic against its netlist at some
+boundary pins. The timing of the macros rests on their typical view, so every
+slack that involves them is an estimate.

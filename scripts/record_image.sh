@@ -5,3 +5,6 @@ set -e
 run=$1
 level=$2
 convert "build/$level/images/8_fill.png" -resize 640x -colors 32 "runs/images/${run}_${level}_route.png"
+if [ -f "build/$level/images/8_fill_overview.png" ]; then
+  convert "build/$level/images/8_fill_overview.png" -resize 1280x -colors 64 "runs/images/${run}_${level}_overview.png"
+fi
