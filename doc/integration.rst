@@ -6,26 +6,231 @@ rows of four shader cores. It contains four hardened ``icache_bank``
 partitions, and is delivered with its own GDS, LEF, Liberty, netlist, SPEF and
 SDC.
 
+The tables marked as generated are written by ``make integration-figures``
+from the hand-off abstract, the sign-off reports and the project's own checks,
+and each names the run that its figures come from. The rest of this document
+holds requirements, which change only with the design.
+
 Placement and pins
 ------------------
+
+The block is a rectangle with its origin at the lower left corner. The four
+partitions stand in a row across its middle.
+
+.. include:: figures/integration_outline.inc
 
 Fetch port ``i`` of core ``i`` has its pins grouped at the middle of that
 core's quarter of an edge: cores 0 to 3 on the north edge and 4 to 7 on the
 south edge, west to east. The fill port and the AHB-Lite slave are on the east
 edge, ``gpu_clk`` and ``gpu_rst_n`` at the middle of the north edge, the fabric
-clock and reset on the east edge, and the scan ports on the west edge. The
-block uses M1 to M7 for signals and M8 and M9 for its power grid. Every fourth
-M7 track and every fifth M6 track is left empty over the block for the
-cluster's L2 routing, counted from the die's track origin.
+clock and reset on the east edge, and the scan ports and ``test_mode`` on the
+west edge. North and south pins are on M5, east and west pins on M4.
+
+.. include:: figures/integration_pins.inc
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid. The
+abstract obstructs every layer over the whole outline, except the reserved
+tracks below.
+
+Reserved tracks
+---------------
+
+Every fifth M6 track and every fourth M7 track of the block is left empty for
+the cluster's L2 routing, counted from the block's first track. The partitions
+sit on multiples of five M6 pitches in y and four M7 pitches in x, so the same
+tracks are free over them. A track is reserved by its index, so the chip's
+track grid on M6 and M7 must line up with the block's, which holds when the
+block's origin sits on a multiple of 0.32 um in y and 0.256 um in x from the
+chip's track origin.
+
+.. include:: figures/integration_tracks.inc
+
+The abstract leaves each reserved track open by the wire width and the 0.032 um
+spacing on either side (0.096 um in all), since the block may use the tracks on
+either side with minimum-width wires. An L2 wire on a reserved track must be of
+minimum width. The hand-off rule checks the abstract against the block's own
+track grid and fails if any obstruction or pin covers a reserved track. The DFM
+compliance report gives the check of the routed layout.
+
+Power
+-----
+
+The block is fed at its M9 straps, which run over the full height and are its
+supply pins. The chip's grid must join every strap. The straps of each net are
+21.6 um apart, and one more ``VDD`` strap lies over the replay queue at the
+east end. Each partition is fed from the top's grid at its own M6 pins.
+
+.. include:: figures/integration_supply_pins.inc
+
+The current is that of the workload test at the typical corner, with the
+activity of that test, and flows in at ``VDD`` and out at ``VSS``. The drop
+is the static drop below the block's M9 pins with ideal supplies at every pin,
+so the chip's own drop above the pins adds to it.
+
+.. include:: figures/integration_supply.inc
+
+The static drop is shared as 1.0% in a partition and 1.5% at the top, 2.5% per
+rail for both levels stacked. The partition meets its share. The top does not,
+because its minimum-width M7 groups carry the partitions' current to their M6
+pins. The layout is still open on that point and the figures will change.
 
 Clocks
 ------
 
 ``gpu_clk`` (850 MHz) and ``fab_clk`` (400 MHz) are asynchronous to each
-other. Input and output delays of the block are budgeted from the mean clock
-arrival at its registers: 410 ps on the fetch ports, 650 ps on the fill port
-and 1,250 ps on the AHB-Lite ports. In scan shift both clocks run at 100 MHz
-with ``scan_en`` and ``test_mode`` high.
+other. ``gpu_clk`` enters at the middle of the north edge and reaches the
+registers and SRAM clock pins of both levels through one tree. Its insertion
+and skew below are measured over both levels, to every register and macro
+clock pin. ``fab_clk`` stays in the top's east end.
+
+.. include:: figures/integration_clocks.inc
+
+The limits are 600 ps of insertion and 100 ps of skew at every corner. Both
+clocks are propagated in the hand-off SDC. In scan shift both run at 100 MHz.
+
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the block's
+registers. The hand-off SDC names the register whose clock pin is nearest that
+mean as the reference of each delay (``-reference_pin``), so that the budgets
+hold with the block's own insertion. Inputs are taken as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF. The minimum delay
+of every port is 0.
+
+.. list-table:: Budgets in ``func`` (ps)
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - fetch ports (``fetch_*``)
+     - ``gpu_clk``
+     - 410
+     - 410
+     - 731
+   * - fill port (``l2_*``)
+     - ``gpu_clk``
+     - 650
+     - 650
+     - 491
+   * - AHB-Lite slave (``ahb_*``)
+     - ``fab_clk``
+     - 1,250
+     - 1,250
+     - 1,175
+   * - ``gpu_rst_n``, ``fab_rst_n``
+     - own clock
+     - 0, with a maximum delay of one period and no hold check
+     -
+     -
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``gpu_clk`` (chain 8 on ``fab_clk``)
+     - 40% of the period
+     - 40% of the period
+     -
+
+The room left inside the block is the period less the budget and the setup
+uncertainty (35 ps on ``gpu_clk``, 75 ps on ``fab_clk``). In ``shift`` every
+functional port has 40% of the 10 ns period on each side. ``scan_en`` has two
+``gpu_clk`` periods to reach every flop in ``func``, which holds only because
+it switches between shift and capture with at least a shift period to settle.
+
+Resets
+------
+
+``gpu_rst_n`` and ``fab_rst_n`` are asserted asynchronously and must be held
+low for at least eight cycles of their clock, with the clock running. The
+block releases each synchronously in its own domain. Either reset may be
+asserted alone. The interface specification gives the full outcome.
+
+.. list-table:: One reset alone, as seen at the ports
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``gpu_rst_n``
+     - Within four ``gpu_clk`` cycles ``fetch_req_ready``, ``fetch_rsp_valid``, ``l2_req_valid`` and
+       ``l2_rsp_ready`` are low. Outstanding fetches are dropped without responses and L2 reads in flight are
+       abandoned. ``l2_req_valid`` may be withdrawn unaccepted in the first four cycles. The registers return
+       to their reset values, and the AHB-Lite slave answers ERROR to every transfer until the ``gpu_clk``
+       side is out of reset.
+     - From the fifth edge the block initializes for 256 cycles with ``l2_rsp_ready`` high, discarding every
+       beat, and ``STATUS.INIT_BUSY`` high. ``fetch_req_ready`` rises when that has ended, and only then can
+       ``l2_req_valid`` rise.
+   * - ``fab_rst_n``
+     - Within four ``fab_clk`` cycles ``ahb_hreadyout`` is high and ``ahb_irq`` low. A register access that
+       was crossing is abandoned. The fetch ports and the fill port go on as before.
+     - The slave takes a transfer in the first cycle after the pin rises and holds ``ahb_hreadyout`` low
+       until its own logic is released four cycles later, and until an abandoned access has cleared.
+
+Scan and test
+-------------
+
+The block has full scan with nine chains. Chains 0 to 7 run on ``gpu_clk``,
+each through one of the two chains of a partition, and chain 8 runs on
+``fab_clk``. Every chain starts and ends at the west edge. In shift
+``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. In
+functional use both are low. The clock gates take ``scan_en`` as their test
+enable, so they pass the clock throughout shift. ``test_mode`` takes each
+reset pin straight past its synchronizer, so that the tester controls the
+reset.
+
+.. include:: figures/integration_scan.inc
+
+Every scan flop has an inverting output, so the data inverts at each stage. The
+length of a chain is its flop count, and ``scan_en`` must keep each value for
+two ``gpu_clk`` cycles around every change.
+
+Typical-only SRAM views
+-----------------------
+
+The kit's SRAM macros (``fakeram_32x46``, ``fakeram7_128x64`` at the top and
+``fakeram_256x128``, ``fakeram_32x46`` in each partition) have one Liberty
+view, at the typical corner. Every corner reads that view, with a derate of
+10% early and late on the macros in place of the 5% of the cells. These
+figures therefore rest on it and are estimates:
+
+- every setup and hold slack of a path that starts or ends at a macro, at SS and FF, and the same arcs in the
+  block's and the partition's timing views;
+- the power and current in the table above, of which the macros draw most (31.3 of the 33.7 mW of a
+  partition in run r10);
+- the static drop, which follows that current.
+
+The partition's timing views are compared with its own netlist and
+parasitics by ``make check-partition-model``. Both sides read the same
+SRAM view, so the comparison says nothing of it.
+
+Timing views
+------------
+
+The block's timing views are written one corner to a session from the top's
+netlist and parasitics, with each partition timed by its own view of that
+corner. Where a partition's view is more optimistic than its netlist, the
+block's views carry that into the paths that cross a partition's edge. ``make
+check-partition-model`` times the top both ways and compares the worst path
+through every partition pin.
+
+.. include:: figures/integration_views.inc
+
+The optimism lies on paths inside the block, and the flat timing of both
+levels still meets setup and hold at SS and FF (own check, runs r10 and r12). No port of the block is timed
+through a partition's view alone, since every fetch port and the fill port
+meet a register of the top first.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files of each level into ``build/handoff/icache``
+and ``build/handoff/icache_bank``, each with a ``manifest.rst`` that lists
+every file with its source, size and hash, the run and the checkout. The
+partition's abstract and timing views are those that the top was laid out and
+signed off with.
 
 Requirements on the cores
 -------------------------
@@ -53,14 +258,6 @@ Requirements on the L2
   counted from the fifth edge after the release. The cache accepts and discards
   them during that time and issues no read. A beat that arrives later would be
   taken as part of a new read with the same ID.
-
-Resets
-------
-
-``gpu_rst_n`` and ``fab_rst_n`` are asserted asynchronously and must be held
-low for at least eight cycles of their clock, with the clock running. The
-block releases each synchronously in its own domain. Either reset may be
-asserted alone; the outcome is in the interface specification.
 
 Driver sequence
 ---------------
