@@ -85,6 +85,61 @@ the standard-cell area reported by the layout tool, without macros.
      - 0 (global route)
      - 0
      - 6,426
+   * - r08
+     - ``icache``, grid over the partitions' middles
+     - routed, filled; sign-off's drop, grid, routing, DRC and slack
+     - +86.3 (sign-off, SS)
+     - 0
+     - +13.0 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - not measured (49,682 cells)
+   * - r09
+     - ``icache_bank``, 64 targets, chains stitched by clock branch
+     - routed, filled, not signed off
+     - +10.4 (layout tool, SS)
+     - 0
+     - +13.6 (layout tool, FF)
+     - 4 (global route, over the limit of 2)
+     - 0
+     - 4,547 (layout tool)
+
+   * - r10
+     - ``icache_bank``, 64 targets, run of record
+     - routed, filled, SIGNOFF PASS
+     - +25.4 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 4,544
+   * - r11
+     - ``icache``, on the partition of r10
+     - routed, filled; sign-off stopped on a clock slew
+     - passed (sign-off, SS)
+     - 0
+     - +14.0 (layout tool, FF)
+     - 1 (global route)
+     - 0
+     - not measured
+   * - r12
+     - ``icache``, early response clock beside its leaf, run of record
+     - routed, filled, SIGNOFF PASS
+     - +86.1 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 3 (global route)
+     - 0
+     - 5,825
+   * - r13
+     - ``icache_bank``, under the release bars
+     - routed, filled, SIGNOFF PASS with ``--release``
+     - +25.4 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 4,544
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -98,3 +153,9 @@ something.
    r05_icache_route
    r06_icache_bank_route
    r07_icache_route
+   r08_icache_grid
+   r09_icache_bank_hold
+   r10_icache_bank_signoff
+   r11_icache_route
+   r12_icache_signoff
+   r13_icache_bank_release

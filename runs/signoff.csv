@@ -2,32 +2,32 @@ name,figure,value
 icache,bench_fetch_blocks_per_cycle,3.483
 icache,bench_hit_latency_cycles,8
 icache,bench_loaded_latency_mean_cycles,14.98
-icache,cell_area_um2,6425.6
+icache,cell_area_um2,5824.78
 icache,core_area_um2,137950
 icache,die_area_um2,138598
-icache,excepted_endpoints,16016
+icache,excepted_endpoints,15976
 icache,exceptions,29
-icache,hold_slack_ns,0.013521
+icache,hold_slack_ns,0.013719
 icache,max_delays_ns,13.676
 icache,multicycles,3
 icache,period_ns,1.176
-icache,power_mw,155.014
-icache,setup_slack_ns,0.035773
-icache,synth_cells,22961
-icache,timed_endpoints,36995
-icache,wire_length_um,1.21241e+06
+icache,power_mw,153.997
+icache,setup_slack_ns,0.086087
+icache,synth_cells,22743
+icache,timed_endpoints,36887
+icache,wire_length_um,1.17662e+06
 icache_bank,bench_fetch_blocks_per_cycle,3.483
 icache_bank,bench_hit_latency_cycles,8
 icache_bank,bench_loaded_latency_mean_cycles,14.98
-icache_bank,cell_area_um2,4974.03
+icache_bank,cell_area_um2,4544.15
 icache_bank,core_area_um2,12175.8
 icache_bank,die_area_um2,12286.8
 icache_bank,excepted_endpoints,0
 icache_bank,exceptions,1
-icache_bank,hold_slack_ns,0.011136
+icache_bank,hold_slack_ns,0.013871
 icache_bank,period_ns,1.176
-icache_bank,power_mw,33.8262
-icache_bank,setup_slack_ns,0.01913
-icache_bank,synth_cells,22675
-icache_bank,timed_endpoints,36817
-icache_bank,wire_length_um,236518
+icache_bank,power_mw,33.7182
+icache_bank,setup_slack_ns,0.025353
+icache_bank,synth_cells,21495
+icache_bank,timed_endpoints,35536
+icache_bank,wire_length_um,232519

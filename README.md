@@ -9,61 +9,102 @@ replays them over an AHB-Lite slave. The block is built in ASAP7 at 850 MHz in
 two levels: the partition `icache_bank`, placed four times, and the top
 `icache`, with 26 SRAM macros in all.
 
-![The routed icache_bank partition](runs/images/r06_icache_bank_route.png)
+![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r12)](runs/images/r12_icache_overview.png)
+
+## Release 1.0
+
+Release 1.0 is the commit that declares it, with the layouts of runs r10 (the
+partition) and r12 (the top). The sign-off tool passes both levels: its whole
+runs end SIGNOFF PASS, and the partition also passes under the release bars
+(r13). The design is not signed off, since two of the project's own checks
+fail and stand in `signoff/pending`: one clock trunk net of the top leaves
+its layers for 3.7 um, and the partition's timing views are up to 16.2 ps
+optimistic on hold at some response outputs against the partition's own
+netlist and parasitics, while flat timing of both levels meets hold by
+13.7 ps. The top's run under the release bars was not made: it must follow a
+whole run that records the top's figures, and each takes about two hours.
+`make handoff` builds the files for chip integration of both levels into
+`build/handoff/` (see [doc/integration.rst](doc/integration.rst) and
+[doc/dfm.rst](doc/dfm.rst)).
 
 ## Targets and results
 
-Figures from the commit that carries this table. The partition's come from
-the sign-off tool's whole run on the routed partition (run r06 in `runs/`),
-the top's from its whole run on the routed top (run r07), and the figures
-over both levels from the project's own checks on the netlists and parasitics
-of those runs. Macro timing and power rest on the kits' typical-only SRAM
-views, so every slack and drop is an estimate.
+The partition's figures come from the sign-off tool's whole run r10, made by
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `f1d14a8`
+with an empty `build/`. The top's come from its whole run r12 in the same
+clone brought to commit `ba91bfa`, which changes only the top's early output
+clock and documents, with the top laid out again from its floorplan. The figures over both levels come from
+the project's own checks on the netlists and parasitics of those runs. Macro
+timing and power rest on the kits' typical-only SRAM views, so every slack and
+drop is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `gpu_clk` setup, partition, SS | 1.176 ns | +19.1 ps | sign-off, r06 | met |
-| hold, partition, FF | 8 ps uncertainty | +11.1 ps | sign-off, r06 | met |
-| setup, top with partition views, SS | 1.176 ns | +35.8 ps | sign-off, r07 | met |
-| hold, top with partition views, FF | 8 ps uncertainty | +13.5 ps | sign-off, r07 | met |
-| setup, both levels flat, SS, func | 1.176 ns | +36.7 ps | own flat timing, r07 | met |
-| hold, both levels flat, FF | 8 ps uncertainty | +8.5 ps | own flat timing, r07 | met |
+| `gpu_clk` setup, partition, SS | 1.176 ns | +25.4 ps | sign-off, r10 | met |
+| hold, partition, FF | 8 ps uncertainty | +13.9 ps | sign-off, r10 | met |
+| setup, top with partition views, SS | 1.176 ns | +86.1 ps | sign-off, r12 | met |
+| hold, top with partition views, FF | 8 ps uncertainty | +13.7 ps | sign-off, r12 | met |
+| setup, both levels flat, SS, func | 1.176 ns | +64.8 ps | own flat timing, r10 and r12 | met |
+| hold, both levels flat, FF | 8 ps uncertainty | +13.7 ps | own flat timing, r10 and r12 | met |
 | hit latency, idle cache | at most 9 cycles | 8 | bench, `+test=latency` | met |
 | sustained rate, eight cores | at least 3.2 blocks/cycle | 3.48 | bench, `+test=workload` | met |
-| partition utilization | 52% | 53.0% placed (66.5% routed, with tree and hold buffers) | own check and sign-off, r06 | met |
-| channels between partitions | at most 12 um | 8.96 um | own check, r07 | met |
-| SLVT share | at most 32% | partition 10.6%, top 6.6% | own check, r06 and r07 | met |
-| `gpu_clk` skew over both levels | 100 ps | 70.5 ps SS, 43.2 ps FF | own check, r07 | met |
-| `gpu_clk` insertion over both levels | 600 ps | 501.9 ps SS | own check, r07 | met |
-| static IR drop, partition | 1.0% | 0.63% | sign-off, r06 | met |
-| static IR drop, top | 1.5% | 3.96% VDD, 3.93% VSS at the partitions' centres | sign-off, r07 | **missed** |
-| static IR drop, levels stacked | 2.5% | 4.15% to 4.52% at the four partitions | own check, r06 and r07 | **missed** |
-| reserved tracks | none used | 0 in both levels and the die | own DFM report, r07 | met |
-| clock trunk layers | M5-M6 in partition, M6-M7 at top | 2 partition nets, 1 top net (1.0 um on M2) | own DFM report, r07 | **missed** |
-| padding of cells with five or more signal pins | every cell | 0 misses in both levels | own DFM report, r07 | met |
-| line and branch coverage | 90% | partition 97.4% lines, 96.7% branches; top 98.5%, 97.6% | sign-off, r06 and r07 | met |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off, r07 | met |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 24 of 30, 20 of 20 | sign-off, r06 | **missed** |
-| gate-level simulation | every run from four starts | passes at both levels | sign-off, r06 and r07 | met |
-| cells | about 23,000 per partition, 18,000 top | 22,681 per partition at 17 line entries, 22,967 top | synthesis | partition nearest the plan; top over it, under the 36,000 ceiling |
+| partition utilization | 52% | 50.7% placed (54.4% routed, with tree and hold buffers) | own check, r10 | met |
+| outline | partition at most 12,287 um2, top at most 138,599 um2 | 12,286.8 and 138,598.2 um2 | sign-off, r10 and r12 | met |
+| channels between partitions | at most 12 um | 8.96 um | own check, r12 | met |
+| SLVT share | at most 32% | partition 3.0%, top 12.0% | own check, r10 and r12 | met |
+| `gpu_clk` skew over both levels | 100 ps | 96.0 ps SS, 56.3 ps FF | own check, r10 and r12 | met |
+| `gpu_clk` insertion over both levels | 600 ps | 502.6 ps SS | own check, r10 and r12 | met |
+| static IR drop, partition | 1.0% | 0.63% VDD, 0.55% VSS | sign-off, r10 | met |
+| static IR drop, top | 1.5% | 0.55% VDD, 0.57% VSS at `u_bank0` | sign-off, r12 | met |
+| static IR drop, levels stacked | 2.5% | 1.15% VDD, 1.12% VSS at each partition | own check, r10 and r12 | met |
+| reserved tracks | none used | 0 in both levels and the die | own DFM report, r10 and r12 | met |
+| partition timing views against flat | no pin more than 1 ps optimistic | 2,827 of 8,928 pin checks, up to 16.2 ps on hold at SS (`rsp_n_data[22]`) | own check, r10 and r12 | **missed** |
+| clock trunk layers | M5-M6 in partition, M6-M7 at top | partition 0; top 1 net (`clknet_7_1__f_gpu_clk`, 2.1 um on M5, 1.6 um on M4) | own DFM report, r10 and r12 | **missed** |
+| padding of cells with five or more signal pins | every cell | 0 misses in both levels | own DFM report, r10 and r12 | met |
+| line and branch coverage | 90% | partition 99.6% lines, 98.7% branches; top 99.3% and 98.3% | sign-off, r10 and r12 | met |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, r10 | met |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off, r12 | met |
+| gate-level simulation | every run from four starts | passes at both levels | sign-off, r10 and r12 | met |
+| scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,399 flops) | own check, r10 and r12 | met |
+| cells | about 23,000 per partition, 18,000 top | 21,501 per partition (17 line entries, 64 targets), 22,749 top | synthesis | partition under the plan; top over it, under the 36,000 ceiling |
 
-The design is not signed off. The partition's whole run ends SIGNOFF OPEN on
-its mutant score alone. The top's ends SIGNOFF FAIL on its static drop, with
-its check of the level below open while the partition's run is, and with its
-fault check failing on a reset-check recipe that was mended after the run
-(the fault check alone then passes, in `build/signoff/icache.faults`). The
-open items are listed in `signoff/pending` with their figures and causes.
+Both whole runs end SIGNOFF PASS (r10 and r12). Of the project's own checks,
+scan shift, flat timing, clock tree, SLVT share, stacked drop and floorplan
+pass. The DFM check fails on one trunk net of the top
+(`clknet_7_1__f_gpu_clk`, 2.1 um on M5 and 1.6 um on M4), and the check of the
+partition's timing views finds 2,827 of 8,928 boundary pin checks more than
+1 ps optimistic; both stand in `signoff/pending` with their causes.
 
-The top's drop comes from the partitions' own current: their runs now give
-each one 33.8 mW, which the earlier runs of the top left out, and the top
-reaches their supply pins only through minimum-width M7 groups. Six
-partition mutants survive on the draw from the 17-entry netlist, and no state
-of the ports reaches them (the pending row gives the reason for each); two
-of them cost only targets that are never needed, since the pool holds 68
-targets and the ports at most 64 outstanding fetches. Both levels together
-hold 113,638 cells. The top's own logic has 22,967 cells against the 18,000
-planned; about 1,100 of them are the port-stage response registers, which
-give each response a cycle of its own across the strip.
+The partition's pool holds 64 targets, one for each fetch that the ports can
+have outstanding (design review S7). With 68, as the frozen RTL had, four
+targets per bank could never be taken. The partition's mutant check catches 28
+of 30, and the two survivors change nothing that the ports can bring about.
+Survivor 0 inverts the reset value of target 55's pushed flag, which the miss
+that takes the target always clears before the flag is read (assertion
+`a_taken_by_miss`). Survivor 16 drops the precedence of the fill event over
+parking in target 10's link update, and an entry is never parked in the cycle
+of its fill event (`a_event_parked`). Two survivors of an earlier draw went
+with the logic they sat in: the replay decode no longer compares bit 2 of a
+target's state, which is set for every replayed target (`a_replay_token`), and
+the invalidation sweep holds one write in place of a two-place buffer whose
+second place was never filled (`a_write_room`).
+
+Each partition draws 33.7 mW, and sign-off's solver draws the current of each
+of its supply pins at the middle of the pin, so the top feeds the middle of
+every partition on every free M7 track under a mesh of M8 straps (run r08,
+derived in [doc/plan.rst](doc/plan.rst)).
+
+Scan chains are stitched one clock branch at a time, since a hop between two
+clock-gate branches loses the common path of the tree and took a hold buffer
+nearly every time. The partition's hold buffers fell from 5,831 (r06) to
+2,265 (r10), its routed utilization from 66.5% to 54.4%, and its global
+route starts from no overflow. The top's fell from 7,491 (r07) to 2,678 (r12),
+of which 300 are on scan inputs (5,478 in r07).
+
+Both levels together hold 108,723 (the sign-off tool's count at synthesis, 22,743 at the top and 21,495 in each partition) and 150,270 placed instances with taps, tree and repair buffers cells. The top's own logic has 22,749
+cells against the 18,000 planned; about 1,100 of them are the port-stage
+response registers, which give each response a cycle of its own across the
+strip.
 
 ## RTL freeze
 
@@ -94,7 +135,8 @@ bits that can differ, and the invalidation sweep holds one write (assertions
 | [doc/plan.rst](doc/plan.rst) | targets, levels, clocks, floorplan, power grid, clock tree, hit pipeline |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, allocation rule and the outcome wherever requests meet |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | units, partition ports and the buses of the top |
-| [doc/integration.rst](doc/integration.rst) | what the cores, the L2 and the driver must do |
+| [doc/integration.rst](doc/integration.rst) | what the chip needs to place and connect the block, and what the cores, the L2 and the driver must do |
+| [doc/dfm.rst](doc/dfm.rst) | DFM compliance of both levels and the die (generated) |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the runs that cover them |
 | [doc/models.rst](doc/models.rst) | the protocol models and what they show |
 | [doc/flow.rst](doc/flow.rst) | the implementation flow and the derivation of sizes and budgets |
@@ -116,6 +158,11 @@ constraint checks of both levels. It ends with a line `N passed, N failed`.
 | `make reset-check` | four-state simulation: no control output unknown after reset |
 | `make model` | the protocol models (outside CI) |
 | `make icache_bank-place`, `make icache-place` | a level through placement |
+| `make signoff` | every level rebuilt to GDS, the sign-off tool's whole run at each level, then the own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
+| `make checks` | the project's own checks on the signed-off netlists and parasitics |
+| `make handoff` | the files for chip integration of both levels, from the routed results, in `build/handoff/` |
+| `make check-partition-model` | the partition's timing views against its netlist and parasitics at every boundary pin |
+| `make dfm-doc`, `make integration-figures` | the DFM compliance report and the generated tables of the integration notes |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
