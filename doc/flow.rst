@@ -1028,7 +1028,17 @@ it, to the nearest free place 4 to 7 um away, from where its net rises to the tr
 calls the same procedures. With the root buffer 3 um below the clock pin, the port's net ran 1.3 um on M4,
 and two buffers that found no place beside their driver were joined on M2 for 1.8 and 2.9 um; with the
 root under the pin and the move beyond 4 um, no trunk net of the top of r11 or the partition of r10 left its
-layers. The top of r12 has one again, on a net that the new tree put elsewhere (``signoff/pending``).
+layers. The top of r12 had one again, on a net that the new tree put elsewhere: ``clknet_7_1__f_gpu_clk``
+joined a driver and a leaf buffer 5.0 um apart on M4 and M5 for 3.7 um, since both pins fell in
+neighbouring gcells, whose guides span every layer, and the driver's pin lay under an M6 supply group.
+
+After detailed routing and timing repair, each level therefore repairs its trunk wires by script on the
+routed database (``repair_trunk_wires``): it finds every trunk net with wire off the trunk layers beyond
+1 um of its pins (``clock_pin_access``), moves each buffer that the net drives to the free place nearest the
+driver's output, within 0.8 um of it, destroys the wires of the nets on the moved buffer's pins, and routes
+those nets again while every other net keeps its wires. On the top's layout of r12 this moved the one leaf
+buffer and routed two nets again in 4 s, and left no trunk net off its layers; the partition has none to
+repair, and its layout is unchanged.
 
 The top's output registers that leave less than 30 ps of their budget after the tree get an early buffer of
 their own, as in the partition, but fed from the net that feeds the register's own leaf buffer. Three levels

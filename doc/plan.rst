@@ -81,7 +81,7 @@ fetches that the ports can have outstanding. A larger pool has targets that no
 fetch can ever take, and a smaller one would let a miss find no free target
 (design review R4), which is why fewer than 16 line entries are refused at
 elaboration. At 17 entries the pool holds 64 targets. The partition is built
-with 17, which gives 21,651 cells at synthesis against the planned 23,000.
+with 17, which gives 21,501 cells at synthesis against the planned 23,000.
 Sized before the pool was capped, 17 entries gave 22,681 cells (68 targets), 16
 gave 21,172 and 18 gave 23,714.
 

@@ -15,6 +15,8 @@ detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $t
   -output_drc $build/reports/7_route.drc.rpt
 pad_cells
 run_hook routed
+repair_trunk_wires [list -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+  -output_drc $build/reports/7_route.trunk_drc.rpt]
 check_antennas -report_file $build/reports/7_route.antenna.rpt
 
 save_stage 7_route

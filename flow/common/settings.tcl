@@ -24,3 +24,5 @@ set clock_trunk_layers M5-M6
 set clock_join_near 0.8
 set clock_join_far 4.0
 set clock_join_reach 3.0
+# a trunk wire off the trunk layers is allowed within this distance of a pin of its net (DFM rule on trunk layers)
+set clock_pin_access 1.0

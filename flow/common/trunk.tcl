@@ -134,6 +134,82 @@ proc lift_trunk_guides {} {
   puts "lifted the guides of $lifted trunk nets onto $::clock_trunk_layers"
 }
 
+# the free place nearest a driver's output pin for a buffer whose input pin lies offset from its origin
+# Each triple of spans gives the least and most distance of the input from the driver's output and the reach
+# of the search; the first triple that finds a place wins. Places lie in the driver's row or the two rows either
+# side, with a site kept free beside every cell but the driver. Returns {distance x y orient}, or "".
+proc free_place_near {inst source driver_x source_y offset rows spans} {
+  set row_step [dbu $::row_height]
+  set site [dbu $::site_width]
+  set width [[$inst getMaster] getWidth]
+  set widest [tcl::mathfunc::max {*}[lmap {low high span} $spans { set span }]]
+  set around {}
+  foreach other [[block] getInsts] {
+    set box [$other getBBox]
+    if {$other eq $inst || [$box xMax] < $driver_x - $widest - $width || [$box xMin] > $driver_x + $widest + $width
+        || [$box yMax] < $source_y - 3 * $row_step || [$box yMin] > $source_y + 4 * $row_step} {
+      continue
+    }
+    set gap [expr {$other eq $source ? 0 : $site}]
+    lappend around [list [expr {[$box xMin] - $gap}] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]]
+  }
+
+  set best ""
+  foreach {low high span} $spans {
+    if {$best ne ""} {
+      break
+    }
+    foreach step {0 1 -1 2 -2} {
+      set place_y [expr {$source_y + $step * $row_step}]
+      set orient ""
+      foreach row $rows {
+        lassign $row row_y row_left row_right row_orient
+        if {$row_y == $place_y} {
+          set orient $row_orient
+        }
+      }
+      if {$orient eq ""} {
+        continue
+      }
+      for {set place_x [expr {($driver_x - $span - $offset) / $site * $site}]} \
+          {$place_x + $offset <= $driver_x + $span} {incr place_x $site} {
+        set distance [expr {abs($place_x + $offset - $driver_x) + abs($place_y - $source_y)}]
+        if {$distance < $low || $distance > $high || ($best ne "" && $distance >= [lindex $best 0])} {
+          continue
+        }
+        set inside 0
+        foreach row $rows {
+          lassign $row row_y row_left row_right
+          if {$row_y == $place_y && $row_left <= $place_x && $row_right >= $place_x + $width} {
+            set inside 1
+          }
+        }
+        set free $inside
+        foreach box $around {
+          lassign $box x0 y0 x1 y1
+          if {$x0 < $place_x + $width && $x1 > $place_x && $y0 < $place_y + $row_step && $y1 > $place_y} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $distance $place_x $place_y $orient]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc placement_rows {} {
+  set rows {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  return $rows
+}
+
 # buffers of a trunk net close to their driver
 # The router joins two pins a few microns apart on M2 or M3 whatever the guides say, and a trunk net may
 # leave its layers only within 1 um of a pin. A buffer whose input lies between clock_join_near and
@@ -146,12 +222,7 @@ proc join_trunk_buffers {} {
   set far [dbu $::clock_join_far]
   set reach [dbu $::clock_join_reach]
   set row_step [dbu $::row_height]
-  set site [dbu $::site_width]
-  set rows {}
-  foreach row [[block] getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
-  }
+  set rows [placement_rows]
   set moved 0
   set away 0
   set left 0
@@ -178,65 +249,10 @@ proc join_trunk_buffers {} {
         continue
       }
 
-      # cells around the driver, with a site kept free beside each but the driver
-      set width [[$inst getMaster] getWidth]
       lassign [$inst getLocation] inst_x inst_y
       set offset [expr {$x - $inst_x}]
-      set around {}
-      foreach other [[block] getInsts] {
-        set box [$other getBBox]
-        if {$other eq $inst || [$box xMax] < $driver_x - $far - $reach - $width || [$box xMin] > $driver_x + $far + $reach + $width
-            || [$box yMax] < $source_y - 3 * $row_step || [$box yMin] > $source_y + 4 * $row_step} {
-          continue
-        }
-        set gap [expr {$other eq $source ? 0 : $site}]
-        lappend around [list [expr {[$box xMin] - $gap}] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]]
-      }
-
-      set best ""
-      foreach {low high span} [list 0 [expr {$near + 2 * $row_step}] $near $far [expr {$far + $reach}] [expr {$far + $reach}]] {
-        if {$best ne ""} {
-          break
-        }
-        foreach step {0 1 -1 2 -2} {
-          set place_y [expr {$source_y + $step * $row_step}]
-          set orient ""
-          foreach row $rows {
-            lassign $row row_y row_left row_right row_orient
-            if {$row_y == $place_y} {
-              set orient $row_orient
-            }
-          }
-          if {$orient eq ""} {
-            continue
-          }
-          for {set place_x [expr {($driver_x - $span - $offset) / $site * $site}]} \
-              {$place_x + $offset <= $driver_x + $span} {incr place_x $site} {
-            set distance [expr {abs($place_x + $offset - $driver_x) + abs($place_y - $source_y)}]
-            if {$distance < $low || $distance > $high || ($best ne "" && $distance >= [lindex $best 0])} {
-              continue
-            }
-            set inside 0
-            foreach row $rows {
-              lassign $row row_y row_left row_right
-              if {$row_y == $place_y && $row_left <= $place_x && $row_right >= $place_x + $width} {
-                set inside 1
-              }
-            }
-            set free $inside
-            foreach box $around {
-              lassign $box x0 y0 x1 y1
-              if {$x0 < $place_x + $width && $x1 > $place_x && $y0 < $place_y + $row_step && $y1 > $place_y} {
-                set free 0
-                break
-              }
-            }
-            if {$free} {
-              set best [list $distance $place_x $place_y $orient]
-            }
-          }
-        }
-      }
+      set best [free_place_near $inst $source $driver_x $source_y $offset $rows \
+        [list 0 [expr {$near + 2 * $row_step}] $near $far [expr {$far + $reach}] [expr {$far + $reach}]]]
       if {$best eq ""} {
         incr left
         continue
@@ -252,4 +268,134 @@ proc join_trunk_buffers {} {
     }
   }
   puts "moved $moved trunk buffers beside their drivers and $away beyond clock_join_far, $left found no place"
+}
+
+# routing levels of the trunk layers
+proc trunk_levels {} {
+  set tech [ord::get_db_tech]
+  return [lmap name [split $::clock_trunk_layers -] { [$tech findLayer $name] getRoutingLevel }]
+}
+
+# trunk nets with wire off the trunk layers beyond clock_pin_access of every pin of their own
+proc off_layer_trunk_nets {} {
+  lassign [trunk_levels] bottom top
+  set window [dbu $::clock_pin_access]
+  set off {}
+  foreach net [port_trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set access {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend access [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend access [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    set length 0
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level >= $bottom && $level <= $top} {
+        continue
+      }
+      set near 0
+      foreach area $access {
+        lassign $area x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+    if {$length} {
+      lappend off [list $net $length]
+    }
+  }
+  return $off
+}
+
+# scripted repair of trunk wires on the routed level
+# The router joins two trunk pins a few micrometres apart on M4 and M5 where the global route leaves both
+# pins in neighbouring gcells, since the guides of a pin's gcell span every layer. Each buffer that such a
+# net drives is moved to the free place nearest its driver, within clock_join_near of it, so that the whole
+# connection lies inside the pin-access window; the wires of the nets on its pins are destroyed and routed
+# again, and the other nets keep theirs.
+proc repair_trunk_wires {route_args} {
+  set off [off_layer_trunk_nets]
+  puts "trunk repair: [llength $off] trunk nets off $::clock_trunk_layers after routing\
+    [join [lmap item $off { format "%s (%.3f um)" [[lindex $item 0] getName] [microns [lindex $item 1]] }] {, }]"
+  if {![llength $off]} {
+    return
+  }
+  set near [dbu $::clock_join_near]
+  set row_step [dbu $::row_height]
+  set rows [placement_rows]
+  global_route -start_incremental
+  set touched {}
+  set moved 0
+  foreach item $off {
+    set net [lindex $item 0]
+    lappend touched $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    lassign [pin_location $driver] driver_x driver_y
+    set source_y [lindex [$source getLocation] 1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [pin_location $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $near} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      set best [free_place_near $inst $source $driver_x $source_y [expr {$x - $inst_x}] $rows \
+        [list 0 [expr {$near + 2 * $row_step}] $near]]
+      if {$best eq ""} {
+        puts "trunk repair: no free place beside [$source getName] for [$inst getName]"
+        continue
+      }
+      lassign $best distance place_x place_y orient
+      $inst setOrient $orient
+      $inst setLocation $place_x $place_y
+      incr moved
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && ([$pin isInputSignal] || [$pin isOutputSignal])} {
+          lappend touched [$pin getNet]
+        }
+      }
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set left [off_layer_trunk_nets]
+  puts "trunk repair: moved $moved buffers beside their drivers and routed [llength [lsort -unique $touched]] nets again;\
+    [llength $left] trunk nets off $::clock_trunk_layers remain"
 }
