@@ -1036,7 +1036,7 @@ After detailed routing and timing repair, each level therefore repairs its trunk
 routed database (``repair_trunk_wires``): it finds every trunk net with wire off the trunk layers beyond
 1 um of its pins (``clock_pin_access``), moves each buffer that the net drives to the free place nearest the
 driver's output, within 0.8 um of it, destroys the wires of the nets on the moved buffer's pins, and routes
-those nets again while every other net keeps its wires. On the top's layout of r12 this moved the one leaf
+those nets again while every other net keeps its wires. On the top's layout of r12, and again in r14, this moved the one leaf
 buffer and routed two nets again in 4 s, and left no trunk net off its layers; the partition has none to
 repair, and its layout is unchanged.
 
@@ -1072,7 +1072,7 @@ clocked them 250 ps ahead of the mean, which cost 849 hold buffers on ``fetch_rs
      -
 
 The figures are measured as in the flat timing of both levels (see Flat timing and clock tree), on the
-netlists and parasitics of the sign-off runs r10 and r12. The spread at the slow corner runs from the
+netlists and parasitics of the sign-off run r14. The spread at the slow corner runs from the
 partitions' early-clocked output registers to their tag macros' clock pins. It was 70.5 ps on r06 and r07;
 the partitions' output registers are now clocked from two levels below the port (see Clock tree), which
 brings them 25 ps earlier.
@@ -1435,13 +1435,9 @@ integration. ``make integration-figures`` writes the generated tables of the int
 Not yet covered
 ---------------
 
-Both levels are routed, filled and streamed to GDS, and each has a whole
-sign-off run on record, made by ``make signoff`` in a clean clone: r10 for the
-partition and r12 for the top. The partition also passed under the release
-bars (r13). The top had no release run, since such a run compares its figures
-with a record that an earlier whole run must write, and the top's whole run
-takes about two hours. The own checks that fail stand in ``signoff/pending``
-with their figures: one trunk net of the top off its layers, and the
-partition's timing views, which are optimistic against its netlist at some
-boundary pins. The timing of the macros rests on their typical view, so every
-slack that involves them is an estimate.
+Both levels are routed, filled and streamed to GDS, and both passed the
+sign-off tool's whole run under the release bars in one ``make signoff`` from
+a clean clone (r14). The own check that fails stands in ``signoff/pending``
+with its figures: the partition's timing views, which are optimistic against
+its netlist at some boundary pins. The timing of the macros rests on their
+typical view, so every slack that involves them is an estimate.

@@ -199,7 +199,7 @@ figures therefore rest on it and are estimates:
 - every setup and hold slack of a path that starts or ends at a macro, at SS and FF, and the same arcs in the
   block's and the partition's timing views;
 - the power and current in the table above, of which the macros draw most (31.3 of the 33.7 mW of a
-  partition in run r10);
+  partition in run r14);
 - the static drop, which follows that current.
 
 The partition's timing views are compared with its own netlist and
@@ -219,7 +219,7 @@ through every partition pin.
 .. include:: figures/integration_views.inc
 
 The optimism lies on paths inside the block, and the flat timing of both
-levels still meets setup and hold at SS and FF (own check, runs r10 and r12). No port of the block is timed
+levels still meets setup and hold at SS and FF (own check, run r14). No port of the block is timed
 through a partition's view alone, since every fetch port and the fill port
 meet a register of the top first.
 

@@ -140,6 +140,15 @@ the standard-cell area reported by the layout tool, without macros.
      - 0 (global route)
      - 0
      - 4,544
+   * - r14
+     - both levels from a clean checkout, trunk wires repaired, run of record and release run
+     - routed, filled, SIGNOFF PASS with ``--release`` at both levels
+     - +25.4 partition, +88.6 top (sign-off, SS)
+     - 0
+     - +13.9 partition, +13.7 top (sign-off, FF)
+     - 0 partition, 3 top (global route)
+     - 0
+     - 4,544 partition, 5,825 top
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -159,3 +168,4 @@ something.
    r11_icache_route
    r12_icache_signoff
    r13_icache_bank_release
+   r14_release

@@ -9,71 +9,54 @@ replays them over an AHB-Lite slave. The block is built in ASAP7 at 850 MHz in
 two levels: the partition `icache_bank`, placed four times, and the top
 `icache`, with 26 SRAM macros in all.
 
-![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r12)](runs/images/r12_icache_overview.png)
-
-## Release 1.0
-
-Release 1.0 is the commit that declares it, with the layouts of runs r10 (the
-partition) and r12 (the top). The sign-off tool passes both levels: its whole
-runs end SIGNOFF PASS, and the partition also passes under the release bars
-(r13). The design is not signed off, since two of the project's own checks
-fail and stand in `signoff/pending`: one clock trunk net of the top leaves
-its layers for 3.7 um, and the partition's timing views are up to 16.2 ps
-optimistic on hold at some response outputs against the partition's own
-netlist and parasitics, while flat timing of both levels meets hold by
-13.7 ps. The top's run under the release bars was not made: it must follow a
-whole run that records the top's figures, and each takes about two hours.
-`make handoff` builds the files for chip integration of both levels into
-`build/handoff/` (see [doc/integration.rst](doc/integration.rst) and
-[doc/dfm.rst](doc/dfm.rst)).
+![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r14)](runs/images/r14_icache_overview.png)
 
 ## Targets and results
 
-The partition's figures come from the sign-off tool's whole run r10, made by
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `f1d14a8`
-with an empty `build/`. The top's come from its whole run r12 in the same
-clone brought to commit `ba91bfa`, which changes only the top's early output
-clock and documents, with the top laid out again from its floorplan. The figures over both levels come from
-the project's own checks on the netlists and parasitics of those runs. Macro
-timing and power rest on the kits' typical-only SRAM views, so every slack and
-drop is an estimate.
+The figures come from run r14 ([runs/r14_release.rst](runs/r14_release.rst)):
+the sign-off tool's whole runs of both levels, made by `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `bcda088` with an empty
+`build/`, and the project's own checks on the netlists and parasitics of that
+run. The partition's layout is that of r10 and the top's that of r12 but for
+one clock buffer that the trunk repair moved; every figure that the sign-off
+tool records agrees with those runs. Macro timing and power rest on the kits'
+typical-only SRAM views, so every slack and drop is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `gpu_clk` setup, partition, SS | 1.176 ns | +25.4 ps | sign-off, r10 | met |
-| hold, partition, FF | 8 ps uncertainty | +13.9 ps | sign-off, r10 | met |
-| setup, top with partition views, SS | 1.176 ns | +86.1 ps | sign-off, r12 | met |
-| hold, top with partition views, FF | 8 ps uncertainty | +13.7 ps | sign-off, r12 | met |
-| setup, both levels flat, SS, func | 1.176 ns | +64.8 ps | own flat timing, r10 and r12 | met |
-| hold, both levels flat, FF | 8 ps uncertainty | +13.7 ps | own flat timing, r10 and r12 | met |
+| `gpu_clk` setup, partition, SS | 1.176 ns | +25.4 ps | sign-off, r14 | met |
+| hold, partition, FF | 8 ps uncertainty | +13.9 ps | sign-off, r14 | met |
+| setup, top with partition views, SS | 1.176 ns | +88.6 ps | sign-off, r14 | met |
+| hold, top with partition views, FF | 8 ps uncertainty | +13.7 ps | sign-off, r14 | met |
+| setup, both levels flat, SS, func | 1.176 ns | +64.8 ps | own flat timing, r14 | met |
+| hold, both levels flat, FF | 8 ps uncertainty | +13.7 ps | own flat timing, r14 | met |
 | hit latency, idle cache | at most 9 cycles | 8 | bench, `+test=latency` | met |
 | sustained rate, eight cores | at least 3.2 blocks/cycle | 3.48 | bench, `+test=workload` | met |
-| partition utilization | 52% | 50.7% placed (54.4% routed, with tree and hold buffers) | own check, r10 | met |
-| outline | partition at most 12,287 um2, top at most 138,599 um2 | 12,286.8 and 138,598.2 um2 | sign-off, r10 and r12 | met |
-| channels between partitions | at most 12 um | 8.96 um | own check, r12 | met |
-| SLVT share | at most 32% | partition 3.0%, top 12.0% | own check, r10 and r12 | met |
-| `gpu_clk` skew over both levels | 100 ps | 96.0 ps SS, 56.3 ps FF | own check, r10 and r12 | met |
-| `gpu_clk` insertion over both levels | 600 ps | 502.6 ps SS | own check, r10 and r12 | met |
-| static IR drop, partition | 1.0% | 0.63% VDD, 0.55% VSS | sign-off, r10 | met |
-| static IR drop, top | 1.5% | 0.55% VDD, 0.57% VSS at `u_bank0` | sign-off, r12 | met |
-| static IR drop, levels stacked | 2.5% | 1.15% VDD, 1.12% VSS at each partition | own check, r10 and r12 | met |
-| reserved tracks | none used | 0 in both levels and the die | own DFM report, r10 and r12 | met |
-| partition timing views against flat | no pin more than 1 ps optimistic | 2,827 of 8,928 pin checks, up to 16.2 ps on hold at SS (`rsp_n_data[22]`) | own check, r10 and r12 | **missed** |
-| clock trunk layers | M5-M6 in partition, M6-M7 at top | partition 0; top 1 net (`clknet_7_1__f_gpu_clk`, 2.1 um on M5, 1.6 um on M4) | own DFM report, r10 and r12 | **missed** |
-| padding of cells with five or more signal pins | every cell | 0 misses in both levels | own DFM report, r10 and r12 | met |
-| line and branch coverage | 90% | partition 99.6% lines, 98.7% branches; top 99.3% and 98.3% | sign-off, r10 and r12 | met |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, r10 | met |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off, r12 | met |
-| gate-level simulation | every run from four starts | passes at both levels | sign-off, r10 and r12 | met |
-| scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,399 flops) | own check, r10 and r12 | met |
+| partition utilization | 52% | 50.7% placed (54.4% routed, with tree and hold buffers) | own check, r14 | met |
+| outline | partition at most 12,287 um2, top at most 138,599 um2 | 12,286.8 and 138,598.2 um2 | sign-off, r14 | met |
+| channels between partitions | at most 12 um | 8.96 um | own check, r14 | met |
+| SLVT share | at most 32% | partition 3.0%, top 12.0% | own check, r14 | met |
+| `gpu_clk` skew over both levels | 100 ps | 96.0 ps SS, 56.3 ps FF | own check, r14 | met |
+| `gpu_clk` insertion over both levels | 600 ps | 502.6 ps SS | own check, r14 | met |
+| static IR drop, partition | 1.0% | 0.63% VDD, 0.55% VSS | sign-off, r14 | met |
+| static IR drop, top | 1.5% | 0.55% VDD, 0.57% VSS at `u_bank0` | sign-off, r14 | met |
+| static IR drop, levels stacked | 2.5% | 1.15% VDD, 1.12% VSS at each partition | own check, r14 | met |
+| reserved tracks | none used | 0 in both levels and the die | own DFM report, r14 | met |
+| partition timing views against flat | no pin more than 1 ps optimistic | 2,821 of 8,928 pin checks, up to 16.2 ps on hold at SS (`rsp_n_data[22]`) | own check, r14 | **missed** |
+| clock trunk layers | M5-M6 in partition, M6-M7 at top | 0 in both levels and the die (one top net repaired by script after routing) | own DFM report, r14 | met |
+| padding of cells with five or more signal pins | every cell | 0 misses in both levels and the die | own DFM report, r14 | met |
+| line and branch coverage | 90% | partition 99.6% lines, 98.7% branches; top 99.3% and 98.3% | sign-off, r14 | met |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, r14 | met |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off, r14 | met |
+| gate-level simulation | every run from four starts | passes at both levels | sign-off, r14 | met |
+| scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,399 flops) | own check, r14 | met |
 | cells | about 23,000 per partition, 18,000 top | 21,501 per partition (17 line entries, 64 targets), 22,749 top | synthesis | partition under the plan; top over it, under the 36,000 ceiling |
 
-Both whole runs end SIGNOFF PASS (r10 and r12). Of the project's own checks,
-scan shift, flat timing, clock tree, SLVT share, stacked drop and floorplan
-pass. The DFM check fails on one trunk net of the top
-(`clknet_7_1__f_gpu_clk`, 2.1 um on M5 and 1.6 um on M4), and the check of the
-partition's timing views finds 2,827 of 8,928 boundary pin checks more than
-1 ps optimistic; both stand in `signoff/pending` with their causes.
+Both whole runs of r14 end SIGNOFF PASS under the release bars. Of the
+project's own checks, scan shift, flat timing, clock tree, SLVT share, stacked
+drop, floorplan and DFM pass. The check of the partition's timing views finds
+2,821 of 8,928 boundary pin checks more than 1 ps optimistic; it stands in
+`signoff/pending` with its cause.
 
 The partition's pool holds 64 targets, one for each fetch that the ports can
 have outstanding (design review S7). With 68, as the frozen RTL had, four
