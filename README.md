@@ -11,6 +11,20 @@ two levels: the partition `icache_bank`, placed four times, and the top
 
 ![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r14)](runs/images/r14_icache_overview.png)
 
+## Release 1.0
+
+Release 1.0 is the commit that declares it, with the layouts of run r14: `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of commit `bcda088` with an
+empty `build/`. The sign-off tool signs off both levels: its whole runs end
+SIGNOFF PASS under the release bars at `icache_bank` and at `icache`, and every
+figure agrees with its record in `runs/signoff.csv`. One of the project's own
+checks fails and stands in `signoff/pending`: the partition's timing views are
+up to 16.2 ps optimistic on hold at some response outputs against the
+partition's own netlist and parasitics, while flat timing of both levels meets
+hold by 13.7 ps. `make handoff` builds the files for chip integration of
+both levels into `build/handoff/` (see [doc/integration.rst](doc/integration.rst)
+and [doc/dfm.rst](doc/dfm.rst)).
+
 ## Targets and results
 
 The figures come from run r14 ([runs/r14_release.rst](runs/r14_release.rst)):
