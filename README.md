@@ -118,12 +118,15 @@ The partitions stand at x = 110.592, 248.832, 387.072 and 525.312 um, all at
 y = 43.20 um, with 8.96 um channels between them. The partition is built with
 17 line entries (`MSHR_ENTRIES`) and 64 targets a bank.
 
-After the freeze the RTL changed four times, each with its reason in its
-commit: the AHB slave holds a transfer taken in the fabric reset only once the
-reset is released (gate simulation of the routed top), the target pool holds
-64 targets (design review S7), the replay decode compares only the two state
-bits that can differ, and the invalidation sweep holds one write (assertions
-`a_replay_token` and `a_one_write`, from the partition's surviving mutants).
+After the freeze the RTL changed for these reasons: the AHB slave holds a
+transfer taken in the fabric reset only once the reset is released (gate
+simulation of the routed top, named in its commits), and the target pool holds
+64 targets (design review S7, named in its commit). The commit of the pool
+also makes the replay decode compare only the two state bits that can differ
+and the invalidation sweep hold one write. Its message does not give their
+reason, which is that the logic they replace could serve no function
+(assertions `a_replay_token` and `a_one_write`, from the partition's surviving
+mutants).
 
 ## Documents
 
