@@ -1313,6 +1313,12 @@ driver for an output), which every path through the pin passes and no other path
 is most optimistic, and lists every pin at which the model slack exceeds the flat slack by more than 1 ps as
 a miss. A pin timed flat but left unconstrained by the model is a miss as well.
 
+``make check-partition-model-signoff-rc`` makes the same comparison with trial views of the partition,
+written by ``views.tcl`` as in the flow but from the sign-off tool's own extraction of the partition
+(``FLOW_VIEW_SPEF``, into ``build/icache_bank/views_signoff_rc``). Nothing else reads those views. On the
+layouts of r14 it found the trial views at most 2.4 ps optimistic at 421 pin checks, where the views of
+record, written from the layout tool's extraction, are up to 16.2 ps optimistic at 2,821 (run r15).
+
 SLVT share and stacked drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

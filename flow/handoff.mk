@@ -159,6 +159,22 @@ check-partition-model: $(CHECKS)/netlists/icache_bank.v $(CHECKS)/netlists/icach
 	  --corners $(MODEL_CORNERS) --tolerance $(MODEL_TOLERANCE) --run '$(MODEL_RUNS)' --out $(MODEL_CHECKS)/result.part || true
 	@$(call finish_check,$(MODEL_CHECKS))
 
+# Trial: the partition's views written from the sign-off tool's own extraction of the partition
+# (its parasitics/CORNER.spef) in place of the layout tool's, and compared as above. Nothing else reads
+# these views, and the top is not laid out on them.
+TRIAL_VIEWS = $(BUILD)/icache_bank/views_signoff_rc
+
+.PHONY: check-partition-model-signoff-rc
+check-partition-model-signoff-rc: $(CHECKS)/netlists/icache_bank.v $(CHECKS)/netlists/icache.v
+	@rm -rf $(TRIAL_VIEWS) $(CHECKS)/model_signoff_rc
+	@mkdir -p $(TRIAL_VIEWS) $(CHECKS)/model_signoff_rc/netlists
+	@$(foreach corner,$(MODEL_CORNERS),FLOW_VIEW_CORNER=$(corner) FLOW_VIEW_LIBERTY='$(call corner_lib,icache_bank,$(corner))' \
+	  FLOW_VIEW_SPEF=$(SIGNOFF_OUT)/icache_bank/parasitics/$(corner).spef FLOW_VIEW_OUT=$(TRIAL_VIEWS) \
+	  $(call layout,icache_bank,flow/common/views.tcl,$(TRIAL_VIEWS)/$(corner).log);)
+	@cp $(CHECKS)/netlists/icache_bank.v $(CHECKS)/netlists/icache.v $(CHECKS)/model_signoff_rc/netlists/
+	@$(MAKE) --no-print-directory check-partition-model CHECKS=$(CHECKS)/model_signoff_rc \
+	  'partition_lib=$(TRIAL_VIEWS)/icache_bank_$$(1).lib'
+
 # The comparison, run once with the view of u_bank2 made too fast, must find 10 ps or more at a pin of u_bank2.
 .PHONY: check-partition-model-fault
 check-partition-model-fault:

@@ -149,6 +149,15 @@ the standard-cell area reported by the layout tool, without macros.
      - 0 partition, 3 top (global route)
      - 0
      - 4,544 partition, 5,825 top
+   * - r15
+     - ``icache_bank`` timing views from the sign-off tool's extraction, a trial on r14
+     - views only; the top not laid out on them
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - as r14
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -169,3 +178,4 @@ something.
    r12_icache_signoff
    r13_icache_bank_release
    r14_release
+   r15_partition_views

@@ -5,11 +5,12 @@ foreach lib $env(FLOW_VIEW_LIBERTY) {
   read_liberty $lib
 }
 read_db $build/8_fill.odb
-read_spef $build/8_fill.spef
+# FLOW_VIEW_SPEF and FLOW_VIEW_OUT write a trial view from other parasitics into another folder
+read_spef [expr {[info exists env(FLOW_VIEW_SPEF)] ? $env(FLOW_VIEW_SPEF) : "$build/8_fill.spef"}]
 
 # The driving cell of the clock port would be counted into every arc of the view, which hides hold at the
 # top, so the view is made from copies of the constraints without set_driving_cell.
-set views $build/views
+set views [expr {[info exists env(FLOW_VIEW_OUT)] ? $env(FLOW_VIEW_OUT) : "$build/views"}]
 file mkdir $views
 set ::clock_tree_built 1
 foreach sdc $env(FLOW_SDC) {

@@ -56,7 +56,7 @@ typical-only SRAM views, so every slack and drop is an estimate.
 | static IR drop, top | 1.5% | 0.55% VDD, 0.57% VSS at `u_bank0` | sign-off, r14 | met |
 | static IR drop, levels stacked | 2.5% | 1.15% VDD, 1.12% VSS at each partition | own check, r14 | met |
 | reserved tracks | none used | 0 in both levels and the die | own DFM report, r14 | met |
-| partition timing views against flat | no pin more than 1 ps optimistic | 2,821 of 8,928 pin checks, up to 16.2 ps on hold at SS (`rsp_n_data[22]`) | own check, r14 | **missed** |
+| partition timing views against flat | no pin more than 1 ps optimistic | 2,821 of 8,928 pin checks, up to 16.2 ps on hold at SS (`rsp_n_data[22]`); 421, up to 2.4 ps, with views written from the sign-off tool's extraction (trial r15) | own check, r14 and r15 | **missed** |
 | clock trunk layers | M5-M6 in partition, M6-M7 at top | 0 in both levels and the die (one top net repaired by script after routing) | own DFM report, r14 | met |
 | padding of cells with five or more signal pins | every cell | 0 misses in both levels and the die | own DFM report, r14 | met |
 | line and branch coverage | 90% | partition 99.6% lines, 98.7% branches; top 99.3% and 98.3% | sign-off, r14 | met |
@@ -70,7 +70,11 @@ Both whole runs of r14 end SIGNOFF PASS under the release bars. Of the
 project's own checks, scan shift, flat timing, clock tree, SLVT share, stacked
 drop, floorplan and DFM pass. The check of the partition's timing views finds
 2,821 of 8,928 boundary pin checks more than 1 ps optimistic; it stands in
-`signoff/pending` with its cause.
+`signoff/pending` with its cause. Most of that optimism comes from the
+extraction that the views are written from: written from the sign-off tool's
+extraction of the same partition, in trial r15, they are at most 2.4 ps
+optimistic at 421 pin checks. The views of record were kept, since the top is
+laid out on them and a change needs new whole runs of the top.
 
 The partition's pool holds 64 targets, one for each fetch that the ports can
 have outstanding (design review S7). With 68, as the frozen RTL had, four
@@ -162,6 +166,7 @@ constraint checks of both levels. It ends with a line `N passed, N failed`.
 | `make checks` | the project's own checks on the signed-off netlists and parasitics |
 | `make handoff` | the files for chip integration of both levels, from the routed results, in `build/handoff/` |
 | `make check-partition-model` | the partition's timing views against its netlist and parasitics at every boundary pin |
+| `make check-partition-model-signoff-rc` | the same comparison with trial views written from the sign-off tool's extraction of the partition |
 | `make dfm-doc`, `make integration-figures` | the DFM compliance report and the generated tables of the integration notes |
 
 The project needs the installed `signoff` command, which is its sign-off, and
