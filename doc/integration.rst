@@ -221,7 +221,11 @@ through every partition pin.
 The optimism lies on paths inside the block, and the flat timing of both
 levels still meets setup and hold at SS and FF (own check, run r14). No port of the block is timed
 through a partition's view alone, since every fetch port and the fill port
-meet a register of the top first.
+meet a register of the top first. The delivered views are written from the
+layout tool's extraction; written from the sign-off tool's extraction of the
+same partition, in trial r15, they were at most 2.4 ps optimistic at 421 pin
+checks. Those trial views are not delivered, since the top was laid out and
+signed off on the others.
 
 Hand-off files
 --------------
