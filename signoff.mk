@@ -16,7 +16,7 @@ check_liberty = $(KIT_$(1)_LIB) $(CHECK_MACRO_LIBS)
 CHECK_SOURCE ?= signoff
 ifeq ($(CHECK_SOURCE),flow)
 check_netlist = $(BUILD)/$(1)/8_fill.v
-check_spef = $(BUILD)/$(1)/8_fill.spef
+check_spef = $(BUILD)/$(1)/8_fill.rcx.spef
 else
 check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
@@ -203,10 +203,10 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.txt
-	$(MAKE) --no-print-directory icache_bank-gds icache_bank-views
+	$(MAKE) --no-print-directory icache_bank-gds icache_bank-views icache_bank-rc-timing
 	signoff run signoff/icache_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/icache_bank \
 	  2>&1 | tee $(CHECKS)/signoff_icache_bank.log || true
-	$(MAKE) --no-print-directory icache-partition-views icache-gds
+	$(MAKE) --no-print-directory icache-partition-views icache-gds icache-rc-timing
 	signoff run signoff/icache.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/icache \
 	  2>&1 | tee $(CHECKS)/signoff_icache.log || true
 	@for level in icache_bank icache; do \

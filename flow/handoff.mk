@@ -26,7 +26,7 @@ handoff_lib = $(call corner_lib,$(1),$(2)) $(if $(filter icache,$(1)),$(call par
 handoff_gds_icache_bank := $(PARTITION_VIEWS)/icache_bank.gds
 handoff_gds_icache := $(BUILD)/icache/icache.gds
 handoff_views_icache_bank := $(PARTITION_VIEWS)/icache_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(call partition_lib,$(corner)))
-handoff_sources = $(addprefix $(BUILD)/$(1)/8_fill.,odb def v spef) $(handoff_gds_$(1)) \
+handoff_sources = $(addprefix $(BUILD)/$(1)/8_fill.,odb def v rcx.spef) $(handoff_gds_$(1)) \
   $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) \
   $(if $(filter icache,$(1)),$(handoff_views_icache_bank))
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .gds .lef _physical.v .v \
@@ -93,7 +93,7 @@ $(TOP_VIEWS)/icache.lef: $(HANDOFF_WORK)/icache/key flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	@FLOW_ABSTRACT_OPEN_TRACKS=1 $(call layout,icache,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract.log)
 
-$(TOP_VIEWS)/icache_%.lib: $(HANDOFF_WORK)/icache/key flow/common/views.tcl
+$(TOP_VIEWS)/icache_%.lib: $(HANDOFF_WORK)/icache/key $(BUILD)/icache/8_fill.rcx.spef flow/common/views.tcl
 	@echo "icache: $* timing view"
 	@mkdir -p $(@D)
 	@FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBERTY='$(call handoff_lib,icache,$*)' \

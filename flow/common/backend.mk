@@ -30,9 +30,29 @@ $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).key
 	@grep -h "^$(3) " $(BUILD)/$(1)/$(3).log
 endef
 
+# The router's own extraction reads about 9% more capacitance than the sign-off extraction, and views written
+# from it were optimistic at the top. Views and the routed timing report take OpenROAD's extraction of the
+# routed DEF instead, with the kit's rules and cut resistances, which equals the sign-off's net by net.
+# $(call rc_extraction,LEVEL,LEF)
+define rc_extraction
+$(BUILD)/$(1)/8_fill.rcx.spef: $(BUILD)/$(1)/8_fill.odb flow/common/extract.tcl $(2)
+	@echo "$(1): extraction with the kit's rules"
+	@KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF='$(KIT_CELL_LEF)' EXTRACT_LEF='$(2)' KIT_RCX=$(KIT_RCX) \
+	  EXTRACT_DEF=$(BUILD)/$(1)/8_fill.def EXTRACT_SPEF=$$@.new \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/extract.tcl > $(BUILD)/$(1)/8_fill.rcx.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/8_fill.rcx.log; exit 1; }
+	@mv $$@.new $$@
+
+# worst setup and hold of the routed level on that extraction
+$(BUILD)/$(1)/reports/8_fill.rcx.corners.rpt: $(BUILD)/$(1)/8_fill.rcx.spef flow/common/rc_timing.tcl
+	@echo "$(1): routed timing on the kit's extraction"
+	@$$(call corner_layout,$(1),flow/common/rc_timing.tcl,$(BUILD)/$(1)/reports/8_fill.rcx.log)
+	@cat $$@
+endef
+
 # $(call view_rule,LEVEL,CORNER)
 define view_rule
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/8_fill.odb flow/common/views.tcl
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/8_fill.odb $(BUILD)/$(1)/8_fill.rcx.spef flow/common/views.tcl
 	@echo "$(1): $(2) timing view"
 	@mkdir -p $$(@D)
 	@FLOW_VIEW_CORNER=$(2) FLOW_VIEW_LIBERTY='$$(call corner_lib,$(1),$(2))' \
@@ -41,6 +61,7 @@ endef
 
 define backend_rules
 $(call backend_stage,$(1),4_place,5_cts,clock tree,cts.tcl)
+$(call rc_extraction,$(1),$(call macro_lef,$(1)))
 $(call backend_stage,$(1),5_cts,6_groute,global route,groute.tcl)
 $(call backend_stage,$(1),6_groute,7_route,detailed route,route.tcl)
 $(call backend_stage,$(1),7_route,8_fill,fill and extraction,fill.tcl)
@@ -90,7 +111,7 @@ $(BUILD)/$(1)/images/8_fill.png: $(BUILD)/$(1)/8_fill.odb flow/common/route_imag
 	  > $$(@D)/route_image.log 2>&1 || { tail -20 $$(@D)/route_image.log; exit 1; }
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-fill $(1)-gds $(1)-views $(1)-ir $(1)-route-images $(1)-backend \
-  $(1)-hold-classes
+  $(1)-hold-classes $(1)-rc-timing
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-groute: $(BUILD)/$(1)/6_groute.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
@@ -98,9 +119,10 @@ $(1)-fill: $(BUILD)/$(1)/8_fill.odb
 $(1)-gds: $(BUILD)/$(1)/$(1).gds
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 $(1)-ir: $(BUILD)/$(1)/ir/drop.rpt
+$(1)-rc-timing: $(BUILD)/$(1)/reports/8_fill.rcx.corners.rpt
 $(1)-route-images: $(BUILD)/$(1)/images/8_fill.png
 $(1)-hold-classes: $(foreach stage,5_cts 8_fill,$(BUILD)/$(1)/reports/$(stage).hold_classes.rpt)
-$(1)-backend: $(1)-gds $(1)-views $(1)-ir $(1)-route-images
+$(1)-backend: $(1)-gds $(1)-views $(1)-ir $(1)-route-images $(1)-rc-timing
 endef
 
 $(eval $(call backend_rules,icache_bank))

@@ -6,7 +6,7 @@ foreach lib $env(FLOW_VIEW_LIBERTY) {
 }
 read_db $build/8_fill.odb
 # FLOW_VIEW_SPEF and FLOW_VIEW_OUT write a trial view from other parasitics into another folder
-read_spef [expr {[info exists env(FLOW_VIEW_SPEF)] ? $env(FLOW_VIEW_SPEF) : "$build/8_fill.spef"}]
+read_spef [expr {[info exists env(FLOW_VIEW_SPEF)] ? $env(FLOW_VIEW_SPEF) : "$build/8_fill.rcx.spef"}]
 
 # The driving cell of the clock port would be counted into every arc of the view, which hides hold at the
 # top, so the view is made from copies of the constraints without set_driving_cell.

@@ -113,6 +113,7 @@ $(eval $(call top_stage,4_place,5_cts,clock tree,cts.tcl))
 $(eval $(call top_stage,5_cts,6_groute,global route,groute.tcl))
 $(eval $(call top_stage,6_groute,7_route,detailed route,route.tcl))
 $(eval $(call top_stage,7_route,8_fill,fill and extraction,fill.tcl))
+$(eval $(call rc_extraction,icache,$(call macro_lef,icache) $(CURDIR)/$(PARTITION_VIEWS)/icache_bank.lef))
 
 # GDS of the top: the kit's cells from the filled DEF, then the partition's own stream in its empty cell
 PARTITION_GDS := $(if $(filter routed,$(PARTITION_SOURCE)),$(PARTITION_VIEWS),$(BUILD)/icache_bank)/icache_bank.gds
@@ -139,7 +140,8 @@ $(BUILD)/icache/images/8_fill.png: $(BUILD)/icache/8_fill.odb flow/icache/route_
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/icache/route_image.tcl \
 	  > $(@D)/route_image.log 2>&1 || { tail -20 $(@D)/route_image.log; exit 1; }
 
-.PHONY: icache-cts icache-groute icache-route icache-fill icache-gds icache-route-images
+.PHONY: icache-cts icache-groute icache-route icache-fill icache-gds icache-route-images icache-rc-timing
+icache-rc-timing: $(BUILD)/icache/reports/8_fill.rcx.corners.rpt
 icache-cts: $(BUILD)/icache/5_cts.odb
 icache-groute: $(BUILD)/icache/6_groute.odb
 icache-route: $(BUILD)/icache/7_route.odb
