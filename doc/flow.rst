@@ -35,14 +35,15 @@ Stages
        with ``4_place.v``)
    * - Clock tree
      - ``flow/common/cts.tcl``
-     - the register tree, macro clock buffers, trunk rule, early output registers, setup and hold repair
-       (``5_cts``)
+     - the register tree, macro clock buffers, trunk rule, early output registers, trunk buffers beside
+       their drivers, setup and hold repair (``5_cts``)
    * - Global route
      - ``flow/common/groute.tcl``
      - global route, repair on its parasitics, overflow and slack gate (``6_groute``)
    * - Detailed route
      - ``flow/common/route.tcl``
-     - detailed route and a repair round on extracted wires (``7_route``, with ``7_route.spef``)
+     - detailed route, a repair round on extracted wires, and the repair of trunk wires off their layers
+       (``7_route``, with ``7_route.spef``)
    * - Fill
      - ``flow/common/fill.tcl``
      - fill cells, then extraction and the final timing at both corners (``8_fill``, with ``8_fill.v`` and
@@ -54,7 +55,8 @@ rules, ``power.tcl``, ``scan.tcl``, ``report.tcl``).
 
 Each stage is keyed on the content of its inputs: the stage before, the scripts and settings it reads, the
 constraints, and the tool versions. A stage is redone when that hash changes, and a stage that produces the
-same database leaves the later stages alone. Every tool call uses exactly 6 threads.
+same database leaves the later stages alone. Every tool call uses ``THREADS`` threads, 6 unless the make
+call sets another number (runs r08 and r09 used 4). The number is part of each stage's key.
 
 .. list-table:: Make targets (``LEVEL`` is ``icache_bank`` or ``icache``)
    :header-rows: 1
@@ -97,7 +99,7 @@ tiny ``xp`` cells are barred, as the kit does, and so are DFFHQx4 (no scan twin)
 and the latches. The flop with a clear is left for the release stages of the two reset synchronizers at
 the top, which stay out of the chains.
 
-.. list-table:: First synthesis of each level
+.. list-table:: Synthesis of each level, run r14
    :header-rows: 1
 
    * - Level
@@ -105,22 +107,25 @@ the top, which stay out of the chains.
      - Registers
      - Plan
      - Ceiling
-     - SLVT share
      - Estimated slack
    * - ``icache_bank``
-     - 21,145
-     - 6,627
+     - 21,495
+     - 6,669
      - 23,000
      - 46,000
-     - 8.3%
-     - -11 ps (output ``rsp_s_data``)
+     - -5 ps (output ``slot_busy``)
    * - ``icache``
-     - 20,728
-     - 5,403
+     - 22,743
+     - 6,449
      - 18,000
      - 36,000
-     - 2.2%
-     - -36 ps (``gpu_rst_n`` into its synchronizer)
+     - +6 ps (``u_bank1/slot_busy`` into the crossbar)
+
+The cells are the standard cells of the synthesized netlist as the sign-off tool counts and records them
+(``synth_cells``). The synthesis report also counts the macros, and at the top the four partitions, so it
+reads six more at each level. The estimated slack is synthesis's own estimate of the layout, before any
+repair. The first synthesis, at 16 line entries and before the port-stage response registers, is recorded
+with runs r01 and r03.
 
 Constraints
 -----------
@@ -196,9 +201,9 @@ Partition floorplan
 Size
 ~~~~
 
-The partition is sized from its synthesis at 17 line entries for a utilization of 52%, counted as the area
-of the standard cells (after the scan swap, with one padding site on each side of every cell with five or
-more signal pins) over the core less the macros.
+The partition was sized from its synthesis at 17 line entries with 68 targets (run r06) for a utilization
+of 52%, counted as the area of the standard cells (after the scan swap, with one padding site on each side
+of every cell with five or more signal pins) over the core less the macros.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +224,8 @@ of margin at the top and at the bottom gives 95.04 um, a multiple of 0.32 um. Th
 11,977 / 94.5 = 126.7 um, and the die width the next multiple of 0.256 um above it with the margins,
 127.232 um. The die is widened to 129.28 um (505 x 0.256 um), so that the partition origins at the top
 step by 20 x 6.912 um and leave channels of 8.96 um. The core holds 2,386 sites of 0.054 um from
-x = 0.216 um and 350 rows from y = 0.27 um, so the utilization comes to 50.9%. This is wider than the
+x = 0.216 um and 350 rows from y = 0.27 um, so the utilization came to 50.9% on that netlist. On the
+64-target netlist the placed partition comes to 50.7% (own check, run r14). The die is wider than the
 plan's first cut of about 95 x 94 um, whose cell area was an estimate. At 16 line entries the same rule
 gave 122.368 um.
 
@@ -345,7 +351,7 @@ Scan
 
 After the power grid every DFFHQNx1, x2 and x3 is replaced by SDFHx1, x2 and x3 of the same threshold,
 keeping its name, place and connections, and its SE pin is tied to ``scan_en``. After the first global
-placement the flops are stitched into the chains by place. Each chain takes the flops of one clock
+placement the flops are stitched into the chains. Each chain takes the flops of one clock
 (``scan_chain_clocks``). No chain ends on the first stage of a synchronizer. SDFH has QN only, so the data
 inverts at every stage. A hop longer than 10 um gets a buffer beside the flop that drives it, so that the
 chain wire never loads a functional net. The scan outputs, tied low in the RTL, are connected to the last
@@ -460,28 +466,29 @@ Clock tree
 The tree of ``gpu_clk`` starts at the clock pin in the middle of the north edge. It is built of LVT buffers
 (BUFx4, BUFx8 and BUFx12, with a BUFx12 at the root) in clusters of at most 24 sinks within 40 um, and its
 skew is bounded to 30 ps. The clock gates are sinks of the tree like the registers, and the branches behind
-them are balanced against the free ones. The tree has 441 buffers in four or five levels.
+them are balanced against the free ones. The tree of the first routed partition had 441 buffers in four or
+five levels (run r04).
 
 The top allows 600 ps of insertion and 100 ps of skew over both levels. The partition takes 300 ps of the
-insertion and leaves the other half to the top, for its trunk across the strip and its own tree. The mean
-arrival at the registers is 205 ps at the slow corner, midway between early and late, so the partition
-keeps 95 ps of its share in hand.
+insertion and leaves the other half to the top, for its trunk across the strip and its own tree. Sign-off
+reads a mean arrival of 198 ps at the registers at the slow corner, so the partition keeps about 100 ps of
+its share in hand (run r14).
 
-.. list-table:: Clock arrival at the registers of the routed partition (derates included)
+.. list-table:: Clock arrival at the registers of the routed partition (layout tool, derates included, run r14)
    :header-rows: 1
 
    * - Figure
      - Slow corner, late
      - Fast corner, early
    * - Mean arrival
-     - 224.7 ps
-     - 108.4 ps
+     - 217.5 ps
+     - 104.9 ps
    * - Earliest and latest register
-     - 175.1 and 246.7 ps
-     - 88.4 and 119.7 ps
+     - 163.2 and 246.2 ps
+     - 86.5 and 125.4 ps
    * - Port register farthest from the mean
-     - -49.6 ps (``u_slots.slot_busy``)
-     - -20.0 ps
+     - -54.3 ps (``u_mshr.miss_tag[3]``)
+     - +20.5 ps (``u_pipeline.s0_tag_write_mask[2]``)
 
 The macros' clock pins are taken off before the tree is built, since the tree builder gives macros a tree
 of their own that clocks them well ahead of the registers. Each macro then gets a BUFx12 near its pin, fed
@@ -495,12 +502,13 @@ Port budgets count from the mean clock arrival. An output path is timed from its
 the early arrival of the reference register, so the 5% derates alone cost it about 25 ps. The 121 ps that
 the ``slot_*``, ``miss_*`` and ``inv_*`` outputs leave inside the partition then do not hold the register,
 its inverter and its port buffer (about 110 ps). The output registers that miss by less than 30 ps
-therefore get a BUFx8 for each leaf, fed from the net after the second buffer of the tree, which clocks them
-about 45 ps ahead of the mean. Fed after the third buffer, they hung below a BUFx4 70 um from its driver
-once the 64-target tree grew a fourth level, and were clocked 57 ps after the mean (run r10). Sign-off holds a port register to within 5% of the period of the mean
-(58.8 ps). Their own inputs lose as much, which setup repair takes up in the logic ahead of them. Fed from
-the net just above the leaf, the new buffer slowed that net's driver by as much as it gained, and a fixed
-two levels above the leaf took the shallow leaves 70 ps early.
+therefore get a BUFx8 for each leaf, fed from the net after the second buffer of the tree, which clocks
+them 47 ps ahead of the mean at the slow corner (run r14). Fed after the third buffer, they hung below a
+BUFx4 70 um from its driver once the 64-target tree grew a fourth level, and were clocked 57 ps after the
+mean (run r10). Sign-off holds a port register to within 5% of the period of the mean (58.8 ps). Their own
+inputs lose as much, which setup repair takes up in the logic ahead of them. Fed from the net just above
+the leaf, the new buffer slowed that net's driver by as much as it gained, and a fixed two levels above the
+leaf took the shallow leaves 70 ps early.
 
 The trunk is every clock net that reaches no register or macro clock pin. It is bound to M5 and M6 and
 carries a non-default rule of double spacing (135 nets). M5 and M6 allow no width between the least (0.024
@@ -549,7 +557,7 @@ The static drop is estimated at the typical corner (0.70 V) with the tool's defa
 specification's macro powers and sources along every M6 supply pin, 2.7 um apart. The estimate fails above
 1.0% on either rail. It was seen to fail with the limit set to 0.5%.
 
-.. list-table:: Static drop estimate of the routed partition (27.7 mW in all)
+.. list-table:: Static drop estimate of the routed partition, run r04 (27.7 mW in all)
    :header-rows: 1
 
    * - Net
@@ -561,6 +569,9 @@ specification's macro powers and sources along every M6 supply pin, 2.7 um apart
    * - VSS
      - 4.8 mV (at ``u_data1``)
      - 0.68%
+
+Sign-off solves the drop with the current of the workload test (33.7 mW) and reads 0.63% on VDD and 0.55%
+on VSS at ``u_tag2``, against the partition's 1.0% (run r14).
 
 Hand-off views
 --------------
@@ -591,7 +602,7 @@ and 242 ps in the fast one, with the tree's insertion included.
 Back-end results
 ----------------
 
-.. list-table:: Partition by stage (setup at the slow corner, hold at the fast corner, 4 threads)
+.. list-table:: Partition by stage, run r14 (setup at the slow corner, hold at the fast corner)
    :header-rows: 1
 
    * - Stage
@@ -600,77 +611,79 @@ Back-end results
      - Worst hold
      - Cell area with macros
      - Other
-     - Run time
    * - Placement (ideal clocks)
-     - +1.2 ps
+     - +19.4 ps
      - 0
-     - +21.5 ps (slow)
-     - 7,290 um2 (63%)
+     - not timed
+     - 7,328 um2 (60%)
      -
-     - 10 s
    * - Clock tree
-     - 0.0 ps
+     - +1.6 ps
+     - 0
+     - +10.2 ps
+     - 7,596 um2 (62%)
+     -
+   * - Global route, before repair
+     - -7.4 ps
+     - -17.5 ps
+     - -0.7 ps
+     -
+     -
+   * - Global route
+     - +13.7 ps
      - 0
      - +10.0 ps
-     - 7,785 um2 (68%)
-     - 441 tree buffers, 4,849 hold buffers
-     - 41 s
-   * - Global route
-     - -4.2 ps
-     - -4.2 ps
-     - +9.8 ps
-     - 7,865 um2 (68%)
-     - overflow of 2 tracks
-     - 27 s
+     - 7,631 um2 (63%)
+     - overflow of 0 tracks
    * - Detailed route (extracted)
-     - +7.0 ps
+     - +12.2 ps
      - 0
-     - +10.1 ps
-     - 7,912 um2 (69%)
+     - +10.3 ps
+     - 7,663 um2 (63%)
      - no router violation
-     - 27 s
    * - Fill (extracted)
-     - +7.0 ps
+     - +12.2 ps
      - 0
-     - +10.1 ps
-     - 7,912 um2 (69%)
-     -
-     - 7 s
+     - +10.3 ps
+     - 7,663 um2 (63%)
+     - 2,265 hold buffers
 
-The GDS takes 8 s, each timing view about 14 s and a whole sign-off run 15 minutes.
+The GDS takes 8 s and each timing view about 14 s. In run r14 the flows of both levels took 9 minutes and
+the partition's whole sign-off run 17 minutes.
 
-.. list-table:: Sign-off of the routed partition
+.. list-table:: Sign-off of the routed partition, run r14
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, func (SS, TT, FF)
-     - +29.5, +60.0, +70.3 ps
+     - +25.4, +62.5, +75.0 ps
    * - Hold slack, func (SS, TT, FF)
-     - +31.4, +18.1, +9.5 ps
+     - +36.6, +21.6, +13.9 ps
    * - Mean clock arrival (SS, TT, FF)
-     - 205, 149, 117 ps
+     - 198, 144, 114 ps
    * - Clock skew, port register from the mean, clock slew at TT
-     - 64 ps, 42 ps (limit 58.8 ps), 31 ps (limit 60 ps)
-   * - Cell area, utilization (cells, taps and macros over the core)
-     - 4,793 um2, 68.7%
+     - 76 ps, 47 ps (limit 58.8 ps), 30 ps (limit 60 ps)
+   * - Cell area, utilization (as sign-off counts them)
+     - 4,544 um2, 62.9%
    * - Signal wire, vias
-     - 225,111 um, 314,073
+     - 232,519 um, 311,501
    * - Router and DRC markers
-     - 0 and 0 (18,263 stock markers)
+     - 0 and 0 (19,818 stock markers)
+   * - Power of the workload test at TT
+     - 33.7 mW, 31.3 mW of it in the macros
 
-Placement, grid, routing, LVS, DRC, equivalence, structure, crossings and every timing check pass. The
-checks that run the testbench (bench, gate simulation, coverage, mutants, power and drop) could not run
-because the testbench did not build, so sign-off has no figure for the static drop, and the estimate above
-stands in for it.
+The whole run ends SIGNOFF PASS under the release bars, with 29 checks passed. Among them are the checks
+that run the testbench (bench, gate simulation, coverage, mutants, power and drop), which could not run on
+the first routed partition (run r04).
 
 Top level
 ---------
 
 The top places the four partitions as hardened blocks, the walk cache and the replay queue, and its own
-logic of about 23,000 cells in the strip around them. It goes through the same stages as the partition,
-with its own parts in ``flow/icache/``: ``macros.tcl``, ``pins.tcl``, ``grid.tcl``, and ``regions.tcl``,
-which the placement stage sources when a level has one.
+logic of 22,743 cells at synthesis (run r14) in the strip around them. It goes through the same stages as
+the partition, with its own parts in ``flow/icache/``: ``macros.tcl``, ``pins.tcl``, ``grid.tcl``, and
+``regions.tcl``, which the placement stage sources when a level has one.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -835,9 +848,8 @@ Power grid of the top
        partition; the top's supply pins. Vias to M8 at a cut pitch of 0.114 um (4 by 14 cuts).
 
 The M6 and M7 groups, the middle columns and their vias are drawn from the database, as in the partition.
-M8 runs to the die edge because the last VDD strap on M9 lies 13.6 um from the east edge. Ended short of
-it, M8 left the replay queue 22.5 mV below the supply (run r05). pdngen pins M8 where it reaches the edge,
-so the supply pins are rebuilt on M9 alone.
+M8 runs to the die edge. Ended short of it, M8 left the replay queue 22.5 mV below the supply (run r05).
+pdngen pins M8 where it reaches the edge, so the supply pins are rebuilt on M9 alone.
 
 Over the walk cache and the replay queue every free M6 and M7 track carries a minimum-width supply wire,
 VDD and VSS in turn, tied down to the macro's M5 straps and up to the M8 straps. A net whose M9 straps
@@ -848,12 +860,13 @@ current through a few minimum-width wires and single cuts and dropped 2.84% at s
 The top's share of the drop is 1.5%, which is 10.5 mV at 0.70 V, the typical corner at which sign-off
 judges it. ``flow/icache/drop.tcl`` solves the drop of a stage of the top as sign-off does, from the
 stage's DEF: ``make icache-drop`` reads the routed ``8_fill`` and ``DROP_STAGE=4_place`` judges a grid
-before routing. The grid is fed over the M9 pins. M8 and M9, which the kit leaves without resistance,
-take M7's 0.401 ohm a square as in sign-off. Each partition draws the power of its own sign-off run
-(``power_mw`` in ``build/signoff/icache_bank/report.json``, 33.8 mW), each macro its Liberty power beside
-the specification's, and the top's own cells their typical-corner power at the default activity
-(11.6 mW, where sign-off's workload gives 11.2 mW). The estimate writes the voltage at every instance pin
-and the current in every resistor (``drop/STAGE/NET.csv`` and ``NET.current.csv``) and fails above 1.5%.
+before routing. The grid is fed over the M9 pins. M8 and M9, which the kit leaves without resistance, take
+M7's 0.401 ohm a square as in sign-off. Each partition draws the power of its own sign-off run
+(``power_mw`` in ``build/signoff/icache_bank/report.json``, 33.7 mW in run r14), each macro its Liberty
+power beside the specification's, and the top's own cells their typical-corner power at the default
+activity (11.6 mW, where sign-off's workload gives 11.2 mW). The estimate writes the voltage at every
+instance pin and the current in every resistor (``drop/STAGE/NET.csv`` and ``NET.current.csv``) and fails
+above 1.5%.
 
 The solver must be sign-off's own. The router's solver spreads a partition's current over all the nodes
 of its pins, while sign-off's draws the whole current of each pin shape at the middle of the shape, which
@@ -915,10 +928,10 @@ buffers in one cycle. With the buffers of ports 4 to 7 in the south band the loo
 three times and missed by 370 ps after global routing, so all eight buffers stay in the north band. The
 scan and test logic at the west end is the scan ports' buffers; the rest of the west end is empty.
 
-Global placement runs at a density of 0.40 to keep the regions' wiring spread. The placed timing (slow
-corner, ideal clocks, 5% derates and 10% on the macros, the uncertainty) is as follows.
+Global placement runs at a density of 0.40 to keep the regions' wiring spread. The first placed top had
+this timing (slow corner, ideal clocks, 5% derates and 10% on the macros, the uncertainty).
 
-.. list-table:: Placed top
+.. list-table:: Placed top, run r03
    :header-rows: 1
 
    * - Figure
@@ -940,39 +953,42 @@ corner, ideal clocks, 5% derates and 10% on the macros, the uncertainty) is as f
    * - Global route, not part of the flow
      - overflow of 3 tracks, worst setup slack -211 ps
 
-The closest endpoints are the translation results into ``u_bank1`` and ``u_bank0`` (+74 and +85 ps), which
-cross about 450 um from the east end, and the response registers of port 3 (+93 ps). After global routing
-the worst path is the response from ``u_bank0`` to port 3's register: 229 ps from the partition's clock
-pin, then ten BUFx2 repeaters of about 100 ps each over 500 um, 2 ps/um against the 1.36 ps/um of the
-budgets. These nets need stronger repeaters and M6 in the routing stages. Most of the buffers repeat the
-strip's long buses, and they bring the top over the 36,000 cells of its limit.
+The closest endpoints were the translation results into ``u_bank1`` and ``u_bank0`` (+74 and +85 ps),
+which cross about 450 um from the east end, and the response registers of port 3 (+93 ps). After global
+routing the worst path was the response from ``u_bank0`` to port 3's register: 229 ps from the partition's
+clock pin, then ten BUFx2 repeaters of about 100 ps each over 500 um, 2 ps/um against the 1.36 ps/um of the
+budgets. The routing stages therefore give these nets stronger repeaters on the upper layers (see Long
+buses). Most of the placed buffers repeat the strip's long buses. They do not count against the top's
+36,000 cells, which sign-off applies to the synthesized netlist. The placed top of run r14 has +45.1 ps of
+setup slack.
 
 Scan at the top
 ~~~~~~~~~~~~~~~
 
 The nine chains run as the plan gives them. Chain 2b+c passes through ``u_bank<b>`` ``scan_in[c]`` and
 ``scan_out[c]``, and chain 8 holds the ``fab_clk`` flops. The ``gpu_clk`` flops of the top are laid out in
-a loop: the north half of the core from west to east, then the south half back, in columns 10 um wide
-that alternate in direction. They are dealt out to chains 0 to 7 flop by flop along the loop, and each
-chain enters its partition where the north leg passes the partition's scan pins. Every chain then starts
-and ends near the scan ports on the west edge. Cut into blocks by place instead, chains ended up to 600 um from their
-scan outputs and missed the 40% output budget by up to 455 ps. A hop of more
-than 10 um, and the hop into a partition, starts with a buffer beside the flop that drives it.
+a loop: the north half of the core from west to east, then the south half back, in columns 10 um wide that
+alternate in direction. They are dealt out to chains 0 to 7 a whole clock branch at a time along the loop
+(see Scan, run r12), and each chain enters its partition where the north leg passes the partition's scan
+pins. Every chain then starts and ends near the scan ports on the west edge. Cut into blocks by place
+instead, chains ended up to 600 um from their scan outputs and missed the 40% output budget by up to
+455 ps. A hop of more than 10 um, and the hop into a partition, starts with a buffer beside the flop that
+drives it.
 
-.. list-table::
+.. list-table:: Chains of the top, run r14 (own scan check)
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Top flops each
+     - Flops each, with the partition chain
      - Partition chain
    * - 0 to 7
      - ``gpu_clk``
-     - 795 or 796, with 59 to 73 hop buffers
-     - ``u_bank<k/2>`` chain ``k mod 2``, 3,313 or 3,314 flops
+     - 4,021 to 4,399
+     - ``u_bank<k/2>`` chain ``k mod 2``, 3,334 or 3,335 flops
    * - 8
      - ``fab_clk``
-     - 101, with 3 hop buffers
+     - 103
      -
 
 Constraints of the top
@@ -1093,8 +1109,8 @@ behind new repeaters take them over.
    :widths: 30 35 35
 
    * - Path
-     - First global route of the top
-     - Routed top
+     - First global route of the top, run r05
+     - Routed top, run r05
    * - ``u_bank0`` response to the register of port 3
      - -127.1 ps: 8 repeaters (674 ps) and 206 ps of wire
      - met; the worst bank (``u_bank1``) leaves +193 ps, with 5 repeaters of BUFx2 to BUFx5 and 616 ps
@@ -1135,7 +1151,7 @@ that the top's layout, its stream and sign-off see the same partition while the 
 The picture ``images/8_fill.png`` shows the placement density under the macros and partitions, since at the
 strip's scale a cell is smaller than a pixel.
 
-.. list-table:: Back-end stages of the top (slow and fast corners, 5% derates, the macros' typical view)
+.. list-table:: Back-end stages of the top, run r14 (slow and fast corners, 5% derates, the macros' typical view)
    :header-rows: 1
    :widths: 28 14 14 22 22
 
@@ -1145,35 +1161,35 @@ strip's scale a cell is smaller than a pixel.
      - Hold, slow and fast
      - Routing
    * - ``4_place`` (ideal clocks)
-     - +92.2 ps
+     - +45.1 ps
      - 0
      -
      -
    * - ``5_cts``
-     - +39.5 ps
+     - +45.7 ps
      - 0
-     - +21.8, +10.0 ps
+     - +29.9, +10.0 ps
      -
    * - ``6_groute``, first route
-     - -128.5 ps
-     - -4,362 ps
-     - +2.4, -16.2 ps
-     - 12 edges one track over
+     - -336.3 ps
+     - -17,167 ps
+     - +19.4, +1.1 ps
+     -
    * - ``6_groute``
-     - +43.0 ps
+     - +57.6 ps
      - 0
-     - +29.0, +10.3 ps
+     - +31.6, +10.1 ps
      - overflow of 3 tracks
    * - ``7_route``, ``8_fill``
-     - +82.6 ps
+     - +64.1 ps
      - 0
-     - +33.6, +13.2 ps
+     - +37.4, +14.0 ps
      - no router violation
 
-The routed top holds 48,322 cells besides fill and taps, of which 23,988 are buffers, in 6,354 um2, and
-6.4% of them are SLVT. The placed top had 40,601. The worst setup path of the routed top runs from the fill
-port's ``l2_req_ready`` to the address registers of the fill unit. From the floorplan to fill the stages
-take about five minutes on 6 threads, 96 s of them in detailed routing.
+The routed top of run r14 holds 43,770 cells besides fill and taps, in 5,825 um2, and 12.0% of them are
+SLVT. Its worst setup path at sign-off runs from the ``slot_busy`` output of ``u_bank0`` to a token register
+of the allocator, with +88.6 ps. The top's whole sign-off run took 3 hours, most of it in the DRC deck, the
+constraint audits, the grid and the routing check.
 
 .. list-table:: Make targets of the top's back end
    :header-rows: 1

@@ -57,8 +57,9 @@ Power
 
 The block is fed at its M9 straps, which run over the full height and are its
 supply pins. The chip's grid must join every strap. The straps of each net are
-21.6 um apart, and one more ``VDD`` strap lies over the replay queue at the
-east end. Each partition is fed from the top's grid at its own M6 pins.
+17.28 um apart, with a ``VDD`` and ``VSS`` pair centred on each partition, and
+each net has one more strap over the replay queue at the east end (run r14).
+Each partition is fed from the top's grid at its own M6 pins.
 
 .. include:: figures/integration_supply_pins.inc
 
@@ -70,9 +71,8 @@ so the chip's own drop above the pins adds to it.
 .. include:: figures/integration_supply.inc
 
 The static drop is shared as 1.0% in a partition and 1.5% at the top, 2.5% per
-rail for both levels stacked. The partition meets its share. The top does not,
-because its minimum-width M7 groups carry the partitions' current to their M6
-pins. The layout is still open on that point and the figures will change.
+rail for both levels stacked. Both levels meet their shares, and the stacked
+drop meets its limit on both rails (run r14, table above).
 
 Clocks
 ------

@@ -81,9 +81,9 @@ fetches that the ports can have outstanding. A larger pool has targets that no
 fetch can ever take, and a smaller one would let a miss find no free target
 (design review R4), which is why fewer than 16 line entries are refused at
 elaboration. At 17 entries the pool holds 64 targets. The partition is built
-with 17, which gives 21,501 cells at synthesis against the planned 23,000.
-Sized before the pool was capped, 17 entries gave 22,681 cells (68 targets), 16
-gave 21,172 and 18 gave 23,714.
+with 17, which gives 21,495 standard cells at synthesis against the planned
+23,000 (the sign-off tool's count, macros aside, run r14). Before the pool was
+capped, the same 17 entries gave 22,675 cells with 68 targets (run r06).
 
 Clocks, resets and modes
 ------------------------
@@ -121,10 +121,10 @@ partition gets its reset from its own register in the top.
 
 Full scan uses nine chains: chains 0 to 7 on ``gpu_clk``, each through one of
 the two chains of a partition, and chain 8 on ``fab_clk``. The flops are
-swapped to scan flops after the floorplan and stitched by location after the
-first global placement. No chain ends on a synchronizer's first stage. Clock
-gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with their
-test enable on ``scan_en``.
+swapped to scan flops after the floorplan and stitched after the first global
+placement, one clock branch at a time (runs r09 and r12). No chain ends on a
+synchronizer's first stage. Clock gates are the kit's ICG cells behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
 Floorplan
 ---------
@@ -146,8 +146,8 @@ order, and the east edge the fill port and the AHB-Lite slave.
    * - South band
      - the same for ports 4 to 7, and the fill bus
    * - Centre
-     - request buffers and allocator, in the channel between ``u_bank1`` and
-       ``u_bank2`` and the bands beside it
+     - request buffers and allocator, in the north band over the channel
+       between ``u_bank1`` and ``u_bank2``
    * - East end
      - translation unit, walk cache, replay queue, fill unit, AHB-Lite slave
        and registers
@@ -179,14 +179,14 @@ top grid onto the partitions' M6 pins.
 Grid over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition draws 33.8 mW in its own sign-off run, which is 48.3 mA on
-each rail at the typical 0.70 V. The four partitions draw 193 mA of the top's
-221 mA (155 mW). A partition takes its current through 36 supply pins of each
-net, minimum-width M6 wires across its whole width in groups of four every
-5.12 um. Sign-off's solver draws the whole current of a pin, 1.34 mA, at the
-middle of the pin, so the top must feed the middle of every partition, and
-the rest of a partition's width carries almost none of its current. The grid
-over the partitions is therefore built around their middles:
+Each partition draws 33.7 mW in its own sign-off run (r14), which is 48.2 mA
+on each rail at the typical 0.70 V. The four partitions draw 193 mA of the
+top's 220 mA (154 mW). A partition takes its current through 36 supply pins
+of each net, minimum-width M6 wires across its whole width in groups of four
+every 5.12 um. Sign-off's solver draws the whole current of a pin, 1.34 mA,
+at the middle of the pin, so the top must feed the middle of every partition,
+and the rest of a partition's width carries almost none of its current. The
+grid over the partitions is therefore built around their middles:
 
 - M7: every free track within 1.28 um of the middle carries a minimum-width
   wire, VDD and VSS in turn, with a via to every pin and every M8 strap of its
@@ -245,22 +245,25 @@ solver's grid.
      - 27.7 mV (3.96%)
      - 3.84 mV (0.55%)
 
-With this grid sign-off reads 3.84 mV (0.55%) on VDD and 3.99 mV (0.57%) on
-VSS at the middles of the partitions (run r08), 6.5 mV under the top's share
-of 10.5 mV. With the partition's own drop the stacked drop is 1.08% on VDD
-and 1.12% on VSS, against 2.5%. More than half of what remains on VDD lies in
-the pin itself, between its middle and the nearest node of the solver's grid,
-which the top's grid cannot shorten.
+With this grid sign-off read 3.84 mV (0.55%) on VDD and 3.99 mV (0.57%) on
+VSS at the middles of the partitions when it was first routed (run r08). In
+the run of record it reads 3.83 mV (0.55%) on VDD and 3.98 mV (0.57%) on VSS
+at ``u_bank0``, 6.5 mV under the top's share of 10.5 mV, and with the
+partition's own drop the stacked drop is 1.15% on VDD and 1.12% on VSS against
+2.5% (run r14). More than half of what remains on VDD lies in the pin itself,
+between its middle and the nearest node of the solver's grid, which the top's
+grid cannot shorten.
 
 Clock tree
 ----------
 
-``gpu_clk`` enters at the middle of the north edge and feeds a balanced trunk
-on M6 and M7 to the four partition clock pins, each at the middle of its
-partition's north edge, and to the top's own regions. Each partition builds its
-own tree with its trunk on M5 and M6. The SRAM clock pins are hung on the
-register tree. Insertion delay and skew are measured over both levels, to
-every register and macro clock pin.
+``gpu_clk`` enters at the middle of the north edge. An H trunk on M6 and M7
+feeds the four partition clock pins, each at the middle of its partition's
+north edge, and the top's registers have a tree of their own from the same
+pin, balanced against the partitions' insertion (run r07). Each partition
+builds its own tree with its trunk on M5 and M6. The SRAM clock pins are hung
+on the register tree. Insertion delay and skew are measured over both levels,
+to every register and macro clock pin.
 
 Hit pipeline
 ------------

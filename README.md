@@ -64,7 +64,7 @@ typical-only SRAM views, so every slack and drop is an estimate.
 | mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off, r14 | met |
 | gate-level simulation | every run from four starts | passes at both levels | sign-off, r14 | met |
 | scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,399 flops) | own check, r14 | met |
-| cells | about 23,000 per partition, 18,000 top | 21,501 per partition (17 line entries, 64 targets), 22,749 top | synthesis | partition under the plan; top over it, under the 36,000 ceiling |
+| cells | about 23,000 per partition, 18,000 top | 21,495 per partition (17 line entries, 64 targets), 22,743 top, at synthesis, macros aside | sign-off, r14 | partition under the plan; top over it, under the 36,000 ceiling |
 
 Both whole runs of r14 end SIGNOFF PASS under the release bars. Of the
 project's own checks, scan shift, flat timing, clock tree, SLVT share, stacked
@@ -102,10 +102,12 @@ nearly every time. The partition's hold buffers fell from 5,831 (r06) to
 route starts from no overflow. The top's fell from 7,491 (r07) to 2,678 (r12),
 of which 300 are on scan inputs (5,478 in r07).
 
-Both levels together hold 108,723 (the sign-off tool's count at synthesis, 22,743 at the top and 21,495 in each partition) and 150,270 placed instances with taps, tree and repair buffers cells. The top's own logic has 22,749
-cells against the 18,000 planned; about 1,100 of them are the port-stage
-response registers, which give each response a cycle of its own across the
-strip.
+Cell counts are the sign-off tool's (run r14). Both levels together hold
+108,723 standard cells at synthesis (22,743 at the top and 21,495 in each
+partition, macros aside) and 150,270 placed cells with the tree, hold and
+repair buffers (fill and taps aside). The top's own logic has 22,743 cells
+against the 18,000 planned; about 1,100 of them are the port-stage response
+registers, which give each response a cycle of its own across the strip.
 
 ## RTL freeze
 
