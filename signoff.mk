@@ -179,7 +179,7 @@ check-dfm:
 
 # every own check, each run whatever the others gave
 OWN_CHECKS := check-scan-shift check-flat-timing check-clock-tree check-slvt check-ir-stack check-floorplan check-dfm \
-  check-partition-model
+  check-partition-model check-top-model
 
 .PHONY: checks
 checks:
@@ -194,7 +194,7 @@ checks:
 	@cat $(CHECKS)/checks.txt
 	@! grep -q '^FAIL' $(CHECKS)/checks.txt
 
-# every level rebuilt to GDS and signed off, then the own checks
+# every level rebuilt to GDS and signed off, then the hand-off, whose views the own checks judge, and the own checks
 # SIGNOFF_FLAGS passes --record or --release to both runs.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
@@ -213,6 +213,8 @@ signoff:
 	  tail -1 $(CHECKS)/signoff_$$level.log | grep -q '^SIGNOFF PASS' && status=pass || status=FAIL; \
 	  echo "$$status signoff $$level: $$(tail -1 $(CHECKS)/signoff_$$level.log)" >> $(CHECKS)/signoff.txt; \
 	done
+	@$(MAKE) --no-print-directory handoff && echo "pass hand-off" >> $(CHECKS)/signoff.txt \
+	  || echo "FAIL hand-off" >> $(CHECKS)/signoff.txt
 	@$(MAKE) --no-print-directory checks && echo "pass own checks" >> $(CHECKS)/signoff.txt \
 	  || echo "FAIL own checks (see $(CHECKS)/checks.txt)" >> $(CHECKS)/signoff.txt
 	@cat $(CHECKS)/signoff.txt

@@ -206,3 +206,53 @@ integration-figures: $(HANDOFF)/icache/icache.lef
 	  --reserved $(HANDOFF_RESERVED) --die-facts $(CHECKS)/dfm/die.tcl --top-report $(SIGNOFF_OUT)/icache/report.json \
 	  --partition-report $(SIGNOFF_OUT)/icache_bank/report.json --checks $(CHECKS) --runs $(DFM_RUNS) \
 	  --shift-sdc constraints/icache/shift.sdc --out doc/figures
+
+# the top's own timing views against flat timing of the routed top, port by port, at the slow and fast corners
+TOP_MODEL_CHECKS = $(CHECKS)/top_model
+TOP_MODEL_VIEWS = $(HANDOFF)/icache
+TOP_MODEL_CORNERS := SS FF
+TOP_MODEL_TOLERANCE := 1.0
+TOP_MODEL_RUN := $(HANDOFF_RUN_icache)
+
+define top_model_session
+@$(call flat_environment,$(1)) CHECK_KEY=top_model CHECK_VIEW=$(2) CHECK_SKIP_PORTS='$(CLOCKS_icache)' \
+  CHECK_TOP_LIBERTY=$(TOP_MODEL_VIEWS)/icache_$(1).lib \
+  CHECK_SDC="constraints/icache/func.sdc constraints/icache/scan.sdc" \
+  CHECK_REPORTS=$(TOP_MODEL_CHECKS) CHECK_RESULT=$(TOP_MODEL_CHECKS)/$(2)_$(1).part \
+  $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/top_model.tcl > $(TOP_MODEL_CHECKS)/$(2)_$(1).log 2>&1 || true
+@test -s $(TOP_MODEL_CHECKS)/$(2)_$(1).part || echo "FAIL top_model $(2)/$(1)/run: no result" > $(TOP_MODEL_CHECKS)/$(2)_$(1).part
+@cat $(TOP_MODEL_CHECKS)/$(2)_$(1).part
+
+endef
+
+# The views are read where they lie and are no prerequisite, so that the check never starts the layout
+# stages behind them. A missing view fails the check.
+.PHONY: check-top-model
+check-top-model: $(CHECKS)/netlists/icache_bank.v $(CHECKS)/netlists/icache.v
+	@rm -rf $(TOP_MODEL_CHECKS)
+	@mkdir -p $(TOP_MODEL_CHECKS)
+	$(foreach corner,$(TOP_MODEL_CORNERS),$(foreach view,flat model,$(call top_model_session,$(corner),$(view))))
+	@python3 $(CHECK_SCRIPTS)/top_model.py --key top_model --folder $(TOP_MODEL_CHECKS) --corners $(TOP_MODEL_CORNERS) \
+	  --tolerance $(TOP_MODEL_TOLERANCE) --run $(TOP_MODEL_RUN) --out $(TOP_MODEL_CHECKS)/result.part \
+	  > $(TOP_MODEL_CHECKS)/compare.log || true
+	@grep -v -E '^FAIL top_model [A-Z]+/(setup|hold)/' $(TOP_MODEL_CHECKS)/result.part || true
+	@$(call finish_check,$(TOP_MODEL_CHECKS))
+
+# The comparison, run once at FF on a copy of the view whose hold arcs at ahb_haddr[10] and
+# clock-to-output at ahb_hresp are 20 ps optimistic, must fail at both ports by 10 ps or more.
+TOP_MODEL_FAULT = $(HANDOFF_WORK)/faults/top_model_views
+
+.PHONY: check-top-model-fault
+check-top-model-fault:
+	@rm -rf $(TOP_MODEL_FAULT)
+	@mkdir -p $(TOP_MODEL_FAULT)
+	@awk -f tests/cases/top_model_optimistic_view.awk $(TOP_MODEL_VIEWS)/icache_FF.lib > $(TOP_MODEL_FAULT)/icache_FF.lib
+	@! cmp -s $(TOP_MODEL_VIEWS)/icache_FF.lib $(TOP_MODEL_FAULT)/icache_FF.lib \
+	  || { echo "MISSED top_model_optimistic_view: the case changed nothing"; exit 1; }
+	@$(MAKE) --no-print-directory check-top-model CHECKS=$(HANDOFF_WORK)/faults TOP_MODEL_CORNERS=FF \
+	  TOP_MODEL_VIEWS=$(TOP_MODEL_FAULT) > $(HANDOFF_WORK)/faults/top_model.log 2>&1 \
+	  && { echo "MISSED top_model_optimistic_view: the check passed"; exit 1; } || true
+	@for item in 'FF/hold/ahb_haddr\[10\]' 'FF/setup/ahb_hresp'; do \
+	  grep -m1 -E "^FAIL top_model $$item: view \+[0-9]{2,}\.[0-9] ps optimistic" \
+	    $(HANDOFF_WORK)/faults/top_model/result.txt | sed 's/^/caught top_model_optimistic_view: /' | grep . \
+	  || { echo "MISSED top_model_optimistic_view: no FAIL of 10 ps or more at $$item"; exit 1; }; done
