@@ -134,6 +134,7 @@ handoff-abstract-fault: $(TOP_VIEWS)/icache.lef
 .NOTPARALLEL: handoff $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 
 # the partition's timing views against its own netlist and parasitics, at every pin the top's paths cross
+# The flat session of each corner runs first, since the model session takes the port budgets it resolved.
 MODEL_CHECKS = $(CHECKS)/partition_model
 MODEL_CORNERS := SS FF
 MODEL_TOLERANCE := 1.0
@@ -154,7 +155,7 @@ endef
 check-partition-model: $(CHECKS)/netlists/icache_bank.v $(CHECKS)/netlists/icache.v
 	@rm -rf $(MODEL_CHECKS)
 	@mkdir -p $(MODEL_CHECKS)
-	$(foreach corner,$(MODEL_CORNERS),$(foreach view,model flat,$(call model_session,$(corner),$(view))))
+	$(foreach corner,$(MODEL_CORNERS),$(foreach view,flat model,$(call model_session,$(corner),$(view))))
 	@python3 $(CHECK_SCRIPTS)/partition_model.py --key partition_model --folder $(MODEL_CHECKS) \
 	  --corners $(MODEL_CORNERS) --tolerance $(MODEL_TOLERANCE) --run '$(MODEL_RUNS)' --out $(MODEL_CHECKS)/result.part || true
 	@$(call finish_check,$(MODEL_CHECKS))

@@ -24,6 +24,14 @@ def read_table(path):
     return slacks
 
 
+def read_references(path):
+    with open(path) as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows:
+        raise ValueError(f"{path} names no reference register")
+    return rows
+
+
 def bus(port):
     return re.sub(r"\[\d+\]$", "", port)
 
@@ -46,8 +54,10 @@ def main():
     def body(results):
         misses = []
         sections = []
+        references = []
         compared = 0
         for corner in args.corners:
+            references += [(corner, row) for row in read_references(folder / f"flat_{corner}_references.tsv")]
             model = read_table(folder / f"model_{corner}.tsv")
             flat = read_table(folder / f"flat_{corner}.tsv")
             if set(model) != set(flat):
@@ -81,7 +91,16 @@ def main():
                  "with the partition's Liberty view of the corner, the flat design with the partition's netlist "
                  "and parasitics. The slack of a pin is that of the worst path through it. The row shows the pin "
                  "where the model is most optimistic, as model slack less flat slack, so a positive difference "
-                 f"is optimism, and any above {args.tolerance:g} ps is a miss. Slacks are in ps."]
+                 f"is optimism, and any above {args.tolerance:g} ps is a miss. Slacks are in ps.", "",
+                 "Both are timed with the port budgets that the flat session resolved. The model ties each budget "
+                 "to the clock pin of the partition that holds the flat reference register, with the delay shifted "
+                 "by the difference in clock arrival, so that every port sees the same times in both.", "",
+                 ".. list-table:: Reference registers of the port budgets (flat, rising edge, ps)",
+                 "   :header-rows: 1", "   :widths: 8 10 58 12 12", "",
+                 "   * - Corner", "     - Clock", "     - Register clock pin", "     - Early", "     - Late"]
+        for corner, row in references:
+            lines += [f"   * - {corner}", f"     - ``{row['clock']}``", f"     - ``{row['pin']}``",
+                      f"     - {float(row['early_ps']):.2f}", f"     - {float(row['late_ps']):.2f}"]
         for corner, check, groups in sections:
             title = f"{check.capitalize()} at {corner}"
             lines += ["", title, "-" * len(title), "",
