@@ -32,12 +32,14 @@ delay_partition_clocks
 # off M6 and M7, for up to 19 um.
 create_ndr -name $clock_ndr -spacing *2
 partition_clock_rule
+space_long_tree_nets
 clock_trunk_layers
 
 # repair against the built tree, hold at both corners
 read_built_constraints
 estimate_parasitics -placement
 advance_output_registers
+place_tree_root
 join_trunk_buffers
 pad_cells
 detailed_placement

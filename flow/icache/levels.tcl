@@ -65,6 +65,36 @@ proc partition_clock_rule {} {
   puts "partition clock nets: $names"
 }
 
+# Long nets of the registers' tree in the north band run beside the long buses on M6 and M7, and routed they
+# read up to 0.23 fF/um against the 0.15 that the tree builder priced. Branches that cross the band then came
+# up to 50 ps late and the skew over both levels reached 113 ps. The partitions' trunk had the same fault: its
+# east branch came 11 ps after the west one. Inner nets of both trees longer than clock_spaced_length get the
+# trunk's spacing rule.
+proc space_long_tree_nets {} {
+  set names {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver 0
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver 1
+      } elseif {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 0
+      }
+    }
+    set box [$net getTermBBox]
+    if {!$driver || !$inner || [microns [expr {[$box dx] + [$box dy]}]] < $::clock_spaced_length} {
+      continue
+    }
+    assign_ndr -ndr $::clock_ndr -net [$net getName]
+    lappend names [$net getName]
+  }
+  puts "spaced [llength $names] long inner clock nets"
+}
+
 # clock arrival over both levels
 # The partitions' own insertion comes from their timing views (min and max clock tree path), so every
 # register and macro clock pin of the die counts once.

@@ -104,6 +104,7 @@ set clock_advance_buffer BUFx8_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_ndr clock_trunk
+set clock_spaced_length 40.0
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 # The root buffer stands in the top row with its input under the port, so that the port's net stays within
 # 1 um of its pins. From 3 um down the router ran it over M4.
@@ -112,11 +113,16 @@ set clock_trunk_branch_height 12.0
 # The last buffer above a partition's clock pin stands 6 um up, so that its net climbs to M7 on the way.
 # From 2 um the router took the short way down on M3 and M5.
 set clock_trunk_leaf_height 6.0
-# With 80 ps the routed partitions' registers arrived 74 ps after the top's (medians 525 and 450 ps at SS),
-# so 25 ps centres the two levels.
-set clock_partition_delay 25
-set clock_delay_buffer BUFx4_ASAP7_75t_L
-set hold_margin 10
+# With 80 ps the routed partitions' registers arrived 74 ps after the top's (medians 525 and 450 ps at SS).
+# With 25 ps, which one BUFx4 made 32.4 ps, and the trunk's nets spaced, they arrived 12 ps before the top's
+# at SS and 17 ps before at FF, which put the skew over both levels at 105 ps and left hold at the top's
+# inputs 0.8 ps. Smaller steps of BUFx2 reach 45 ps.
+set clock_partition_delay 45
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+# The port budgets count from the register nearest the mean clock arrival, which the flow picks among the top's
+# registers and sign-off among those of both levels, and the router's extraction reads more capacitance than
+# sign-off's. With a margin of 10 ps a hold path from l2_rsp_data read +10.1 ps in the flow and -4.7 ps flat.
+set hold_margin 20
 
 # global and detailed routing
 set long_bus_loads 8

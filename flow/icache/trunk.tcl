@@ -79,3 +79,30 @@ proc delay_partition_clocks {} {
     puts [format "%s clock delayed %.1f ps by %d buffers" [$inst getName] [expr {[get_property $pin arrival_max_rise] - $start}] $count]
   }
 }
+
+# The tree builder's root buffer, which drives the trunk root and the registers' tree, goes beside the
+# clock port. Left where the builder put it, it once stood 21 um down the core, which made the trunk 23 ps
+# later and its route to the east branch 8 ps longer than to the west (skew over both levels 109 ps).
+proc place_tree_root {} {
+  set bterm [[block] findBTerm $::clock_port]
+  set loads [lsearch -all -inline -not [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+  if {[llength $loads] != 1} {
+    error "the clock port drives [llength $loads] pins, not the tree's root buffer alone"
+  }
+  set input [lindex $loads 0]
+  set inst [$input getInst]
+  lassign [pin_location [lindex [$bterm getBPins] 0]] port_x port_y
+  set rows [placement_rows]
+  set row_y [lindex [lindex [lsort -integer -index 0 [lmap row $rows { list [expr {abs([lindex $row 0] - $port_y)}] [lindex $row 0] }]] 0] 1]
+  lassign [$inst getLocation] inst_x inst_y
+  set offset [expr {[lindex [pin_location $input] 0] - $inst_x}]
+  set best [free_place_near $inst "" $port_x $row_y $offset $rows [list 0 [dbu 3.0] [dbu 3.0] 0 [dbu 12.0] [dbu 12.0]]]
+  if {$best eq ""} {
+    error "no free place for [$inst getName] within 12 um of the clock port"
+  }
+  lassign $best distance place_x place_y orient
+  $inst setOrient $orient
+  $inst setLocation $place_x $place_y
+  puts [format "tree root %s moved from (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [microns $inst_x] [microns $inst_y] \
+    [microns $place_x] [microns $place_y]]
+}
