@@ -115,8 +115,9 @@ set clock_trunk_branch_height 12.0
 set clock_trunk_leaf_height 6.0
 # With 80 ps the routed partitions' registers arrived 74 ps after the top's (medians 525 and 450 ps at SS).
 # With 25 ps, which one BUFx4 made 32.4 ps, and the trunk's nets spaced, they arrived 12 ps before the top's
-# at SS and 17 ps before at FF, which put the skew over both levels at 105 ps and left hold at the top's
-# inputs 0.8 ps. Smaller steps of BUFx2 reach 45 ps.
+# at SS, which put the skew over both levels at 105 ps and left hold at the top's inputs 0.8 ps. One BUFx2
+# makes 34.2 ps, after which the medians were 456.7 and 462.7 ps at SS, the skew 97.6 ps and that hold
+# 13.9 ps. A second buffer would add another 34 ps.
 set clock_partition_delay 45
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 # The port budgets count from the register nearest the mean clock arrival, which the flow picks among the top's
