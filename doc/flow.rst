@@ -48,6 +48,10 @@ Stages
      - ``flow/common/fill.tcl``
      - fill cells, then extraction and the final timing at both corners (``8_fill``, with ``8_fill.v`` and
        ``8_fill.spef``)
+   * - Extraction with the kit's rules
+     - ``flow/common/extract.tcl``, ``flow/common/rc_timing.tcl``
+     - the routed DEF extracted as sign-off extracts it (``8_fill.rcx.spef``), and the final timing on it
+       (``reports/8_fill.rcx.corners.rpt``)
 
 A stage script reads ``flow/LEVEL/settings.tcl`` and the level's own parts (``macros.tcl``, ``pins.tcl``,
 ``grid.tcl``). The procedures shared by both levels are in ``flow/common/`` (``dfm.tcl`` for the yield
@@ -549,6 +553,17 @@ Every gap in the rows is filled with FILLER and FILLERxp5 cells of the three thr
 The stage writes its database, DEF and netlist before it extracts, because extraction drops the router's
 patches. The SPEF is read into both corners for the final timing.
 
+The router's own extraction, which the stages and the routed repair use, reads more capacitance than the
+sign-off extraction from the same rules file: 9.5% more at the partition and 6.5% more at the top of run
+r14, and 10% to 22% more net by net (quartiles, partition). Its resistance agrees within 2%, vias included,
+because the kit's RC script that every stage sources also sets the cut layers' resistance. No option of the
+router's extraction brought the capacitance to the sign-off's figure. The timing views and the routed timing
+report are therefore written from a second extraction of the routed DEF by OpenROAD with the kit's rules file
+and the kit's cut resistances (V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 6.3, from the kit's RC
+script), which gave the sign-off's parasitics of run r14 net by net. ``scripts/spef_compare.py`` compares two
+extractions. The flow's own figures on the two extractions and the sign-off's are given in the run records
+from r16 on.
+
 The GDS is merged by KLayout from the filled DEF and the kit's cell layouts, with a run-time copy of the
 kit's technology file that names every LEF by its full path. The kit has no layout for the fakeram macros,
 so they stay empty cells, and sign-off takes them as black boxes at their LEF pins.
@@ -589,15 +604,21 @@ Hand-off views
      - the timing view of each corner
    * - ``func.sdc``, ``scan.sdc``
      - the copies of the constraints that the timing views are made from
-   * - ``../8_fill.v``, ``../8_fill.spef``, ``../icache_bank.gds``
-     - the final netlist, its parasitics and the GDS
+   * - ``../8_fill.v``, ``../8_fill.rcx.spef``, ``../icache_bank.gds``
+     - the final netlist, its parasitics with the kit's rules and the GDS
 
-Each timing view is written in a session of its own with only that corner's libraries and the extracted
-parasitics. With several corners loaded, the fast view gets the slow clock-to-output and hides hold misses at
-the top. The constraints are read without their ``set_driving_cell`` lines, because the driver of the clock
-port would be counted into every arc. The abstract fails unless both supply nets have pins on M6, which was
-seen on a copy with the VDD pin renamed. The clock-to-output of ``rsp_n_data[0]`` is 448 ps in the slow view
-and 242 ps in the fast one, with the tree's insertion included.
+Each timing view is written in a session of its own with only that corner's libraries and the parasitics
+of the extraction with the kit's rules. With several corners loaded, the fast view gets the slow
+clock-to-output and hides hold misses at the top. The constraints are read without their
+``set_driving_cell`` lines, because the driver of the clock port would be counted into every arc. The
+abstract fails unless both supply nets have pins on M6, which was seen on a copy with the VDD pin renamed.
+
+The view times each input from an ideal ramp and adds the whole step slew of the wire behind the pin (7.1 ps
+at the clock pin, 0.9 to 2 ps at data inputs), which a net driven at the top does not gain. After the view is
+written, the slew index of its early tables (early clock-to-output, the clock side of setup checks, the data
+side of hold checks and the early clock tree path) is moved by that step, so that early arcs take the edge as
+it reaches the loads and late arcs keep the whole step. Flat timing falls between the two. The script fails
+if it moves no table.
 
 Back-end results
 ----------------
@@ -696,8 +717,8 @@ With ``PARTITION_SOURCE=4_place`` the top reads views written from the partition
 estimates with ideal clocks. The abstract obstructs M1 to M6 over the whole frame and keeps the signal pins
 and the M6 supply pins. The timing views are written for each corner in a session of its own with only
 that corner's libraries, from the partition's SDC with the ``set_driving_cell`` lines removed. The
-partition's Liberty power at each corner, which the drop analysis of the placed top takes for every copy,
-is read from the partition's database in the same way.
+partition's power at each corner is read from its database in the same way. The drop analysis of the top
+takes each copy's power from the partition's sign-off report instead (``power_mw``).
 
 .. list-table:: Make targets of the top beside the common ones
    :header-rows: 1
@@ -1027,15 +1048,30 @@ the trunk's nets left out, and balances the registers against the trunk and the 
 as their timing views give it. Built as one tree with the registers, the partitions hung five levels down
 and their clock pins were reached after 285 ps.
 
-BUFx4 cells after each leaf of the trunk delay each partition by 25 ps (``clock_partition_delay``), which
-centres the partitions' registers on the top's. With 80 ps the partitions' registers arrived 74 ps after the
-top's in the routed top (medians 525 and 450 ps at the slow corner). The delay is added after the tree is
-built and before timing repair, which then sees the responses lose as much as the requests gain. The SRAM
-clock pins hang on the register tree as in the partition, and ``fab_clk`` has its own tree.
+A BUFx2 cell after each leaf of the trunk delays each partition by 34.2 ps (``clock_partition_delay``),
+which centres the partitions' registers on the top's (medians 456.7 and 462.7 ps at the slow corner, run
+r16). With 80 ps the partitions' registers arrived 74 ps after the top's, and with one BUFx4 (32.4 ps) and
+the trunk spaced they arrived 12 ps before. The delay is added after the tree is built and before timing
+repair, which then sees the responses lose as much as the requests gain. The SRAM clock pins hang on the
+register tree as in the partition, and ``fab_clk`` has its own tree.
 
-Only the nets into the partitions' clock pins get the double-spacing rule, on M6 and M7
-(``partition_clock_rule``). With the rule on the register tree's trunk as well, global routing overflowed in
-the centre band and the router took 16 trunk nets off M6 and M7. The layer range binds global routing only
+The tree builder's root buffer, which drives the trunk's root and the registers' tree, is put beside the
+clock pin after the tree is built (``place_tree_root``). Where the builder left it 21 um down the core, the
+trunk came 23 ps late.
+
+The nets into the partitions' clock pins and every inner clock net longer than 40 um, the trunk's included,
+get the double-spacing rule (``partition_clock_rule``, ``space_long_tree_nets``, 115 nets in run r16). Long
+clock nets in the north band run beside the long buses on M6 and M7, and unspaced they read up to 0.23 fF/um
+routed against the 0.15 fF/um that the tree builder priced. The branches that cross the band then came up to
+50 ps late, the trunk's east branch 11 ps after the west one, and the skew over both levels reached 113 ps.
+With the rule on every net of the register tree's trunk, in an earlier layout, global routing overflowed in
+the centre band and the router took 16 trunk nets off M6 and M7.
+
+The top repairs hold with a margin of 20 ps, where the partition uses 10 ps. The top's port budgets count
+from the register nearest the mean clock arrival, which the flow picks among the top's registers and
+sign-off among those of both levels, and the router's extraction reads more capacitance than sign-off's.
+With 10 ps a hold path from ``l2_rsp_data`` read +10.1 ps in the flow and -4.7 ps flat. The margin costs
+8,518 hold buffers in run r16, against 2,678 with 10 ps in r14. The layer range binds global routing only
 loosely, so before detailed routing each trunk net whose global route leaves M6 and M7 away from its pins
 is given guides lifted onto those layers, with a stack of every layer in the gcell of each pin. The router
 joins two pins a few micrometres apart on M2 or M3 whatever the guides say, so a trunk buffer that stands
@@ -1244,7 +1280,7 @@ The second word is the key under which a miss can be listed in ``signoff/pending
 missing, whose tool stops or whose run exceeds an hour writes a failing ``run`` item, never a pass. The
 checks read the final netlists and parasitics that sign-off wrote (``build/signoff/LEVEL/layout/final.v``
 and ``parasitics/CORNER.spef``) and the routed databases (``build/LEVEL/8_fill.odb``). With
-``CHECK_SOURCE=flow`` they read the flow's own ``8_fill.v`` and ``8_fill.spef`` instead. Fill, tap and decap
+``CHECK_SOURCE=flow`` they read the flow's own ``8_fill.v`` and ``8_fill.rcx.spef`` instead. Fill, tap and decap
 cells are removed from the netlists first.
 
 .. list-table::
@@ -1329,11 +1365,31 @@ driver for an output), which every path through the pin passes and no other path
 is most optimistic, and lists every pin at which the model slack exceeds the flat slack by more than 1 ps as
 a miss. A pin timed flat but left unconstrained by the model is a miss as well.
 
-``make check-partition-model-signoff-rc`` makes the same comparison with trial views of the partition,
-written by ``views.tcl`` as in the flow but from the sign-off tool's own extraction of the partition
-(``FLOW_VIEW_SPEF``, into ``build/icache_bank/views_signoff_rc``). Nothing else reads those views. On the
-layouts of r14 it found the trial views at most 2.4 ps optimistic at 421 pin checks, where the views of
-record, written from the layout tool's extraction, are up to 16.2 ps optimistic at 2,821 (run r15).
+Both sessions apply the same port budgets. The top's constraints count each budget from the register
+nearest the mean clock arrival, which a session with the partitions as views picks among the top's
+registers alone. The flat session therefore records the constraints it resolved and its reference
+arrivals, and the model session moves each budget to the partition's clock pin with the difference in
+arrival added. The model session fails without that record.
+
+``make check-partition-model-signoff-rc`` makes the same comparison with views written from the sign-off
+tool's own extraction of the partition (``FLOW_VIEW_SPEF``, into ``build/icache_bank/views_signoff_rc``).
+Trial r15 used it to show that the router's extraction caused most of the optimism of the views of r14. The
+views of record have been written from an equal extraction since run r16.
+
+Top views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top_model.tcl`` times each of the top's hand-off views (SS and FF) in a harness that holds one instance of
+the view's cell with every pin on a port of its own name, under the top's constraints with each port budget
+moved from its reference register to the clock edge by that register's arrival in the flat session. It
+compares every port's worst setup and hold slack with flat timing of the routed top on both levels' sign-off
+netlists and parasitics, and lists each port where the view is more than 1 ps optimistic. Outputs are
+compared against flat slack without the reconvergence credit between the launching and the reference
+register, which a view cannot carry. Each arc is judged at the constraints' drive, load and clock slew
+only. Ports bounded by ``set_max_delay -ignore_clock_latency`` (``gpu_rst_n``, ``fab_rst_n``, ``scan_en``,
+``test_mode``) cannot be expressed by a view, whose arcs count from the clock pin, so they fail with the
+latency as their optimism. ``make check-top-model-fault`` makes the FF view 20 ps optimistic at two ports and
+requires the check to fail at both.
 
 SLVT share and stacked drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1385,11 +1441,12 @@ places of the violations in die coordinates.
 Sign-off run
 ~~~~~~~~~~~~
 
-``make signoff`` builds the partition to its GDS and hand-off views (``icache_bank-gds``,
-``icache_bank-views``), runs ``signoff run signoff/icache_bank.toml``, builds the top to its GDS
-(``icache-partition-views``, ``icache-gds``), runs ``signoff run signoff/icache.toml``, each with its own
-``--out`` under ``build/signoff/``, and then ``make checks``. It passes only if both runs end in
-``SIGNOFF PASS`` and every own check passes. ``build/checks/signoff.txt`` holds the verdicts. From a clean
+``make signoff`` builds the partition to its GDS, hand-off views and routed timing report
+(``icache_bank-gds``, ``icache_bank-views``, ``icache_bank-rc-timing``), runs ``signoff run
+signoff/icache_bank.toml``, builds the top the same way (``icache-partition-views``, ``icache-gds``,
+``icache-rc-timing``), runs ``signoff run signoff/icache.toml``, each with its own ``--out`` under
+``build/signoff/``, then ``make handoff``, whose views the own checks judge, and ``make checks``. It passes
+only if both runs end in ``SIGNOFF PASS``, the hand-off is built and every own check passes. ``build/checks/signoff.txt`` holds the verdicts. From a clean
 checkout the whole run takes hours and is not part of CI.
 
 Bad inputs

@@ -218,14 +218,35 @@ through every partition pin.
 
 .. include:: figures/integration_views.inc
 
-The optimism lies on paths inside the block, and the flat timing of both
-levels still meets setup and hold at SS and FF (own check, run r14). No port of the block is timed
-through a partition's view alone, since every fetch port and the fill port
-meet a register of the top first. The delivered views are written from the
-layout tool's extraction; written from the sign-off tool's extraction of the
-same partition, in trial r15, they were at most 2.4 ps optimistic at 421 pin
-checks. Those trial views are not delivered, since the top was laid out and
-signed off on the others.
+The partition's views are written from an extraction equal to the sign-off
+tool's, and their early tables take the edge as it reaches the loads inside
+the partition, so that early and late arcs bracket any driver at the top.
+Two effects remain that a Liberty view cannot express.
+
+- A view gives each output's delay and slew as tables of a lumped load, so the
+  top's timer rebuilds the partition driver's waveform from them. On a long
+  top wire the slew at the far end can differ from flat timing by up to
+  8.5 ps, and setup after a partition output can then read up to 1.4 ps
+  optimistic at FF (run r16). Add 1.5 ps to the setup requirement of paths
+  that start at a partition output, or time those paths flat.
+- The top's port budgets count from the register nearest the mean clock
+  arrival. A session with the partitions as views picks it among the top's
+  registers alone, and flat timing among those of both levels. The flow
+  allows for the difference with its hold margin of 20 ps at the top.
+
+The flat timing of both levels meets setup and hold at SS and FF (own check,
+run r16). No port of the block is timed through a partition's view alone,
+since every fetch port and the fill port meet a register of the top first.
+
+``make check-top-model`` times the block's own views at SS and FF in a harness
+that holds one instance of the block, under the block's constraints with the
+port budgets resolved as in flat timing, and compares every port's worst
+setup and hold slack with flat timing of the routed block. The ports bounded
+by ``set_max_delay -ignore_clock_latency`` (``gpu_rst_n``, ``fab_rst_n``,
+``scan_en``, ``test_mode``) cannot be expressed by a view, whose arcs count
+from the clock pin: at these ports the clock insertion given by the view's
+clock tree path must be added to the view's arc. Each arc is judged at the
+constraints' drive (BUFx4_ASAP7_75t_R), load (4 fF) and clock slew only.
 
 Hand-off files
 --------------
