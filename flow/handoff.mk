@@ -8,8 +8,8 @@ HANDOFF_LEVELS := icache_bank icache
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SIGNOFF_CORNERS := SS TT FF
-HANDOFF_RUN_icache_bank := r14
-HANDOFF_RUN_icache := r14
+HANDOFF_RUN_icache_bank := r17
+HANDOFF_RUN_icache := r17
 HANDOFF_SUPPLY_LAYER := M9
 HANDOFF_RESERVED := M6 5 M7 4
 TOP_VIEWS := $(BUILD)/icache/views
@@ -138,7 +138,7 @@ handoff-abstract-fault: $(TOP_VIEWS)/icache.lef
 MODEL_CHECKS = $(CHECKS)/partition_model
 MODEL_CORNERS := SS FF
 MODEL_TOLERANCE := 1.0
-MODEL_RUNS := r14
+MODEL_RUNS := r17
 
 define model_session
 @$(call flat_environment,$(1)) CHECK_KEY=partition_model CHECK_VIEW=$(2) \
