@@ -2,20 +2,20 @@ name,figure,value
 icache,bench_fetch_blocks_per_cycle,3.483
 icache,bench_hit_latency_cycles,8
 icache,bench_loaded_latency_mean_cycles,14.98
-icache,cell_area_um2,5824.78
+icache,cell_area_um2,6335.78
 icache,core_area_um2,137950
 icache,die_area_um2,138598
 icache,excepted_endpoints,15976
 icache,exceptions,29
-icache,hold_slack_ns,0.013719
+icache,hold_slack_ns,0.022101
 icache,max_delays_ns,13.676
 icache,multicycles,3
 icache,period_ns,1.176
-icache,power_mw,153.997
-icache,setup_slack_ns,0.086087
+icache,power_mw,154.551
+icache,setup_slack_ns,0.072705
 icache,synth_cells,22743
 icache,timed_endpoints,36887
-icache,wire_length_um,1.17662e+06
+icache,wire_length_um,1.18967e+06
 icache_bank,bench_fetch_blocks_per_cycle,3.483
 icache_bank,bench_hit_latency_cycles,8
 icache_bank,bench_loaded_latency_mean_cycles,14.98
