@@ -178,6 +178,10 @@ Own checks on the flow's SPEF, r16::
    pass flat_timing func/FF/hold: WNS 13.9 ps, TNS 0.0 ps
    FAIL partition_model misses: 4 boundary pins where the model is more than 1 ps optimistic, of 8928 compared
 
+.. image:: images/r16_icache_route.png
+
+.. image:: images/r16_icache_overview.png
+
 Record
 ------
 

@@ -158,6 +158,15 @@ the standard-cell area reported by the layout tool, without macros.
      - as r14
      - as r14
      - as r14
+   * - r16
+     - views from the kit's extraction, the top laid out again on them, record renewed
+     - routed, filled; partition SIGNOFF PASS, top's moved checks with ``--record``
+     - +25.4 partition, +72.7 top (sign-off, SS)
+     - 0
+     - +13.9 partition, +22.1 top (sign-off, FF)
+     - 0 partition, 0 top (global route)
+     - 0
+     - 4,544 partition, 6,336 top
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -179,3 +188,4 @@ something.
    r13_icache_bank_release
    r14_release
    r15_partition_views
+   r16_views_record
