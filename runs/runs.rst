@@ -167,6 +167,15 @@ the standard-cell area reported by the layout tool, without macros.
      - 0 partition, 0 top (global route)
      - 0
      - 4,544 partition, 6,336 top
+   * - r17
+     - both levels from a clean checkout, run of record and release run of 1.0.1
+     - routed, filled, SIGNOFF PASS with ``--release`` at both levels
+     - as r16
+     - 0
+     - as r16
+     - as r16
+     - 0
+     - as r16
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -189,3 +198,4 @@ something.
    r14_release
    r15_partition_views
    r16_views_record
+   r17_release

@@ -9,7 +9,7 @@ replays them over an AHB-Lite slave. The block is built in ASAP7 at 850 MHz in
 two levels: the partition `icache_bank`, placed four times, and the top
 `icache`, with 26 SRAM macros in all.
 
-![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r14)](runs/images/r14_icache_overview.png)
+![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r16, whose layouts r17 repeats)](runs/images/r16_icache_overview.png)
 
 ## Release 1.0
 
@@ -27,54 +27,56 @@ and [doc/dfm.rst](doc/dfm.rst)).
 
 ## Targets and results
 
-The figures come from run r14 ([runs/r14_release.rst](runs/r14_release.rst)):
+The figures come from run r17 ([runs/r17_release.rst](runs/r17_release.rst)):
 the sign-off tool's whole runs of both levels, made by `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit `bcda088` with an empty
-`build/`, and the project's own checks on the netlists and parasitics of that
-run. The partition's layout is that of r10 and the top's that of r12 but for
-one clock buffer that the trunk repair moved; every figure that the sign-off
-tool records agrees with those runs. Macro timing and power rest on the kits'
-typical-only SRAM views, so every slack and drop is an estimate.
+SIGNOFF_FLAGS=--release` in a clean clone with an empty `build/`, and the
+project's own checks on the netlists and parasitics of that run. The
+partition's layout is that of r10 and r14, and the top's that of r16; every
+figure that the sign-off tool records agrees with the record of r16. Macro
+timing and power rest on the kits' typical-only SRAM views, so every slack and
+drop is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `gpu_clk` setup, partition, SS | 1.176 ns | +25.4 ps | sign-off, r14 | met |
-| hold, partition, FF | 8 ps uncertainty | +13.9 ps | sign-off, r14 | met |
-| setup, top with partition views, SS | 1.176 ns | +88.6 ps | sign-off, r14 | met |
-| hold, top with partition views, FF | 8 ps uncertainty | +13.7 ps | sign-off, r14 | met |
-| setup, both levels flat, SS, func | 1.176 ns | +64.8 ps | own flat timing, r14 | met |
-| hold, both levels flat, FF | 8 ps uncertainty | +13.7 ps | own flat timing, r14 | met |
+| `gpu_clk` setup, partition, SS | 1.176 ns | +25.4 ps | sign-off, r17 | met |
+| hold, partition, FF | 8 ps uncertainty | +13.9 ps | sign-off, r17 | met |
+| setup, top with partition views, SS | 1.176 ns | +72.7 ps | sign-off, r17 | met |
+| hold, top with partition views, FF | 8 ps uncertainty | +22.1 ps | sign-off, r17 | met |
+| setup, both levels flat, SS, func | 1.176 ns | +64.8 ps | own flat timing, r17 | met |
+| hold, both levels flat, FF | 8 ps uncertainty | +13.9 ps | own flat timing, r17 | met |
 | hit latency, idle cache | at most 9 cycles | 8 | bench, `+test=latency` | met |
 | sustained rate, eight cores | at least 3.2 blocks/cycle | 3.48 | bench, `+test=workload` | met |
-| partition utilization | 52% | 50.7% placed (54.4% routed, with tree and hold buffers) | own check, r14 | met |
-| outline | partition at most 12,287 um2, top at most 138,599 um2 | 12,286.8 and 138,598.2 um2 | sign-off, r14 | met |
-| channels between partitions | at most 12 um | 8.96 um | own check, r14 | met |
-| SLVT share | at most 32% | partition 3.0%, top 12.0% | own check, r14 | met |
-| `gpu_clk` skew over both levels | 100 ps | 96.0 ps SS, 56.3 ps FF | own check, r14 | met |
-| `gpu_clk` insertion over both levels | 600 ps | 502.6 ps SS | own check, r14 | met |
-| static IR drop, partition | 1.0% | 0.63% VDD, 0.55% VSS | sign-off, r14 | met |
-| static IR drop, top | 1.5% | 0.55% VDD, 0.57% VSS at `u_bank0` | sign-off, r14 | met |
-| static IR drop, levels stacked | 2.5% | 1.15% VDD, 1.12% VSS at each partition | own check, r14 | met |
-| reserved tracks | none used | 0 in both levels and the die | own DFM report, r14 | met |
-| partition timing views against flat | no pin more than 1 ps optimistic | 2,821 of 8,928 pin checks, up to 16.2 ps on hold at SS (`rsp_n_data[22]`); 421, up to 2.4 ps, with views written from the sign-off tool's extraction (trial r15) | own check, r14 and r15 | **missed** |
-| clock trunk layers | M5-M6 in partition, M6-M7 at top | 0 in both levels and the die (one top net repaired by script after routing) | own DFM report, r14 | met |
-| padding of cells with five or more signal pins | every cell | 0 misses in both levels and the die | own DFM report, r14 | met |
-| line and branch coverage | 90% | partition 99.6% lines, 98.7% branches; top 99.3% and 98.3% | sign-off, r14 | met |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, r14 | met |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off, r14 | met |
-| gate-level simulation | every run from four starts | passes at both levels | sign-off, r14 | met |
-| scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,399 flops) | own check, r14 | met |
-| cells | about 23,000 per partition, 18,000 top | 21,495 per partition (17 line entries, 64 targets), 22,743 top, at synthesis, macros aside | sign-off, r14 | partition under the plan; top over it, under the 36,000 ceiling |
+| partition utilization | 52% | 50.7% placed (54.4% routed, with tree and hold buffers) | own check, r17 | met |
+| outline | partition at most 12,287 um2, top at most 138,599 um2 | 12,286.8 and 138,598.2 um2 | sign-off, r17 | met |
+| channels between partitions | at most 12 um | 8.96 um | own check, r17 | met |
+| SLVT share | at most 32% | partition 3.0%, top 9.0% | own check, r17 | met |
+| `gpu_clk` skew over both levels | 100 ps | 97.6 ps SS, 66.6 ps FF | own check, r17 | met |
+| `gpu_clk` insertion over both levels | 600 ps | 499.7 ps SS | own check, r17 | met |
+| static IR drop, partition | 1.0% | 0.63% VDD, 0.55% VSS | sign-off, r17 | met |
+| static IR drop, top | 1.5% | 0.55% VDD, 0.57% VSS at `u_bank0` | sign-off, r17 | met |
+| static IR drop, levels stacked | 2.5% | 1.15% VDD, 1.12% VSS at each partition | own check, r17 | met |
+| reserved tracks | none used | 0 in both levels and the die | own DFM report, r17 | met |
+| partition timing views against flat | no pin more than 1 ps optimistic | 4 of 8,928 pin checks, up to 1.4 ps on setup at FF after `u_bank0/miss_set[1]` (2,821, up to 16.2 ps, in r14) | own check, r17 | **missed** |
+| top timing views against flat | no port more than 1 ps optimistic | 3 of 1,784 ports: setup at `gpu_rst_n` and `fab_rst_n`, which a view cannot bound without clock latency, and 2.5 ps of hold at `fetch_req_vaddr[127]` at FF | own check, r17 | **missed** |
+| clock trunk layers | M5-M6 in partition, M6-M7 at top | 0 in both levels and the die | own DFM report, r17 | met |
+| padding of cells with five or more signal pins | every cell | 0 misses in both levels and the die | own DFM report, r17 | met |
+| line and branch coverage | 90% | partition 99.6% lines, 98.7% branches; top 99.3% and 98.3% | sign-off, r17 | met |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, r17 | met |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off, r17 | met |
+| gate-level simulation | every run from four starts | passes at both levels | sign-off, r17 | met |
+| scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,399 flops) | own check, r17 | met |
+| cells | about 23,000 per partition, 18,000 top | 21,495 per partition (17 line entries, 64 targets), 22,743 top, at synthesis, macros aside | sign-off, r17 | partition under the plan; top over it, under the 36,000 ceiling |
 
-Both whole runs of r14 end SIGNOFF PASS under the release bars. Of the
+Both whole runs of r17 end SIGNOFF PASS under the release bars. Of the
 project's own checks, scan shift, flat timing, clock tree, SLVT share, stacked
-drop, floorplan and DFM pass. The check of the partition's timing views finds
-2,821 of 8,928 boundary pin checks more than 1 ps optimistic; it stands in
-`signoff/pending` with its cause. Most of that optimism comes from the
-extraction that the views are written from: written from the sign-off tool's
-extraction of the same partition, in trial r15, they are at most 2.4 ps
-optimistic at 421 pin checks. The views of record were kept, since the top is
-laid out on them and a change needs new whole runs of the top.
+drop, floorplan and DFM pass. The two checks of timing views fail and stand in
+`signoff/pending` with their causes. The partition's views are more than 1 ps
+optimistic at 4 of 8,928 boundary pin checks, at most 1.4 ps, because a view
+gives an output's delay and slew as tables of a lumped load and the top's
+timer rebuilds the driver's waveform from them. The top's own views are
+optimistic at two reset ports, which the constraints bound without clock
+latency and a view cannot, and by 2.5 ps on hold at one fetch address bit,
+which was not traced. The integration notes give the margin for each.
 
 The partition's pool holds 64 targets, one for each fetch that the ports can
 have outstanding (design review S7). With 68, as the frozen RTL had, four
@@ -100,12 +102,16 @@ clock-gate branches loses the common path of the tree and took a hold buffer
 nearly every time. The partition's hold buffers fell from 5,831 (r06) to
 2,265 (r10), its routed utilization from 66.5% to 54.4%, and its global
 route starts from no overflow. The top's fell from 7,491 (r07) to 2,678 (r12),
-of which 300 are on scan inputs (5,478 in r07).
+of which 300 are on scan inputs (5,478 in r07). With the hold margin of 20 ps
+that the top has needed since r16, it holds 8,518 (r16 and r17), because the
+flow picks the port budgets' reference register among the top's registers and
+sign-off among both levels'.
 
-Cell counts are the sign-off tool's (run r14). Both levels together hold
+Cell counts are the sign-off tool's (run r17). Both levels together hold
 108,723 standard cells at synthesis (22,743 at the top and 21,495 in each
-partition, macros aside) and 150,270 placed cells with the tree, hold and
-repair buffers (fill and taps aside). The top's own logic has 22,743 cells
+partition, macros aside) and 155,810 placed cells with the tree, hold and
+repair buffers (fill and taps aside; 49,310 at the top and 26,625 in each
+partition). The top's own logic has 22,743 cells
 against the 18,000 planned; about 1,100 of them are the port-stage response
 registers, which give each response a cycle of its own across the strip.
 
