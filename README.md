@@ -11,19 +11,43 @@ two levels: the partition `icache_bank`, placed four times, and the top
 
 ![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r16, whose layouts r17 repeats)](runs/images/r16_icache_overview.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit that declares it, with the layouts of run r14: `make
-signoff SIGNOFF_FLAGS=--release` in a clean clone of commit `bcda088` with an
-empty `build/`. The sign-off tool signs off both levels: its whole runs end
-SIGNOFF PASS under the release bars at `icache_bank` and at `icache`, and every
-figure agrees with its record in `runs/signoff.csv`. One of the project's own
-checks fails and stands in `signoff/pending`: the partition's timing views are
-up to 16.2 ps optimistic on hold at some response outputs against the
-partition's own netlist and parasitics, while flat timing of both levels meets
-hold by 13.7 ps. `make handoff` builds the files for chip integration of
-both levels into `build/handoff/` (see [doc/integration.rst](doc/integration.rst)
-and [doc/dfm.rst](doc/dfm.rst)).
+Release 1.0.1 is the commit that declares it, with the layouts of run r17
+([runs/r17_release.rst](runs/r17_release.rst)): `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with an empty `build/`, whose top
+was signed off at commit `f46b08e`. The sign-off
+tool signs off both levels: its whole runs end SIGNOFF PASS under the release
+bars at `icache_bank` and at `icache`, and every figure agrees with its record
+in `runs/signoff.csv`, renewed from run r16. Two of the project's own checks
+fail and stand in `signoff/pending`, each with a cause that a Liberty view
+cannot express: the partition's views are up to 1.4 ps optimistic at 4 of
+8,928 pin checks, and the top's own views at 3 of 1,784 ports (two reset
+ports bounded without clock latency, and 2.5 ps of hold at one fetch address
+bit). `make handoff` builds the files for chip integration of both levels into
+`build/handoff/` (see [doc/integration.rst](doc/integration.rst) and
+[doc/dfm.rst](doc/dfm.rst)).
+
+Changes since release 1.0:
+
+- The partition's timing views, and the top's, are written from an extraction
+  equal to the sign-off tool's, since the router's own extraction reads 9.5%
+  more capacitance at the partition and made the views up to 16.2 ps
+  optimistic ([runs/r16_views_record.rst](runs/r16_views_record.rst)).
+- The views' early tables are indexed for the edge as it reaches the loads,
+  which a driven pin at the top sees, and the partition view check gives its
+  two sessions the same port budgets.
+- A new own check times the top's hand-off views against flat timing port by
+  port.
+- The top was laid out again on the corrected views. Its clock tree keeps the
+  skew over both levels under 100 ps with the tree's root buffer beside the
+  clock pin, long inner clock nets on double spacing, and a partition delay of
+  one BUFx2. Its hold margin is 20 ps, which costs 5,840 more hold buffers.
+- The sign-off record was renewed, and the documents were brought to the runs
+  that they describe, with one count of cells at synthesis.
+
+Release 1.0 is commit `1e288a0`, with the layouts of run r14, and builds from
+that commit as before.
 
 ## Targets and results
 
