@@ -46,8 +46,8 @@ Changes since release 1.0:
 - The sign-off record was renewed, and the documents were brought to the runs
   that they describe, with one count of cells at synthesis.
 
-Release 1.0 is commit `1e288a0`, with the layouts of run r14, and builds from
-that commit as before.
+Release 1.0 is commit `1e288a0`, with the layouts of run r14. Nothing in this
+release changes that commit.
 
 ## Targets and results
 
