@@ -20,11 +20,11 @@ was signed off at commit `f46b08e`. The sign-off
 tool signs off both levels: its whole runs end SIGNOFF PASS under the release
 bars at `icache_bank` and at `icache`, and every figure agrees with its record
 in `runs/signoff.csv`, renewed from run r16. Two of the project's own checks
-fail and stand in `signoff/pending`, each with a cause that a Liberty view
-cannot express: the partition's views are up to 1.4 ps optimistic at 4 of
-8,928 pin checks, and the top's own views at 3 of 1,784 ports (two reset
-ports bounded without clock latency, and 2.5 ps of hold at one fetch address
-bit). `make handoff` builds the files for chip integration of both levels into
+fail and stand in `signoff/pending`. The partition's views are up to 1.4 ps
+optimistic at 4 of 8,928 pin checks, from an output stage that a Liberty view
+cannot express. The top's own views are optimistic at 3 of 1,784 ports: two
+reset ports bounded without clock latency, which a view cannot express, and
+2.5 ps of hold at one fetch address bit, which was not traced. `make handoff` builds the files for chip integration of both levels into
 `build/handoff/` (see [doc/integration.rst](doc/integration.rst) and
 [doc/dfm.rst](doc/dfm.rst)).
 
