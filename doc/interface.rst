@@ -120,7 +120,7 @@ Fetch port ``i`` (0 to 7) uses slice ``i`` of each packed vector, for example
    * - ``ahb_irq``
      - 1
      - out
-     - fault interrupt, a level
+     - interrupt, a level
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1
@@ -428,7 +428,7 @@ both with an OKAY response. Write-one-to-clear bits are marked W1C.
    * - 0x000
      - ``ID``
      - RO
-     - 0x1CAC_0100
+     - 0x1CAC_0110. 31:16 block (0x1CAC); 15:8 major version (0x01); 7:4 revision; 3:0 zero
    * - 0x004
      - ``STATUS``
      - RO
@@ -436,11 +436,11 @@ both with an OKAY response. Write-one-to-clear bits are marked W1C.
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
-     - 0 fault parked; 1 L2 error
+     - 0 fault parked; 1 L2 error; 2 invalidation done
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
-     - 0 a fault was parked; 1 an L2 error was seen. ``ahb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``
+     - 0 a fault was parked; 1 an L2 error was seen; 2 an invalidation ended (``INV_DONE``). ``ahb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 2:0
    * - 0x010
      - ``INV_CMD``
      - WO
@@ -477,10 +477,67 @@ started, so a read of ``STATUS`` after it shows ``INV_BUSY`` high until the
 invalidation ends. ``ahb_irq`` follows a change of ``IRQ_STATUS`` or
 ``IRQ_ENABLE`` within six ``fab_clk`` cycles.
 
+The revision field of ``ID`` tells the releases apart. Release 1.0 and 1.0.1
+read 0x1CAC_0100 (revision 0) and have no invalidation-done interrupt, so bit 2
+of ``IRQ_ENABLE`` and ``IRQ_STATUS`` reads zero there. Release 1.1 reads
+0x1CAC_0110 (revision 1).
+
 Every register access crosses to ``gpu_clk`` by a four-phase handshake, so each
 AHB transfer takes several ``fab_clk`` cycles with ``ahb_hreadyout`` low. Only
 OKAY and ERROR responses are used. ERROR is the two-cycle AHB-Lite error
 response.
+
+Invalidation-done interrupt
+---------------------------
+
+An invalidation is started by a write to ``INV_CMD``, ``CONTEXT_ASID[s]`` or
+``CONTEXT_ROOT[s]``, and ends when ``STATUS.INV_BUSY`` falls. Each end sets
+``IRQ_STATUS.INV_DONE`` in the next ``gpu_clk`` cycle, whichever write started
+the invalidation, so a read of ``IRQ_STATUS`` that follows a read of ``STATUS``
+with ``INV_BUSY`` low sees the bit set unless the driver has cleared it since.
+The bit stays set until a write of 1 to bit 2 of ``IRQ_STATUS`` clears it. A
+driver that enables the interrupt waits for ``ahb_irq`` in place of polling
+``INV_BUSY``, then clears the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Outcome
+   * - An invalidation ends in the ``gpu_clk`` cycle in which a write of 1 to
+       bit 2 of ``IRQ_STATUS`` takes effect
+     - The bit is set after that cycle: the end wins over the clear and is
+       never lost. A clear that takes effect in a later cycle clears it.
+   * - An end that comes before the clear takes effect
+     - The clear removes it with the earlier ends, as for any W1C bit. A driver
+       that must not miss an end clears the bit before it starts the
+       invalidation, or reads ``STATUS.INV_BUSY`` after the clear.
+   * - Two invalidations back to back before the driver clears the bit
+     - The bit is set by the first end and stays set through the second; ends
+       are not counted. The second write completes only once the first
+       invalidation has ended and the second has started.
+   * - A write of 1 to bit 2 while an invalidation runs
+     - Clears the bit of an earlier end and has no effect on the running
+       invalidation, whose end sets the bit again.
+   * - ``IRQ_ENABLE`` bit 2 set while ``INV_DONE`` is already set
+     - ``ahb_irq`` rises within six ``fab_clk`` cycles, as for bits 0 and 1.
+   * - ``gpu_rst_n`` asserted during an invalidation
+     - The invalidation is abandoned and never sets the bit. ``INV_DONE`` and
+       ``IRQ_ENABLE`` return to zero with the other registers, and ``INV_DONE``
+       stays zero after the release until a later invalidation ends. The first
+       transfer that the slave answers with OKAY after the ``gpu_clk`` side is
+       out of reset reads ``IRQ_STATUS`` as zero, and ``ahb_irq`` is low.
+   * - ``fab_rst_n`` asserted alone during an invalidation
+     - The ``gpu_clk`` side finishes the invalidation and sets the bit.
+       ``IRQ_ENABLE`` and ``IRQ_STATUS`` keep their values through the fabric
+       reset. ``ahb_irq`` is low within four ``fab_clk`` cycles of the assertion
+       and stays low while the reset lasts. From the eighth ``fab_clk`` cycle
+       after the ``fab_rst_n`` pin rises it shows ``IRQ_STATUS & IRQ_ENABLE``
+       again, so it is high if bit 2 was enabled. When the invalidation ended
+       during the reset, a read of ``IRQ_STATUS`` accepted in the first
+       ``fab_clk`` cycle after the pin rises waits, as any transfer then, and
+       returns bit 2 set.
 
 Resets
 ------
