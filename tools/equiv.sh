@@ -16,9 +16,13 @@ remove=()
 for port in $EQUIV_SCAN_OUT; do
   remove+=(--remove-port "$port")
 done
+boxes=()
+for box in ${EQUIV_BLACKBOXES:-}; do
+  boxes+=(--blackbox "$box")
+done
 
 # reference from the RTL, without the scan outputs that the layout stitched
-gatesyn ref --top "$EQUIV_TOP" "${liberty[@]}" "${remove[@]}" --threads "$EQUIV_THREADS" \
+gatesyn ref --top "$EQUIV_TOP" "${liberty[@]}" "${remove[@]}" "${boxes[@]}" --threads "$EQUIV_THREADS" \
   --findings "$real/ref/findings.txt" -o "$real/ref/ref.v" $EQUIV_SOURCES > "$real/ref.log" 2>&1
 
 # the placed netlist with the scan outputs turned into inner wires
