@@ -1,5 +1,5 @@
 CI_THREADS ?= 8
-CI_STEPS := function_bank function_top units reset_check flow_bank early_bank early_top
+CI_STEPS := function_bank function_top units reset_check flow_bank early_bank early_top function_eco units_eco equiv_eco
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -42,3 +42,15 @@ ci-early_bank: ci-flow_bank
 ci-early_top: ci-flow_bank
 	$(MAKE) --no-print-directory icache-synth icache-partition-views THREADS=$(CI_THREADS)
 	signoff run signoff/icache.toml -j $(CI_THREADS) --early build/icache/synth/icache.v --out build/signoff/icache.early
+
+# the interrupt change of release 1.1: the sign-off tool's bench checks on the patched copies, the unit benches
+# and the reset check on them, and the equivalence of their synthesized netlist with the patched RTL
+ci-function_eco:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/icache_inv_irq.toml -j $(CI_THREADS) --only lock,design,bench --out build/signoff/icache_inv_irq.ci
+
+ci-units_eco:
+	$(MAKE) --no-print-directory eco-unit eco-reset-check SIM_THREADS=$(CI_THREADS)
+
+ci-equiv_eco:
+	$(MAKE) --no-print-directory eco-equiv THREADS=$(CI_THREADS)

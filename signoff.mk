@@ -11,17 +11,22 @@ CHECK_MACRO_LIBS = $(sort $(call macro_lib,icache) $(call macro_lib,icache_bank)
 CHECK_MACRO_MODELS := $(foreach macro,$(CHECK_MACROS),tb/models/$(macro).sv)
 check_liberty = $(KIT_$(1)_LIB) $(CHECK_MACRO_LIBS)
 
+# The top that the checks judge and the hand-off carries is the changed top of release 1.1. RELEASE_TOP=icache
+# takes the routed top of release 1.0.1 instead.
+RELEASE_TOP ?= icache_inv_irq
+top_level = $(if $(filter icache,$(1)),$(RELEASE_TOP),$(1))
+
 # The checks read what sign-off read and extracted. CHECK_SOURCE=flow reads the flow's own netlists and
 # parasitics instead, while a sign-off run is missing or under way.
 CHECK_SOURCE ?= signoff
 ifeq ($(CHECK_SOURCE),flow)
-check_netlist = $(BUILD)/$(1)/8_fill.v
-check_spef = $(BUILD)/$(1)/8_fill.rcx.spef
+check_netlist = $(BUILD)/$(call top_level,$(1))/8_fill.v
+check_spef = $(BUILD)/$(call top_level,$(1))/8_fill.rcx.spef
 else
-check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
-check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+check_netlist = $(SIGNOFF_OUT)/$(call top_level,$(1))/layout/final.v
+check_spef = $(SIGNOFF_OUT)/$(call top_level,$(1))/parasitics/$(2).spef
 endif
-check_database = $(BUILD)/$(1)/8_fill.odb
+check_database = $(BUILD)/$(call top_level,$(1))/8_fill.odb
 
 # a bad input for one run of a check (tests/cases/), as the check-faults target applies them
 CHECK_CASE ?=
@@ -126,7 +131,7 @@ check-ir-stack: $(CHECKS)/netlists/icache.v
 	  --out $(CHECKS)/ir_stack/result.part || true
 	@$(call finish_check,$(CHECKS)/ir_stack)
 
-IR_TOP_RUN ?= $(SIGNOFF_OUT)/icache
+IR_TOP_RUN ?= $(SIGNOFF_OUT)/$(RELEASE_TOP)
 IR_PARTITION_RUN ?= $(SIGNOFF_OUT)/icache_bank
 
 # partition utilization at placement, and the channels between the partitions at the top
@@ -194,24 +199,28 @@ checks:
 	@cat $(CHECKS)/checks.txt
 	@! grep -q '^FAIL' $(CHECKS)/checks.txt
 
-# every level rebuilt to GDS and signed off, then the hand-off, whose views the own checks judge, and the own checks
-# SIGNOFF_FLAGS passes --record or --release to both runs.
-SIGNOFF_THREADS ?= 12
+# Every level of release 1.0.1 rebuilt to GDS, the change of release 1.1 made on its top, and the three
+# configurations signed off side by side: the partition's as soon as it is built, the two tops once the top
+# is built. Then the hand-off of release 1.1, whose views the own checks judge, and the own checks on the
+# changed top. SIGNOFF_FLAGS passes --record or --release to every run.
+SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := icache_bank icache icache_inv_irq
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
+  > $(CHECKS)/signoff_$(1).log 2>&1
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/signoff.txt
+	@rm -f $(CHECKS)/signoff.txt $(foreach level,$(SIGNOFF_LEVELS),$(CHECKS)/signoff_$(level).log)
 	$(MAKE) --no-print-directory icache_bank-gds icache_bank-views icache_bank-rc-timing
-	signoff run signoff/icache_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/icache_bank \
-	  2>&1 | tee $(CHECKS)/signoff_icache_bank.log || true
-	$(MAKE) --no-print-directory icache-partition-views icache-gds icache-rc-timing
-	signoff run signoff/icache.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/icache \
-	  2>&1 | tee $(CHECKS)/signoff_icache.log || true
-	@for level in icache_bank icache; do \
-	  tail -1 $(CHECKS)/signoff_$$level.log | grep -q '^SIGNOFF PASS' && status=pass || status=FAIL; \
-	  echo "$$status signoff $$level: $$(tail -1 $(CHECKS)/signoff_$$level.log)" >> $(CHECKS)/signoff.txt; \
+	{ $(call signoff_run,icache_bank) & \
+	  $(MAKE) --no-print-directory icache-partition-views icache-gds icache-rc-timing eco-gds eco-rc-extraction \
+	    && { $(call signoff_run,icache) & $(call signoff_run,$(ECO_LEVEL)) & wait; }; \
+	  wait; } || true
+	@for level in $(SIGNOFF_LEVELS); do \
+	  tail -1 $(CHECKS)/signoff_$$level.log 2>/dev/null | grep -q '^SIGNOFF PASS' && status=pass || status=FAIL; \
+	  echo "$$status signoff $$level: $$(tail -1 $(CHECKS)/signoff_$$level.log 2>/dev/null)" >> $(CHECKS)/signoff.txt; \
 	done
 	@$(MAKE) --no-print-directory handoff && echo "pass hand-off" >> $(CHECKS)/signoff.txt \
 	  || echo "FAIL hand-off" >> $(CHECKS)/signoff.txt

@@ -9,10 +9,13 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SIGNOFF_CORNERS := SS TT FF
 HANDOFF_RUN_icache_bank := r17
-HANDOFF_RUN_icache := r17
+HANDOFF_RUN_icache := r18
 HANDOFF_SUPPLY_LAYER := M9
 HANDOFF_RESERVED := M6 5 M7 4
-TOP_VIEWS := $(BUILD)/icache/views
+TOP_VIEWS := $(BUILD)/$(RELEASE_TOP)/views
+
+# a layout session on a level as it is handed off: $(call handoff_layout,LEVEL,SCRIPT,LOG)
+handoff_layout = $(if $(filter icache,$(call top_level,$(1))),$(call layout,$(1),$(2),$(3)),$(call eco_layout,$(2),$(3)))
 
 # the partition's views at each corner, as the top reads them
 partition_corner_SS := slow
@@ -24,10 +27,10 @@ partition_lib = $(PARTITION_VIEWS)/icache_bank_$(partition_corner_$(1)).lib
 handoff_lib = $(call corner_lib,$(1),$(2)) $(if $(filter icache,$(1)),$(call partition_lib,$(2)))
 
 handoff_gds_icache_bank := $(PARTITION_VIEWS)/icache_bank.gds
-handoff_gds_icache := $(BUILD)/icache/icache.gds
+handoff_gds_icache := $(BUILD)/$(RELEASE_TOP)/icache.gds
 handoff_views_icache_bank := $(PARTITION_VIEWS)/icache_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(call partition_lib,$(corner)))
-handoff_sources = $(addprefix $(BUILD)/$(1)/8_fill.,odb def v rcx.spef) $(handoff_gds_$(1)) \
-  $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) \
+handoff_sources = $(addprefix $(BUILD)/$(call top_level,$(1))/8_fill.,odb def v rcx.spef) $(handoff_gds_$(1)) \
+  $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(SIGNOFF_OUT)/$(call top_level,$(1))/parasitics/$(corner).spef) \
   $(if $(filter icache,$(1)),$(handoff_views_icache_bank))
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .gds .lef _physical.v .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),_$(corner).spef) \
@@ -46,11 +49,11 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .gds _physical.v $(foreach corner,$(H
     $(HANDOFF_WORK)/$(1)/key
 	@echo "$(1): routed database, stream, netlist and parasitics"
 	@mkdir -p $(HANDOFF)/$(1)
-	@cp $(BUILD)/$(1)/8_fill.odb $(HANDOFF)/$(1)/$(1).odb
-	@cp $(BUILD)/$(1)/8_fill.def $(HANDOFF)/$(1)/$(1).def
+	@cp $(BUILD)/$(call top_level,$(1))/8_fill.odb $(HANDOFF)/$(1)/$(1).odb
+	@cp $(BUILD)/$(call top_level,$(1))/8_fill.def $(HANDOFF)/$(1)/$(1).def
 	@cp $(handoff_gds_$(1)) $(HANDOFF)/$(1)/$(1).gds
-	@cp $(BUILD)/$(1)/8_fill.v $(HANDOFF)/$(1)/$(1)_physical.v
-	@$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),cp $(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	@cp $(BUILD)/$(call top_level,$(1))/8_fill.v $(HANDOFF)/$(1)/$(1)_physical.v
+	@$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),cp $(SIGNOFF_OUT)/$(call top_level,$(1))/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/$(1)_physical.v flow/handoff/logical_netlist.py
 	@python3 flow/handoff/logical_netlist.py $$< $$@
@@ -62,13 +65,13 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/key flow/handoff/sdc.tcl
 	@test -f constraints/$(1)/$$*.sdc || { echo "no constraints/$(1)/$$*.sdc"; exit 1; }
 	@HANDOFF_LIBERTY_SLOW='$$(call handoff_lib,$(1),SS)' HANDOFF_LIBERTY_FAST='$$(call handoff_lib,$(1),FF)' \
 	  HANDOFF_SDC='constraints/$(1)/$$*.sdc constraints/$(1)/scan.sdc' HANDOFF_OUT=$$@ \
-	  $$(call layout,$(1),flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*.log)
+	  $$(call handoff_layout,$(1),flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*.log)
 
 # The manifest is written on every call, since it names the checkout.
 $(HANDOFF)/$(1)/manifest.rst: $(call handoff_files,$(1)) flow/handoff/manifest.py FORCE
-	@python3 flow/handoff/manifest.py --level $(1) --folder $(HANDOFF)/$(1) --run $(HANDOFF_RUN_$(1)) \
+	@python3 flow/handoff/manifest.py --level $(1) --build $(call top_level,$(1)) --folder $(HANDOFF)/$(1) --run $(HANDOFF_RUN_$(1)) \
 	  --commit '$$(HANDOFF_COMMIT)' --threads $(THREADS) \
-	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN_$(level))=$(SIGNOFF_OUT)/$(level)/report.json) \
+	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN_$(level))=$(SIGNOFF_OUT)/$(call top_level,$(level))/report.json) \
 	  $(if $(filter icache,$(1)),--checks $(HANDOFF_WORK)/icache/abstract_check.txt) --out $$@
 
 .PHONY: handoff-$(1)
@@ -91,19 +94,19 @@ $(addprefix $(HANDOFF)/icache_bank/icache_bank,.lef $(foreach corner,$(HANDOFF_C
 $(TOP_VIEWS)/icache.lef: $(HANDOFF_WORK)/icache/key flow/common/abstract.tcl
 	@echo "icache: abstract"
 	@mkdir -p $(@D)
-	@FLOW_ABSTRACT_OPEN_TRACKS=1 $(call layout,icache,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract.log)
+	@FLOW_ABSTRACT_OPEN_TRACKS=1 $(call handoff_layout,icache,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract.log)
 
-$(TOP_VIEWS)/icache_%.lib: $(HANDOFF_WORK)/icache/key $(BUILD)/icache/8_fill.rcx.spef flow/common/views.tcl
+$(TOP_VIEWS)/icache_%.lib: $(HANDOFF_WORK)/icache/key $(BUILD)/$(RELEASE_TOP)/8_fill.rcx.spef flow/common/views.tcl
 	@echo "icache: $* timing view"
 	@mkdir -p $(@D)
 	@FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBERTY='$(call handoff_lib,icache,$*)' \
-	  $(call layout,icache,flow/common/views.tcl,$(TOP_VIEWS)/$*.log)
+	  $(call handoff_layout,icache,flow/common/views.tcl,$(TOP_VIEWS)/$*.log)
 
 # A reserved track under an obstruction or a pin, or a supply pin off M9, fails the abstract.
 $(HANDOFF)/icache/icache.lef: $(TOP_VIEWS)/icache.lef scripts/checks/abstract_tracks.py
 	@mkdir -p $(@D)
 	@python3 $(CHECK_SCRIPTS)/abstract_tracks.py --key abstract_icache --lef $< \
-	  --def $(BUILD)/icache/8_fill.def --tech-lef $(KIT_TECH_LEF) --reserved $(HANDOFF_RESERVED) \
+	  --def $(BUILD)/$(RELEASE_TOP)/8_fill.def --tech-lef $(KIT_TECH_LEF) --reserved $(HANDOFF_RESERVED) \
 	  --supply-layer $(HANDOFF_SUPPLY_LAYER) --supplies VDD VSS --out $(HANDOFF_WORK)/icache/abstract_check.txt
 	@cp $< $@
 
@@ -122,7 +125,7 @@ handoff-abstract-fault: $(TOP_VIEWS)/icache.lef
 	@mkdir -p $(HANDOFF_WORK)/faults
 	@sed -f tests/cases/abstract_closed_track.sed $(TOP_VIEWS)/icache.lef > $(HANDOFF_WORK)/faults/icache.lef
 	@python3 $(CHECK_SCRIPTS)/abstract_tracks.py --key abstract_icache --lef $(HANDOFF_WORK)/faults/icache.lef \
-	  --def $(BUILD)/icache/8_fill.def --tech-lef $(KIT_TECH_LEF) --reserved $(HANDOFF_RESERVED) \
+	  --def $(BUILD)/$(RELEASE_TOP)/8_fill.def --tech-lef $(KIT_TECH_LEF) --reserved $(HANDOFF_RESERVED) \
 	  --supply-layer $(HANDOFF_SUPPLY_LAYER) --supplies VDD VSS --out $(HANDOFF_WORK)/faults/abstract_check.txt \
 	  && { echo "MISSED abstract_closed_track: the check passed"; exit 1; } || true
 	@grep -q '^FAIL abstract_icache reserved/M7' $(HANDOFF_WORK)/faults/abstract_check.txt \
@@ -203,8 +206,8 @@ dfm-doc:
 # the figures of the integration notes, from the hand-off abstract, the sign-off reports and the own checks
 .PHONY: integration-figures
 integration-figures: $(HANDOFF)/icache/icache.lef
-	@python3 scripts/integration_figures.py --lef $< --def $(BUILD)/icache/8_fill.def --tech-lef $(KIT_TECH_LEF) \
-	  --reserved $(HANDOFF_RESERVED) --die-facts $(CHECKS)/dfm/die.tcl --top-report $(SIGNOFF_OUT)/icache/report.json \
+	@python3 scripts/integration_figures.py --lef $< --def $(BUILD)/$(RELEASE_TOP)/8_fill.def --tech-lef $(KIT_TECH_LEF) \
+	  --reserved $(HANDOFF_RESERVED) --die-facts $(CHECKS)/dfm/die.tcl --top-report $(SIGNOFF_OUT)/$(RELEASE_TOP)/report.json \
 	  --partition-report $(SIGNOFF_OUT)/icache_bank/report.json --checks $(CHECKS) --runs $(DFM_RUNS) \
 	  --shift-sdc constraints/icache/shift.sdc --out doc/figures
 

@@ -61,17 +61,19 @@ ECO_LAYOUT_FILES := $(ECO_DIR)/layout.tcl $(ECO_DIR)/edits.tcl $(TOP_BACKEND) fl
 $(ECO_BUILD)/8_fill.key: $(ECO_BUILD)/compare/edits.tsv $(ECO_START)/8_fill.odb FORCE
 	@$(call write_key,$@,$(filter-out FORCE,$^) $(ECO_LAYOUT_FILES),$(THREADS) $(KIT_FF_LIB))
 
+# a layout session on the changed top: $(call eco_layout,SCRIPT,LOG)
+eco_layout = FLOW_LEVEL=icache FLOW_BUILD=$(ECO_BUILD) FLOW_SETTINGS=flow/icache FLOW_HOOKS=tools/hooks \
+  FLOW_SDC='$(SDC_icache)' FLOW_LIBERTY='$(KIT_SS_LIB) $(call macro_lib,icache)' \
+  FLOW_LIBERTY_FAST='$(KIT_FF_LIB) $(call macro_lib,icache)' FLOW_MACRO_LEF='$(call macro_lef,icache)' \
+  KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF='$(KIT_CELL_LEF)' KIT_RC=$(KIT_RC) KIT_RCX=$(KIT_RCX) \
+  KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE='$(KIT_DONT_USE)' \
+  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
 $(ECO_BUILD)/8_fill.odb: $(ECO_BUILD)/8_fill.key
 	@echo "$(ECO_LEVEL): change on the routed top"
 	@rm -rf $(ECO_BUILD)/partition && cp -r $(ECO_START)/partition $(ECO_BUILD)/partition
-	@FLOW_LEVEL=icache FLOW_BUILD=$(ECO_BUILD) FLOW_SETTINGS=flow/icache FLOW_HOOKS=tools/hooks \
-	  FLOW_SDC='$(SDC_icache)' FLOW_LIBERTY='$(KIT_SS_LIB) $(call macro_lib,icache)' \
-	  FLOW_LIBERTY_FAST='$(KIT_FF_LIB) $(call macro_lib,icache)' FLOW_MACRO_LEF='$(call macro_lef,icache)' \
-	  KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF='$(KIT_CELL_LEF)' KIT_RC=$(KIT_RC) KIT_RCX=$(KIT_RCX) \
-	  KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE='$(KIT_DONT_USE)' \
-	  ECO_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/8_fill.odb ECO_EDITS=$(ECO_BUILD)/compare/edits.tsv \
-	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(ECO_DIR)/layout.tcl > $(ECO_BUILD)/8_fill.log 2>&1 \
-	  || { tail -30 $(ECO_BUILD)/8_fill.log; exit 1; }
+	@ECO_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/8_fill.odb ECO_EDITS=$(ECO_BUILD)/compare/edits.tsv \
+	  $(call eco_layout,$(ECO_DIR)/layout.tcl,$(ECO_BUILD)/8_fill.log)
 	@grep -h "^eco: \|^8_fill " $(ECO_BUILD)/8_fill.log
 
 .PHONY: eco-layout
@@ -95,3 +97,43 @@ $(ECO_BUILD)/icache.gds: $(ECO_BUILD)/8_fill.odb flow/icache/merge_partition.py
 
 .PHONY: eco-gds
 eco-gds: $(ECO_BUILD)/icache.gds
+
+# the kit's extraction of the changed top, which its timing views read
+$(eval $(call rc_extraction,$(ECO_LEVEL),$(call macro_lef,icache) $(CURDIR)/$(ECO_BUILD)/partition/icache_bank.lef))
+
+# equivalence of the changed netlist with the patched RTL
+$(ECO_BUILD)/equiv/passed: $(ECO_BUILD)/synth/icache.v tools/equiv.sh
+	@echo "$(ECO_LEVEL): equivalence of the synthesized netlist with the patched RTL"
+	@EQUIV_TOP=icache EQUIV_SOURCES='$(RTL_$(ECO_LEVEL))' EQUIV_LIBERTY='$(KIT_SS_LIB) $(call macro_lib,icache)' \
+	  EQUIV_NETLIST=$< EQUIV_STAGES=$(ECO_BUILD)/synth/stages EQUIV_CLOCKS='$(CLOCKS_icache)' \
+	  EQUIV_SCAN_OUT='$(SCAN_OUT_icache)' EQUIV_BLACKBOXES=icache_bank EQUIV_THREADS=$(THREADS) tools/equiv.sh $(ECO_BUILD)/equiv/run
+	@touch $@
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_BUILD)/equiv/passed
+
+.PHONY: eco-rc-extraction
+eco-rc-extraction: $(ECO_BUILD)/8_fill.rcx.spef
+
+# unit benches and the four-state reset check on the patched copies
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_MODEL_FILES = $(addprefix $(ECO_SOURCES)/,$(MODEL_FILES))
+
+.PHONY: eco-unit eco-reset-check
+eco-unit: $(ECO_SOURCES)/patched
+	@mkdir -p $(ECO_BUILD)/unit
+	@for unit in $(UNIT_BENCHES); do \
+	  verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir $(ECO_BUILD)/unit/$$unit \
+	    --top-module $$unit -o $$unit $(ECO_MODEL_FILES) $(ECO_RTL_FILES) $(ECO_SOURCES)/tb/unit/$$unit.sv \
+	    >$(ECO_BUILD)/unit/$$unit.build.log 2>&1 || { echo "$$unit: build failed"; exit 1; }; \
+	  $(ECO_BUILD)/unit/$$unit/$$unit >$(ECO_BUILD)/unit/$$unit.log 2>&1; \
+	  if grep -q "BENCH FAIL" $(ECO_BUILD)/unit/$$unit.log || ! grep -q "BENCH PASS" $(ECO_BUILD)/unit/$$unit.log; then \
+	    echo "$$unit: FAIL"; exit 1; fi; \
+	  echo "$$unit: pass"; \
+	done
+
+eco-reset-check: $(ECO_SOURCES)/patched
+	@mkdir -p $(ECO_BUILD)/reset_check
+	@cd $(ECO_BUILD)/reset_check && $(FOUR_STATE_SIM) $(FOUR_STATE_SIM_FLAGS) --top reset_check_tb \
+	  $(addprefix $(CURDIR)/,$(ECO_MODEL_FILES) $(ECO_RTL_FILES) $(ECO_SOURCES)/tb/reset_check_tb.sv) >log.txt 2>&1 \
+	  && status=0 || status=$$?; tail -3 log.txt; grep -q "RESET CHECK PASS" log.txt && test $$status -eq 0

@@ -7,14 +7,14 @@ import pathlib
 TOP = "icache"
 
 
-def entries(level, corners):
+def entries(level, corners, build):
     top = level == TOP
     rows = [
-        (".odb", "routed database after fill", f"``build/{level}/8_fill.odb``"),
-        (".def", "the same layout as DEF", f"``build/{level}/8_fill.def``"),
+        (".odb", "routed database after fill", f"``build/{build}/8_fill.odb``"),
+        (".def", "the same layout as DEF", f"``build/{build}/8_fill.def``"),
         (".gds", "the top's cells merged with the partition's, the kit's and the macros' layouts" if top
          else "the partition's layout with the kit's cells, as merged into the top",
-         f"``build/{level}/{level}.gds``" if top else "``build/icache/partition/icache_bank.gds``"),
+         f"``build/{build}/{level}.gds``" if top else "``build/icache/partition/icache_bank.gds``"),
         (".lef", "abstract with the reserved M6 and M7 tracks open and the supply pins on M9" if top
          else "abstract that the top was laid out and signed off with (M1 to M6 obstructed, supply pins on M6)",
          "``flow/common/abstract.tcl``, checked by ``scripts/checks/abstract_tracks.py``" if top
@@ -25,13 +25,13 @@ def entries(level, corners):
                   else f"``build/icache/partition/icache_bank_{dict(SS='slow', TT='typical', FF='fast')[corner]}.lib``")
         rows.append((f"_{corner}.lib", f"timing view at {corner}, from constraints without ``set_driving_cell``", source))
     rows += [
-        ("_physical.v", "routed netlist with fill, taps and tie cells", f"``build/{level}/8_fill.v``"),
+        ("_physical.v", "routed netlist with fill, taps and tie cells", f"``build/{build}/8_fill.v``"),
         (".v", "routed netlist without fill, tap, decap and tie cells (each tie cell's net assigned its constant)",
          "``flow/handoff/logical_netlist.py``"),
     ]
     for corner in corners:
         rows.append((f"_{corner}.spef", f"parasitics of the {corner} extraction that sign-off timed with",
-                     f"``build/signoff/{level}/parasitics/{corner}.spef``"))
+                     f"``build/signoff/{build}/parasitics/{corner}.spef``"))
     for mode in ("func", "shift"):
         rows.append((f"_{mode}.sdc", f"``{mode}`` mode with ``scan.sdc``, written from the final database with "
                      "propagated clocks and the port budgets resolved to a reference register",
@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--checks", help="result of the abstract's check")
     parser.add_argument("--signoff", nargs="+", required=True, metavar="RUN=REPORT",
                         help="sign-off reports whose input hashes the files are held to")
+    parser.add_argument("--build", help="the build folder of the level's layout, if not named as the level")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     folder = pathlib.Path(args.folder)
@@ -73,7 +74,7 @@ def main():
     must_match = {".def", ".gds"} | (set() if level == TOP else {".lef", "_SS.lib", "_TT.lib", "_FF.lib"})
     rows = []
     hashes = {}
-    for suffix, contents, source in entries(level, args.corners):
+    for suffix, contents, source in entries(level, args.corners, args.build or level):
         path = folder / f"{level}{suffix}"
         if not path.is_file() or path.stat().st_size == 0:
             raise SystemExit(f"{path} is missing or empty")
