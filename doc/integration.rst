@@ -221,10 +221,15 @@ through every partition pin.
 The partition's views are written from an extraction equal to the sign-off
 tool's, and their early tables take the edge as it reaches the loads inside
 the partition, so that early and late arcs bracket any driver at the top.
-Two effects remain that a Liberty view cannot express.
+Two effects remain that these views do not carry.
 
-- A view gives each output's delay and slew as tables of a lumped load, so the
-  top's timer rebuilds the partition driver's waveform from them. On a long
+- The views are written as NLDM tables, which give each output's delay and
+  slew against a lumped load, so the top's timer rebuilds the partition
+  driver's waveform from them. Liberty's current-source (CCS) driver models
+  could carry that waveform, but the timing model writer writes NLDM tables
+  only and the kit's cell libraries are NLDM only, so no CCS view can be built
+  here. OpenSTA, the timer of the flow and of sign-off, has a delay calculator
+  for CCS tables (``ccs_ceff``), which finds none to read. On a long
   top wire the slew at the far end can differ from flat timing by up to
   8.5 ps, and setup after a partition output can then read up to 1.4 ps
   optimistic at FF (run r16). Add 1.5 ps to the setup requirement of paths

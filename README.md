@@ -21,8 +21,9 @@ tool signs off both levels: its whole runs end SIGNOFF PASS under the release
 bars at `icache_bank` and at `icache`, and every figure agrees with its record
 in `runs/signoff.csv`, renewed from run r16. Two of the project's own checks
 fail and stand in `signoff/pending`. The partition's views are up to 1.4 ps
-optimistic at 4 of 8,928 pin checks, from an output stage that a Liberty view
-cannot express. The top's own views are optimistic at 3 of 1,784 ports: two
+optimistic at 4 of 8,928 pin checks, from an output stage that their NLDM
+tables cannot express (a current-source view could, but neither the kit's
+libraries nor the timing model writer have one). The top's own views are optimistic at 3 of 1,784 ports: two
 reset ports bounded without clock latency, which a view cannot express, and
 2.5 ps of hold at one fetch address bit, which was not traced. `make handoff` builds the files for chip integration of both levels into
 `build/handoff/` (see [doc/integration.rst](doc/integration.rst) and
@@ -95,9 +96,12 @@ Both whole runs of r17 end SIGNOFF PASS under the release bars. Of the
 project's own checks, scan shift, flat timing, clock tree, SLVT share, stacked
 drop, floorplan and DFM pass. The two checks of timing views fail and stand in
 `signoff/pending` with their causes. The partition's views are more than 1 ps
-optimistic at 4 of 8,928 boundary pin checks, at most 1.4 ps, because a view
-gives an output's delay and slew as tables of a lumped load and the top's
-timer rebuilds the driver's waveform from them. The top's own views are
+optimistic at 4 of 8,928 boundary pin checks, at most 1.4 ps, because the views are
+written as NLDM tables, which give an output's delay and slew against a lumped
+load, and the top's timer rebuilds the driver's waveform from them. Liberty's
+current-source (CCS) models could carry the waveform, but the kit's libraries
+and the timing model writer give NLDM only; the timer (OpenSTA) reads CCS
+tables where a library has them. The top's own views are
 optimistic at two reset ports, which the constraints bound without clock
 latency and a view cannot, and by 2.5 ps on hold at one fetch address bit,
 which was not traced. The integration notes give the margin for each.
