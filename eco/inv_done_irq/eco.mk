@@ -59,15 +59,18 @@ eco-compare: $(ECO_BUILD)/compare/edits.tsv
 ECO_LAYOUT_FILES := $(ECO_DIR)/layout.tcl $(ECO_DIR)/edits.tcl $(TOP_BACKEND) flow/icache/buses.tcl
 
 $(ECO_BUILD)/8_fill.key: $(ECO_BUILD)/compare/edits.tsv $(ECO_START)/8_fill.odb FORCE
-	@$(call write_key,$@,$(filter-out FORCE,$^) $(ECO_LAYOUT_FILES),$(THREADS) $(KIT_FF_LIB))
+	@$(call write_key,$@,$(filter-out FORCE,$^) $(ECO_LAYOUT_FILES),$(ECO_THREADS) $(KIT_FF_LIB))
 
 # a layout session on the changed top: $(call eco_layout,SCRIPT,LOG)
+# The thread count is pinned, since the router's result depends on it.
+ECO_THREADS := 8
+
 eco_layout = FLOW_LEVEL=icache FLOW_BUILD=$(ECO_BUILD) FLOW_SETTINGS=flow/icache FLOW_HOOKS=tools/hooks \
   FLOW_SDC='$(SDC_icache)' FLOW_LIBERTY='$(KIT_SS_LIB) $(call macro_lib,icache)' \
   FLOW_LIBERTY_FAST='$(KIT_FF_LIB) $(call macro_lib,icache)' FLOW_MACRO_LEF='$(call macro_lef,icache)' \
   KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF='$(KIT_CELL_LEF)' KIT_RC=$(KIT_RC) KIT_RCX=$(KIT_RCX) \
   KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE='$(KIT_DONT_USE)' \
-  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+  $(PNR_TOOL) -threads $(ECO_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 $(ECO_BUILD)/8_fill.odb: $(ECO_BUILD)/8_fill.key
 	@echo "$(ECO_LEVEL): change on the routed top"
@@ -137,3 +140,15 @@ eco-reset-check: $(ECO_SOURCES)/patched
 	@cd $(ECO_BUILD)/reset_check && $(FOUR_STATE_SIM) $(FOUR_STATE_SIM_FLAGS) --top reset_check_tb \
 	  $(addprefix $(CURDIR)/,$(ECO_MODEL_FILES) $(ECO_RTL_FILES) $(ECO_SOURCES)/tb/reset_check_tb.sv) >log.txt 2>&1 \
 	  && status=0 || status=$$?; tail -3 log.txt; grep -q "RESET CHECK PASS" log.txt && test $$status -eq 0
+
+# the new cells in their window of the routed top
+$(ECO_BUILD)/images/eco.png: $(ECO_BUILD)/8_fill.odb $(ECO_DIR)/image.tcl
+	@mkdir -p $(@D)
+	@IMAGE_DEF=$(CURDIR)/$(ECO_BUILD)/8_fill.def IMAGE_OUT=$(CURDIR)/$@ IMAGE_WIDTH=900 IMAGE_LEF='$(ECO_LEFS)' \
+	  IMAGE_FLOPS="$$(awk -F'\t' '$$1 == "flop" { print $$2 }' $(ECO_BUILD)/compare/edits.tsv | tr '\n' ' ')" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(ECO_DIR)/image.tcl \
+	  > $(@D)/eco_image.log 2>&1 || { tail -20 $(@D)/eco_image.log; exit 1; }
+	@tail -1 $(@D)/eco_image.log
+
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/images/eco.png

@@ -67,11 +67,15 @@ proc remember {net} {
 
 # nets whose pins differ from the release's, new nets among them
 proc changed_nets {nets} {
-  set changed {}
-  foreach net [lsort -unique $nets] {
-    if {[catch {$net getName} name]} {
-      continue
+  set names {}
+  foreach net $nets {
+    if {![catch {$net getName} name]} {
+      lappend names $name
     }
+  }
+  set changed {}
+  foreach name [lsort -unique $names] {
+    set net [[block] findNet $name]
     if {![dict exists $::original_pins $name] || [dict get $::original_pins $name] ne [net_pins $net]} {
       lappend changed $net
     }
@@ -128,7 +132,8 @@ proc apply_edits {edits} {
 
   # nets that lost every pin go
   set kept {}
-  foreach net [lsort -unique $touched] {
+  foreach name [lsort -unique [lmap net $touched { $net getName }]] {
+    set net [[block] findNet $name]
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
     } else {
