@@ -146,7 +146,7 @@ $(ECO_BUILD)/images/eco.png: $(ECO_BUILD)/8_fill.odb $(ECO_DIR)/image.tcl
 	@mkdir -p $(@D)
 	@IMAGE_DEF=$(CURDIR)/$(ECO_BUILD)/8_fill.def IMAGE_OUT=$(CURDIR)/$@ IMAGE_WIDTH=900 IMAGE_LEF='$(ECO_LEFS)' \
 	  IMAGE_FLOPS="$$(awk -F'\t' '$$1 == "flop" { print $$2 }' $(ECO_BUILD)/compare/edits.tsv | tr '\n' ' ')" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(ECO_DIR)/image.tcl \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) $(ECO_DIR)/image.tcl \
 	  > $(@D)/eco_image.log 2>&1 || { tail -20 $(@D)/eco_image.log; exit 1; }
 	@tail -1 $(@D)/eco_image.log
 

@@ -23,10 +23,14 @@ select -type Inst -name eco_cell_* -highlight 0
 foreach flop $env(IMAGE_FLOPS) {
   select -type Inst -name $flop -highlight 1
 }
+select -type Net -name eco_net_* -highlight 2
+
+# only the new cells' own wires are drawn, over the placed cells (selections need the viewer's session)
 set view {}
-foreach {control value} {Nets/Power false Nets/Ground false Instances/Physical/* false Tracks/* false
-    Misc/Instances/Names false} {
+foreach {control value} {Nets/* false Instances/Physical/* false Tracks/* false Misc/Instances/Names false
+    Misc/Instances/Pins false} {
   lappend view -display_option [list $control $value]
 }
 save_image -area [list $x1 $y1 $x2 $y2] -width $env(IMAGE_WIDTH) {*}$view $env(IMAGE_OUT)
 puts "window $x1 $y1 $x2 $y2 um"
+exit
