@@ -21,6 +21,12 @@ proc find_net {name} {
   return $net
 }
 
+# The database keeps the brackets of a flattened register name escaped, as read from the netlist, and the
+# extraction and the netlist writer pair names only in that form.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
   set inst [[block] findInst $name]
   if {$inst eq "NULL"} {
@@ -97,7 +103,7 @@ proc apply_edits {edits} {
     lappend touched [odb::dbNet_create $block [lindex $entry 0]]
   }
   foreach entry [concat [dict get $edits cell] [dict get $edits flop]] {
-    odb::dbInst_create $block [find_master [lindex $entry 1]] [lindex $entry 0]
+    odb::dbInst_create $block [find_master [lindex $entry 1]] [database_name [lindex $entry 0]]
   }
   foreach entry [dict get $edits pin] {
     lassign $entry name pin net_name

@@ -7,7 +7,7 @@ read_def $env(IMAGE_DEF)
 set block [ord::get_db_block]
 set boxes {}
 foreach inst [$block getInsts] {
-  if {[string match eco_cell_* [$inst getName]] || [lsearch -exact $env(IMAGE_FLOPS) [$inst getName]] >= 0} {
+  if {[string match eco_cell_* [$inst getName]] || [lsearch -exact $env(IMAGE_FLOPS) [string map {\\ {}} [$inst getName]]] >= 0} {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
