@@ -1511,6 +1511,21 @@ extraction rules have one corner, so the three SPEF files of a level hold the sa
 integration. ``make integration-figures`` writes the generated tables of the integration notes into
 ``doc/figures/``.
 
+Changes on the routed top
+-------------------------
+
+A change asked for on a finished layout is made as an ECO. The document
+"Invalidation-done interrupt (release 1.1)" describes the one of release 1.1.
+Its RTL and testbench changes are patches that make applies to copies under
+``build/icache_inv_irq/src/``. The copies are synthesized with the frozen
+script, ``scripts/eco_compare.py`` compares that netlist with the routed one
+and writes the edit list, and ``eco/inv_done_irq/layout.tcl`` applies it to
+the routed, filled top of release 1.0.1 (``build/icache_inv_irq/8_fill.*``).
+The changed top has its own sign-off configuration with a ``[frozen]`` table,
+and ``make signoff`` runs it beside those of the two levels. The own checks and
+the hand-off take the changed top, or the top of release 1.0.1 with
+``RELEASE_TOP=icache``.
+
 Not yet covered
 ---------------
 

@@ -295,6 +295,10 @@ Driver sequence
 After a reset the driver waits for ``STATUS.INIT_BUSY`` to fall, writes the
 context slots, and enables the interrupts. To change a mapping it writes the
 tables, writes ``INV_CMD`` with the ASID (or rewrites the context slot) and
-polls ``STATUS.INV_BUSY`` until it falls. On a fault interrupt it reads
+polls ``STATUS.INV_BUSY`` until it falls. From release 1.1 (``ID`` revision 1)
+it can instead clear ``IRQ_STATUS`` bit 2, enable that bit in ``IRQ_ENABLE``,
+start the invalidation and wait for ``ahb_irq``. A driver that serves both
+releases reads the revision field of ``ID`` first, since bit 2 reads zero in
+release 1.0.1. On a fault interrupt it reads
 ``QUEUE_VALID`` and the queue entries, mends the tables, and writes
 ``REPLAY_CMD`` for each entry, then clears ``IRQ_STATUS``.
