@@ -176,6 +176,15 @@ the standard-cell area reported by the layout tool, without macros.
      - as r16
      - 0
      - as r16
+   * - r18
+     - ``icache_inv_irq``, the interrupt change on the routed top of r17, first sign-off
+     - routed, filled; sign-off stopped on new flop names at power and drop
+     - +54.6 (flow, SS)
+     - 0
+     - +22.9 (flow, FF)
+     - none (148 nets rerouted)
+     - 0
+     - design area 56,157 in the flow's report with the partitions (56,154 in r17)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -199,3 +208,4 @@ something.
    r15_partition_views
    r16_views_record
    r17_release
+   r18_eco_names

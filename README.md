@@ -11,6 +11,47 @@ two levels: the partition `icache_bank`, placed four times, and the top
 
 ![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r16, whose layouts r17 repeats)](runs/images/r16_icache_overview.png)
 
+## Release 1.1 (not declared)
+
+Release 1.1 adds the invalidation-done interrupt: `IRQ_STATUS` bit 2 is set
+when an invalidation ends, `IRQ_ENABLE` bit 2 lets it through to `ahb_irq`,
+and `ID` reads 0x1CAC_0110, whose bits 7:4 give the revision. It is made as an
+ECO on the routed, filled top of release 1.0.1, whose RTL, testbench,
+constraints and scripts stay as they are. The partition does not change. The
+method, the targets and their derivation are in
+[doc/eco.rst](doc/eco.rst), and the outcome wherever the interrupt's events
+meet in [doc/interface.rst](doc/interface.rst).
+
+| Target of the change | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| cells added | at most 100 | 46 (43 logic cells, 3 scan flops) | netlist comparison, r18 | met |
+| cells removed | at most 50 | 23 | netlist comparison, r18 | met |
+| cells moved | none | none: `frozen` placement and clock tree pass with only the removed cells and new flops excepted | sign-off, r18 | met |
+| nets rerouted | at most 500 | 148 rerouted by the stage | layout stage, r18 | met; the sign-off tool's count awaits r19 |
+| setup and hold, top | not negative | +54.6 ps SS, +22.9 ps FF (r17 +54.8, +23.0) | the flow's timer, r18 | sign-off's awaits r19 |
+| skew and insertion over both levels | 100 ps, 600 ps | 97.6 ps, 499.7 ps at SS (as r17) | own check on the flow's netlists, r18 | met |
+| flat timing | not negative | +64.8 ps SS setup, +13.9 ps FF hold (as r17) | own check on the flow's netlists, r18 | met |
+| scan shift | every chain | all 11 chains; the new flops joined chain 2 (4,264 to 4,267 flops) | own check on the flow's netlists, r18 | met |
+| SLVT share, reserved tracks, trunk layers, padding | as release 1.0.1 | 9.0% top; 0 DFM violations | own checks on the flow's netlists, r18 | met |
+| bench, coverage, mutants, gate-level simulation, `equiv`, `rtl`, DRC, LVS | as release 1.0.1 | pass; mutants 28 of 30 (16 of 20), the survivors of release 1.0.1 | sign-off, r18 | met |
+| four-state reset check, unit benches | pass | pass on the patched copies | `make eco-reset-check eco-unit`, CI | met |
+| top and stacked drop, power | 1.5%, 2.5% | not on record (r18 stopped there) | sign-off, r19 | open |
+
+The change takes about 4.5 minutes from the database of release 1.0.1 to GDS
+(netlist comparison 1.5, layout stage 0.9 with its reports, stream 2), against
+about 7 for the whole top (synthesis, 5 minutes from floorplan to the filled
+layout, stream 2), both on eight threads with other runs beside them (r18).
+
+What stays open: the change's whole sign-off run (r19) was started again
+after r18 stopped on the names of the new flops
+([runs/r18_eco_names.rst](runs/r18_eco_names.rst)); the figures above marked
+r18 come from the flow and from the checks that r18 finished. The release run
+of 1.1 (`make signoff SIGNOFF_FLAGS=--release` from one commit in a clean
+clone) has not been made, and needs the change's record in
+`runs/signoff.csv` from r19 first. A sign-off run of a top holds about 24 GB,
+so the two tops side by side need most of the machine's 47 GB. Release 1.1 is
+not declared and is not signed off.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the commit that declares it, with the layouts of run r17
@@ -175,6 +216,7 @@ mutants).
 | [doc/plan.rst](doc/plan.rst) | targets, levels, clocks, floorplan, power grid, clock tree, hit pipeline |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, allocation rule and the outcome wherever requests meet |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | units, partition ports and the buses of the top |
+| [doc/eco.rst](doc/eco.rst) | the invalidation-done interrupt of release 1.1, made on the routed top, with its targets |
 | [doc/integration.rst](doc/integration.rst) | what the chip needs to place and connect the block, and what the cores, the L2 and the driver must do |
 | [doc/dfm.rst](doc/dfm.rst) | DFM compliance of both levels and the die (generated) |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the runs that cover them |
