@@ -201,8 +201,9 @@ checks:
 
 # Every level of release 1.0.1 rebuilt to GDS, the change of release 1.1 made on its top, and the three
 # configurations signed off side by side: the partition's as soon as it is built, the two tops once the top
-# is built. Then the hand-off of release 1.1, whose views the own checks judge, and the own checks on the
-# changed top. SIGNOFF_FLAGS passes --record or --release to every run.
+# is built and the partition's run has ended, since the tops' levels check reads that run's verdict. Then
+# the hand-off of release 1.1, whose views the own checks judge, and the own checks on the changed top.
+# SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := icache_bank icache icache_inv_irq
@@ -214,9 +215,9 @@ signoff:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.txt $(foreach level,$(SIGNOFF_LEVELS),$(CHECKS)/signoff_$(level).log)
 	$(MAKE) --no-print-directory icache_bank-gds icache_bank-views icache_bank-rc-timing
-	{ $(call signoff_run,icache_bank) & \
+	{ $(call signoff_run,icache_bank) & partition=$$!; \
 	  $(MAKE) --no-print-directory icache-partition-views icache-gds icache-rc-timing eco-gds eco-rc-extraction \
-	    && { $(call signoff_run,icache) & $(call signoff_run,$(ECO_LEVEL)) & wait; }; \
+	    && { wait $$partition; $(call signoff_run,icache) & $(call signoff_run,$(ECO_LEVEL)) & wait; }; \
 	  wait; } || true
 	@for level in $(SIGNOFF_LEVELS); do \
 	  tail -1 $(CHECKS)/signoff_$$level.log 2>/dev/null | grep -q '^SIGNOFF PASS' && status=pass || status=FAIL; \

@@ -1,43 +1,43 @@
 {
  "top": "icache",
  "files": [
-  "build/icache_inv_irq/src/rtl/ahb_slave.sv",
-  "build/icache_inv_irq/src/rtl/allocator.sv",
-  "build/icache_inv_irq/src/rtl/cdc_handshake.sv",
-  "build/icache_inv_irq/src/rtl/control.sv",
-  "build/icache_inv_irq/src/rtl/fill_unit.sv",
-  "build/icache_inv_irq/src/rtl/icache.sv",
-  "build/icache_inv_irq/src/rtl/inv_control.sv",
-  "build/icache_inv_irq/src/rtl/miss_arbiter.sv",
-  "build/icache_inv_irq/src/rtl/page_walker.sv",
+  "rtl/ahb_slave.sv",
+  "rtl/allocator.sv",
+  "rtl/cdc_handshake.sv",
+  "rtl/control.sv",
+  "rtl/fill_unit.sv",
+  "rtl/icache.sv",
+  "rtl/inv_control.sv",
+  "rtl/miss_arbiter.sv",
+  "rtl/page_walker.sv",
   "build/icache_inv_irq/src/rtl/register_block.sv",
-  "build/icache_inv_irq/src/rtl/replay_queue.sv",
-  "build/icache_inv_irq/src/rtl/replay_token_queue.sv",
-  "build/icache_inv_irq/src/rtl/request_buffer.sv",
-  "build/icache_inv_irq/src/rtl/request_crossbar.sv",
-  "build/icache_inv_irq/src/rtl/request_path.sv",
-  "build/icache_inv_irq/src/rtl/reset_sync.sv",
-  "build/icache_inv_irq/src/rtl/response_mux.sv",
-  "build/icache_inv_irq/src/rtl/sram_replay.sv",
-  "build/icache_inv_irq/src/rtl/sram_walk.sv",
-  "build/icache_inv_irq/src/rtl/sync_2ff.sv",
-  "build/icache_inv_irq/src/rtl/tlb.sv",
-  "build/icache_inv_irq/src/rtl/translation.sv",
-  "build/icache_inv_irq/src/rtl/walk_cache.sv",
-  "build/icache_inv_irq/src/rtl/xlat_buffer.sv",
-  "build/icache_inv_irq/src/rtl/xlat_unit.sv",
-  "build/icache_inv_irq/src/rtl/icache_bank.sv",
-  "build/icache_inv_irq/src/rtl/bank_fill.sv",
-  "build/icache_inv_irq/src/rtl/bank_lru.sv",
-  "build/icache_inv_irq/src/rtl/bank_mshr.sv",
-  "build/icache_inv_irq/src/rtl/bank_pick.sv",
-  "build/icache_inv_irq/src/rtl/bank_pipeline.sv",
-  "build/icache_inv_irq/src/rtl/bank_slots.sv",
-  "build/icache_inv_irq/src/rtl/bank_sweep.sv",
-  "build/icache_inv_irq/src/rtl/bank_targets.sv",
-  "build/icache_inv_irq/src/rtl/sram_tag.sv",
-  "build/icache_inv_irq/src/rtl/sram_data.sv",
-  "build/icache_inv_irq/src/rtl/clock_gate.sv"
+  "rtl/replay_queue.sv",
+  "rtl/replay_token_queue.sv",
+  "rtl/request_buffer.sv",
+  "rtl/request_crossbar.sv",
+  "rtl/request_path.sv",
+  "rtl/reset_sync.sv",
+  "rtl/response_mux.sv",
+  "rtl/sram_replay.sv",
+  "rtl/sram_walk.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/tlb.sv",
+  "rtl/translation.sv",
+  "rtl/walk_cache.sv",
+  "rtl/xlat_buffer.sv",
+  "rtl/xlat_unit.sv",
+  "rtl/icache_bank.sv",
+  "rtl/bank_fill.sv",
+  "rtl/bank_lru.sv",
+  "rtl/bank_mshr.sv",
+  "rtl/bank_pick.sv",
+  "rtl/bank_pipeline.sv",
+  "rtl/bank_slots.sv",
+  "rtl/bank_sweep.sv",
+  "rtl/bank_targets.sv",
+  "rtl/sram_tag.sv",
+  "rtl/sram_data.sv",
+  "rtl/clock_gate.sv"
  ],
  "inc": [],
  "clocks": [
@@ -67,13 +67,13 @@
  "bench": {
   "top": "icache_tb",
   "files": [
-   "build/icache_inv_irq/src/tb/icache_bench_if.sv",
+   "tb/icache_bench_if.sv",
    "build/icache_inv_irq/src/tb/icache_ref_pkg.sv",
-   "build/icache_inv_irq/src/tb/ahb_master.sv",
+   "tb/ahb_master.sv",
    "build/icache_inv_irq/src/tb/icache_bench_pkg.sv",
-   "build/icache_inv_irq/src/tb/core_driver.sv",
+   "tb/core_driver.sv",
    "build/icache_inv_irq/src/tb/l2_model.sv",
-   "build/icache_inv_irq/src/tb/icache_tb.sv"
+   "tb/icache_tb.sv"
   ],
   "inc": [],
   "data": [],
