@@ -185,6 +185,15 @@ the standard-cell area reported by the layout tool, without macros.
      - none (148 nets rerouted)
      - 0
      - design area 56,157 in the flow's report with the partitions (56,154 in r17)
+   * - r19
+     - ``icache_inv_irq``, whole sign-off of the change
+     - routed, filled, signed off but for the levels check
+     - +72.7 (sign-off, SS)
+     - 0
+     - +22.1 (sign-off, FF)
+     - none
+     - 0
+     - 6,339 (sign-off's cell area of the top, without partitions)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -209,3 +218,4 @@ something.
    r16_views_record
    r17_release
    r18_eco_names
+   r19_eco_signoff

@@ -31,3 +31,20 @@ icache_bank,setup_slack_ns,0.025353
 icache_bank,synth_cells,21495
 icache_bank,timed_endpoints,35536
 icache_bank,wire_length_um,232519
+icache_inv_irq,bench_fetch_blocks_per_cycle,3.483
+icache_inv_irq,bench_hit_latency_cycles,8
+icache_inv_irq,bench_loaded_latency_mean_cycles,14.98
+icache_inv_irq,cell_area_um2,6338.98
+icache_inv_irq,core_area_um2,137950
+icache_inv_irq,die_area_um2,138598
+icache_inv_irq,excepted_endpoints,15990
+icache_inv_irq,exceptions,29
+icache_inv_irq,hold_slack_ns,0.022101
+icache_inv_irq,max_delays_ns,13.676
+icache_inv_irq,multicycles,3
+icache_inv_irq,period_ns,1.176
+icache_inv_irq,power_mw,19.6826
+icache_inv_irq,setup_slack_ns,0.072681
+icache_inv_irq,synth_cells,22782
+icache_inv_irq,timed_endpoints,36902
+icache_inv_irq,wire_length_um,1.19081e+06
