@@ -53,7 +53,7 @@
      endtask
  
      // broken pages
-@@ -2411,6 +2411,455 @@
+@@ -2411,6 +2411,490 @@
        review_reset(root);
      endtask
  
@@ -67,6 +67,7 @@
 +    bit [26:0] irq_root;
 +    bit [39:0] irq_region;
 +    int        exact_hits = 0;
++    bit [26:0] traffic_root;
 +    // the walk-cache sweep of an invalidation takes about 390 cycles
 +    int        sweep_edges = 420;
 +
@@ -340,7 +341,6 @@
 +    endtask
 +
 +    task automatic irq_setup(output region_t target);
-+      bit [26:0] traffic_root;
 +      bit [39:0] lines [$];
 +
 +      setup_asid(irq_slot, irq_asid, irq_root);
@@ -366,6 +366,40 @@
 +      traffic_on = 1'b1;
 +    endtask
 +
++    // An invalidation clears the walk-cache words of its own ASID only. A page next to one just walked by the
++    // other ASID is then translated from the cached second-level word, with one table read at level 3.
++    task automatic walk_cache_kept(region_t target);
++      bit [39:0] page;
++      bit [35:0] block [3];
++      int        reads [3];
++
++      page = {target.region[39:21], ~target.region[20], 20'd0};
++      model.memory.map_page(traffic_root, page, model.memory.new_page());
++      model.memory.map_page(traffic_root, page + 40'h1000, model.memory.new_page());
++      send(4, target.asid, page);
++      wait_idle();
++
++      traffic_on = 1'b1;
++      invalidate(irq_asid);
++      traffic_on = 1'b0;
++      wait_idle();
++
++      for (int level = 1; level <= 3; level++) begin
++        block[level - 1] = model.memory.entry_block(traffic_root, page + 40'h1000, level);
++        reads[level - 1] = table_reads.exists(block[level - 1]) ? table_reads[block[level - 1]] : 0;
++      end
++      send(5, target.asid, page + 40'h1040);
++      wait_idle();
++      for (int level = 1; level <= 3; level++) begin
++        int count;
++        count = (table_reads.exists(block[level - 1]) ? table_reads[block[level - 1]] : 0) - reads[level - 1];
++        protocol_checks++;
++        if (count != (level == 3))
++          fail($sformatf("walk of ASID %02h after an invalidation of ASID %02h: level %0d entry read %0d times, expected %0d",
++                         target.asid, irq_asid, level, count, level == 3));
++      end
++    endtask
++
 +    task automatic run_inv_irq();
 +      region_t target;
 +      longint  update_edge;
@@ -387,6 +421,7 @@
 +      back_to_back(6);
 +      clear_while_running(0, 7);
 +      other_sources(irq_region);
++      walk_cache_kept(target);
 +    endtask
 +
 +    // resets during an invalidation
@@ -509,7 +544,7 @@
  
      task automatic run(string name);
        $display("run %s, gpu_clk %.3f ns, fab_clk %.3f ns", name, gpu_period, fab_period);
-@@ -2430,6 +2879,8 @@
+@@ -2430,6 +2914,8 @@
          "reset_gpu":  run_reset_gpu();
          "reset_fab":  run_reset_fab();
          "review":     run_review();
