@@ -53,7 +53,7 @@
      endtask
  
      // broken pages
-@@ -2411,6 +2411,490 @@
+@@ -2411,6 +2411,556 @@
        review_reset(root);
      endtask
  
@@ -400,9 +400,64 @@
 +      end
 +    endtask
 +
++    // Four lines fill one set of bank 1 and a fifth waits for a way. Three of the four wait on walks that the L2
++    // holds back, and the fourth has four fetches waiting on its fill. Its way is reserved until the last of them
++    // is answered, and the waiting line takes it once the entry frees, through a retry. The lines are missed in
++    // turn, so that the filled line takes the line entry that comes at its place among the shared entries.
++    task automatic way_release(int place, int set, output longint gap);
++      bit [39:0] regions [5];
++      bit [39:0] lines [5];
++      longint    last_answer;
++      longint    retry_answer;
++
++      for (int index = 0; index < 5; index++) begin
++        regions[index] = fresh_region();
++        map_region(traffic_root, regions[index]);
++        lines[index] = line_va(regions[index], set, 1);
++      end
++      set_traffic(8, 0);
++      set_l2(100, 0, 40, 40, 5, 5);
++      send(0, 8'hC5, line_va(regions[3], set ^ 1, 2));
++      send(1, 8'hC5, line_va(regions[4], set ^ 1, 2));
++      wait_idle();
++
++      keep_finished = 1'b1;
++      finished_fetches.delete();
++      l2_hold_walks = 1'b1;
++      for (int index = 0, held = 0; index < 4; index++) begin
++        if (index == place) begin
++          for (int port = 0; port < 4; port++)
++            send(port, 8'hC5, lines[3] + 40'(16 * port), 1);
++        end else begin
++          send(4 + held, 8'hC5, lines[held], 2);
++          held++;
++        end
++        wait_edges(4);
++      end
++      send(7, 8'hC5, lines[4], 3);
++      wait_outstanding(3);
++
++      last_answer = 0;
++      retry_answer = 0;
++      foreach (finished_fetches[i])
++        if (finished_fetches[i].tag == 1 && finished_fetches[i].response_edge > last_answer)
++          last_answer = finished_fetches[i].response_edge;
++        else if (finished_fetches[i].tag == 3)
++          retry_answer = finished_fetches[i].response_edge;
++      protocol_checks++;
++      if (finished_with_tag(1) != 4 || finished_with_tag(2) != 0)
++        fail($sformatf("way release: %0d of 4 fetches of the filled line and %0d of 3 held lines answered",
++                       finished_with_tag(1), finished_with_tag(2)));
++      gap = retry_answer - last_answer;
++      l2_hold_walks = 1'b0;
++      wait_idle();
++      keep_finished = 1'b0;
++    endtask
++
 +    task automatic run_inv_irq();
 +      region_t target;
 +      longint  update_edge;
++      longint  gaps [4];
 +
 +      check_id();
 +      irq_setup(target);
@@ -422,6 +477,17 @@
 +      clear_while_running(0, 7);
 +      other_sources(irq_region);
 +      walk_cache_kept(target);
++
++      // Every line entry frees one cycle after its count reaches zero, so the waiting line follows the last
++      // answer by the same number of cycles whichever entry the filled line took.
++      for (int place = 0; place < 4; place++) begin
++        way_release(place, 9 + place, gaps[place]);
++        protocol_checks++;
++        if (gaps[place] <= 0 || gaps[place] != gaps[0])
++          fail($sformatf("way release: waiting line answered %0d cycles after the way's last fetch with the filled line at place %0d, %0d at place 0",
++                         gaps[place], place, gaps[0]));
++      end
++      $display("inv_irq: a line waiting for a way answered %0d cycles after the last fetch of the way's line, at each place", gaps[0]);
 +    endtask
 +
 +    // resets during an invalidation
@@ -544,7 +610,7 @@
  
      task automatic run(string name);
        $display("run %s, gpu_clk %.3f ns, fab_clk %.3f ns", name, gpu_period, fab_period);
-@@ -2430,6 +2914,8 @@
+@@ -2430,6 +2980,8 @@
          "reset_gpu":  run_reset_gpu();
          "reset_fab":  run_reset_fab();
          "review":     run_review();
