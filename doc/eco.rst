@@ -117,3 +117,108 @@ holds as in release 1.0.1: setup and hold in both modes at SS and FF, skew and
 insertion over both levels, top and stacked drop, SLVT share, reserved tracks,
 trunk layers, padding, scan shift through every chain, the four-state reset
 check, flat timing and the top's view check.
+
+Mutants
+-------
+
+The mutants check of the change's configuration drew 30 mutants over all
+modules and 20 in control logic, and passed its bars with six survivors. Each
+survivor was traced to the ports. Three change an outcome that the
+specification fixes and are now caught by checks added to the run ``inv_irq``.
+Two cannot be seen at the ports at all, and one changes only a timing that the
+specification leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Mutant
+     - Change
+     - Outcome at the ports
+     - Answer
+   * - 93
+     - ``walk_cache.sv``: the sweep requests the port in every state
+     - The sweep writes every word of the walk cache invalid, whatever its
+       ASID, and holds off the walkers for the whole sweep.
+     - Caught. After an invalidation of ASID 0x3A, a walk of ASID 0xC5 next to
+       a page it has just walked must read its level-3 entry only.
+   * - 97
+     - ``bank_mshr.sv``: ``answer_here`` of entry 9 in bank 1 inverted
+     - The entry's count falls in every cycle, so the entry leaves ``DONE``
+       when the count wraps to zero rather than when its last fetch is
+       answered, and its way stays reserved up to 127 cycles longer.
+     - Caught. A line that waits for a way of its set is answered 141 cycles
+       after the last fetch of the way's line, against 82 at the other entries.
+   * - 107
+     - ``bank_mshr.sv``: bit 2 of the count of entry 11 in bank 1 stuck at 0
+     - A fourth waiting fetch brings the count to zero, so the entry frees in
+       the cycle after its tag write and the waiting line takes the way early.
+     - Caught. The waiting line is answered 75 cycles after the last fetch of
+       the way's line, against 82 at the other entries.
+   * - 27
+     - ``request_crossbar.sv``: bit 1 of the replay port of bank 2 inverted
+     - None. ``req_port`` of a replay is never read, because the bank takes the
+       port from the target it replays.
+     - Equivalent. Bound check ``a_replay_port``, with ``a_replay_own_port``.
+   * - 105
+     - ``bank_targets.sv``: the fill event of target 17 in bank 3 ignored in
+       the choice of its link
+     - None. The choice differs only where a target has its fill event and a
+       ``PARKED`` result in one cycle, and an entry is parked only from
+       ``XLAT`` and has its fill event only in ``FILL`` or ``TAG_BUSY``.
+     - Equivalent. Bound check ``a_event_not_parked``.
+   * - 21
+     - ``cdc_handshake.sv``: bit 1 of ``gpu_settle`` inverted
+     - ``gpu_ready`` rises in the first cycle after the ``gpu_clk`` reset
+       rather than the third, so the ERROR answers after the reset end up to
+       two ``gpu_clk`` cycles earlier. The interface specification states only
+       that they end once the ``gpu_clk`` side is out of reset.
+     - Survives. It would execute a request held across the reset, but with
+       ``gpu_rst_n`` low for the eight cycles that the integration notes
+       require, the fabric has withdrawn the request before the release.
+       Bound check ``a_no_request_at_release``.
+
+The way check misses each filled line in turn with three lines held on walks,
+so that it takes each of the shared line entries 8 to 11 of bank 1. The L2's
+latency is fixed and the cache is otherwise idle for it, because the check
+compares cycle counts between the entries.
+
+The bound checks are in ``tb/icache_checks.sv`` of the patched copy. The
+sign-off tool refuses a bench that binds into the design, so the file is not
+in the sign-off bench and is compiled in with the testbench's own target:
+
+.. code-block:: shell
+
+   make eco-sources
+   src=build/icache_inv_irq/src
+   make -B bench-all RTL_FILES="$(sed "s#^#$src/#" rtl/files.f | tr "\n" " ")" \
+     BENCH_FILES="tb/icache_bench_if.sv $src/tb/icache_ref_pkg.sv tb/ahb_master.sv $src/tb/icache_bench_pkg.sv \
+       tb/core_driver.sv $src/tb/l2_model.sv tb/icache_tb.sv $src/tb/icache_checks.sv" \
+     BENCH_TESTS="workload latency misses walks faults invalidate l2_error reset_gpu reset_fab review inv_irq inv_irq_reset"
+
+Every run passes with the checks. Each mutant was also made by hand in a copy
+of the patched RTL and simulated without the RTL's own assertions, as the
+mutants check does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Result of the hand-made mutant
+   * - 93
+     - ``inv_irq`` fails: level 1 and level 2 entries read once each, expected
+       never. The same holds for seeds 2 to 5.
+   * - 97
+     - ``inv_irq`` fails at the way check of entry 9 (141 against 82 cycles).
+   * - 107
+     - ``inv_irq`` fails at the way check of entry 11 (75 against 82 cycles).
+   * - 27
+     - Every run passes at the ports. ``a_replay_port`` fails in every run at
+       the first replay of bank 2.
+   * - 105
+     - Every run passes and ``a_event_not_parked`` holds, as expected of a
+       change confined to a cycle that never occurs. The check cannot be
+       made to fail by the mutation itself.
+   * - 21
+     - Every run passes and ``a_no_request_at_release`` holds.
