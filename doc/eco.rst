@@ -222,3 +222,7 @@ mutants check does.
        made to fail by the mutation itself.
    * - 21
      - Every run passes and ``a_no_request_at_release`` holds.
+
+With the new checks the same draw leaves three survivors (21, 27 and 105).
+The bench catches 28 of the 30 mutants over all modules and 19 of the 20 in
+control logic, against 28 and 16 before.
