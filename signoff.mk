@@ -200,11 +200,13 @@ checks:
 	@! grep -q '^FAIL' $(CHECKS)/checks.txt
 
 # Every level of release 1.0.1 rebuilt to GDS, the change of release 1.1 made on its top, and the three
-# configurations signed off side by side: the partition's as soon as it is built, the two tops once the top
-# is built and the partition's run has ended, since the tops' levels check reads that run's verdict. Then
-# the hand-off of release 1.1, whose views the own checks judge, and the own checks on the changed top.
+# configurations signed off: the partition's as soon as it is built, beside the top's layout, and the two
+# tops once the top is built and the partition's run has ended, since the tops' levels check reads that
+# run's verdict. The tops run one after the other, the changed top first: a top's run holds 17 to 19 GB in
+# the sign-off tool's own process and up to 8 GB more in its timer, so two do not fit in 47 GB. Then the
+# hand-off of release 1.1, whose views the own checks judge, and the own checks on the changed top.
 # SIGNOFF_FLAGS passes --record or --release to every run.
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := icache_bank icache icache_inv_irq
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
@@ -217,7 +219,7 @@ signoff:
 	$(MAKE) --no-print-directory icache_bank-gds icache_bank-views icache_bank-rc-timing
 	{ $(call signoff_run,icache_bank) & partition=$$!; \
 	  $(MAKE) --no-print-directory icache-partition-views icache-gds icache-rc-timing eco-gds eco-rc-extraction \
-	    && { wait $$partition; $(call signoff_run,icache) & $(call signoff_run,$(ECO_LEVEL)) & wait; }; \
+	    && { wait $$partition; $(call signoff_run,$(ECO_LEVEL)); $(call signoff_run,icache); }; \
 	  wait; } || true
 	@for level in $(SIGNOFF_LEVELS); do \
 	  tail -1 $(CHECKS)/signoff_$$level.log 2>/dev/null | grep -q '^SIGNOFF PASS' && status=pass || status=FAIL; \
