@@ -1,5 +1,5 @@
 CI_THREADS ?= 8
-CI_STEPS := function_bank function_top units reset_check flow_bank early_bank early_top function_eco units_eco equiv_eco
+CI_STEPS := function_bank function_top units reset_check flow_bank early_bank early_top function_eco units_eco equiv_eco bench_checks_eco
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -44,7 +44,8 @@ ci-early_top: ci-flow_bank
 	signoff run signoff/icache.toml -j $(CI_THREADS) --early build/icache/synth/icache.v --out build/signoff/icache.early
 
 # the interrupt change of release 1.1: the sign-off tool's bench checks on the patched copies, the unit benches
-# and the reset check on them, and the equivalence of their synthesized netlist with the patched RTL
+# and the reset check on them, the equivalence of their synthesized netlist with the patched RTL, and every
+# bench run with the bound checks
 ci-function_eco:
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/icache_inv_irq.toml -j $(CI_THREADS) --only lock,design,bench --out build/signoff/icache_inv_irq.ci
@@ -54,3 +55,6 @@ ci-units_eco:
 
 ci-equiv_eco:
 	$(MAKE) --no-print-directory eco-equiv THREADS=$(CI_THREADS)
+
+ci-bench_checks_eco:
+	$(MAKE) --no-print-directory eco-bench-checks SIM_THREADS=$(CI_THREADS)

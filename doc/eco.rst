@@ -185,16 +185,8 @@ compares cycle counts between the entries.
 
 The bound checks are in ``tb/icache_checks.sv`` of the patched copy. The
 sign-off tool refuses a bench that binds into the design, so the file is not
-in the sign-off bench and is compiled in with the testbench's own target:
-
-.. code-block:: shell
-
-   make eco-sources
-   src=build/icache_inv_irq/src
-   make -B bench-all RTL_FILES="$(sed "s#^#$src/#" rtl/files.f | tr "\n" " ")" \
-     BENCH_FILES="tb/icache_bench_if.sv $src/tb/icache_ref_pkg.sv tb/ahb_master.sv $src/tb/icache_bench_pkg.sv \
-       tb/core_driver.sv $src/tb/l2_model.sv tb/icache_tb.sv $src/tb/icache_checks.sv" \
-     BENCH_TESTS="workload latency misses walks faults invalidate l2_error reset_gpu reset_fab review inv_irq inv_irq_reset"
+in the sign-off bench. ``make eco-bench-checks`` compiles it into the
+testbench and runs every bench run with it, in CI too.
 
 Every run passes with the checks. Each mutant was also made by hand in a copy
 of the patched RTL and simulated without the RTL's own assertions, as the

@@ -141,6 +141,25 @@ eco-reset-check: $(ECO_SOURCES)/patched
 	  $(addprefix $(CURDIR)/,$(ECO_MODEL_FILES) $(ECO_RTL_FILES) $(ECO_SOURCES)/tb/reset_check_tb.sv) >log.txt 2>&1 \
 	  && status=0 || status=$$?; tail -3 log.txt; grep -q "RESET CHECK PASS" log.txt && test $$status -eq 0
 
+# every bench run of the change with the bound checks of the mutants' survivors, which the sign-off bench
+# leaves out because they reach inside the design
+ECO_BENCH_TESTS := $(BENCH_TESTS) inv_irq inv_irq_reset
+ECO_CHECKED_BENCH := $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES)) $(ECO_SOURCES)/tb/icache_checks.sv
+
+.PHONY: eco-bench-checks
+eco-bench-checks: $(ECO_SOURCES)/patched
+	@mkdir -p $(ECO_BUILD)/bench_checks
+	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --Mdir $(ECO_BUILD)/bench_checks/obj --top-module icache_tb -o ../icache_tb \
+	  $(ECO_MODEL_FILES) $(ECO_RTL_FILES) $(ECO_CHECKED_BENCH) >$(ECO_BUILD)/bench_checks/build.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/bench_checks/build.log; exit 1; }
+	@failed=0; for test in $(ECO_BENCH_TESTS); do \
+	  $(ECO_BUILD)/bench_checks/icache_tb +test=$$test +period_ns=1.176 >$(ECO_BUILD)/bench_checks/$$test.log 2>&1 || true; \
+	  if grep -q "^BENCH PASS" $(ECO_BUILD)/bench_checks/$$test.log && ! grep -q "BENCH FAIL" $(ECO_BUILD)/bench_checks/$$test.log \
+	    && ! grep -qi "assertion failed\|%Error" $(ECO_BUILD)/bench_checks/$$test.log; then \
+	    echo "$$test: pass"; else echo "$$test: FAIL"; failed=1; fi; \
+	done; exit $$failed
+
 # the new cells in their window of the routed top
 $(ECO_BUILD)/images/eco.png: $(ECO_BUILD)/8_fill.odb $(ECO_DIR)/image.tcl
 	@mkdir -p $(@D)
