@@ -194,6 +194,15 @@ the standard-cell area reported by the layout tool, without macros.
      - none
      - 0
      - 6,339 (sign-off's cell area of the top, without partitions)
+   * - r20
+     - ``icache_inv_irq``, first release run of release 1.1
+     - routed, filled, signed off but for the power record; the 1.0.1 top stopped for memory
+     - +72.7 (sign-off, SS)
+     - 0
+     - +22.1 (sign-off, FF)
+     - none
+     - 0
+     - 6,339 (as r19)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -219,3 +228,4 @@ something.
    r17_release
    r18_eco_names
    r19_eco_signoff
+   r20_release_memory

@@ -43,7 +43,7 @@ icache_inv_irq,hold_slack_ns,0.022101
 icache_inv_irq,max_delays_ns,13.676
 icache_inv_irq,multicycles,3
 icache_inv_irq,period_ns,1.176
-icache_inv_irq,power_mw,19.6826
+icache_inv_irq,power_mw,154.555
 icache_inv_irq,setup_slack_ns,0.072681
 icache_inv_irq,synth_cells,22782
 icache_inv_irq,timed_endpoints,36902
