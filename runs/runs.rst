@@ -203,6 +203,15 @@ the standard-cell area reported by the layout tool, without macros.
      - none
      - 0
      - 6,339 (as r19)
+   * - r21
+     - both levels and ``icache_inv_irq``, release run of release 1.1
+     - routed, filled, signed off (all three configurations)
+     - +72.7 (sign-off, SS)
+     - 0
+     - +22.1 (sign-off, FF)
+     - none
+     - 0
+     - 6,339 (as r19)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -229,3 +238,4 @@ something.
    r18_eco_names
    r19_eco_signoff
    r20_release_memory
+   r21_release
