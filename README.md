@@ -11,7 +11,7 @@ two levels: the partition `icache_bank`, placed four times, and the top
 
 ![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r16, whose layouts r17 repeats)](runs/images/r16_icache_overview.png)
 
-## Release 1.1 (not declared)
+## Release 1.1
 
 Release 1.1 adds the invalidation-done interrupt: `IRQ_STATUS` bit 2 is set
 when an invalidation ends, `IRQ_ENABLE` bit 2 lets it through to `ahb_irq`,
@@ -22,35 +22,53 @@ method, the targets and their derivation are in
 [doc/eco.rst](doc/eco.rst), and the outcome wherever the interrupt's events
 meet in [doc/interface.rst](doc/interface.rst).
 
-| Target of the change | Limit | Measured | Source | Status |
+Release 1.1 is the commit that declares it, with the layouts of run r21
+([runs/r21_release.rst](runs/r21_release.rst)): `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone at commit `2399b57` with an empty
+`build/`, from start to end. Both levels of release 1.0.1 were rebuilt to the
+same layouts (DEF hashes `f2fde40d` and `6f610777`) and the change was made on
+the top (DEF `ecf3ec70`). The sign-off tool signs off all three configurations under the release bars:
+the partition, the top of release 1.0.1, and the changed top under its own
+configuration with its `[frozen]` table and goals. Every figure agrees with
+its record in `runs/signoff.csv`. The make run took 2 hours 40 minutes.
+
+| Target of the change | Limit | Measured (r21) | Source | Status |
 |---|---|---|---|---|
-| cells added | at most 100 | 46 (43 logic cells, 3 scan flops) | netlist comparison, r18 | met |
-| cells removed | at most 50 | 23 | netlist comparison, r18 | met |
-| cells moved | none | none: `frozen` placement and clock tree pass with only the removed cells and new flops excepted | sign-off, r18 | met |
-| nets rerouted | at most 500 | 148 rerouted by the stage | layout stage, r18 | met; the sign-off tool's count awaits r19 |
-| setup and hold, top | not negative | +54.6 ps SS, +22.9 ps FF (r17 +54.8, +23.0) | the flow's timer, r18 | sign-off's awaits r19 |
-| skew and insertion over both levels | 100 ps, 600 ps | 97.6 ps, 499.7 ps at SS (as r17) | own check on the flow's netlists, r18 | met |
-| flat timing | not negative | +64.8 ps SS setup, +13.9 ps FF hold (as r17) | own check on the flow's netlists, r18 | met |
-| scan shift | every chain | all 11 chains; the new flops joined chain 2 (4,264 to 4,267 flops) | own check on the flow's netlists, r18 | met |
-| SLVT share, reserved tracks, trunk layers, padding | as release 1.0.1 | 9.0% top; 0 DFM violations | own checks on the flow's netlists, r18 | met |
-| bench, coverage, mutants, gate-level simulation, `equiv`, `rtl`, DRC, LVS | as release 1.0.1 | pass; mutants 28 of 30 (16 of 20), the survivors of release 1.0.1 | sign-off, r18 | met |
-| four-state reset check, unit benches | pass | pass on the patched copies | `make eco-reset-check eco-unit`, CI | met |
-| top and stacked drop, power | 1.5%, 2.5% | not on record (r18 stopped there) | sign-off, r19 | open |
+| cells added | at most 100 | 46 (43 logic cells, 3 scan flops) | sign-off goal | met |
+| cells removed | at most 50 | 23 | sign-off goal | met |
+| cells moved | none | none: `frozen` placement and clock tree count no change beyond the removed cells and new flops | sign-off | met |
+| nets rerouted | at most 500 | 201 | sign-off goal | met |
+| setup and hold, top, both modes | not negative | +72.7 ps SS, +22.1 ps FF (r17 +72.7, +22.1) | sign-off | met |
+| skew and insertion over both levels | 100 ps, 600 ps | 97.6 ps, 499.7 ps at SS (as r17) | own check | met |
+| flat timing | not negative | +64.8 ps SS setup, +13.9 ps FF hold (as r17) | own check | met |
+| top and stacked drop | 1.5%, 2.5% | 0.55% VDD, 0.57% VSS; 1.15% stacked (as r17) | sign-off, own check | met |
+| power, whole block | none | 154.56 mW (154.55 in r17) | sign-off | recorded |
+| scan shift | every chain | all 11 chains; the new flops joined chain 2 (4,264 to 4,267 flops) | own check | met |
+| SLVT share, reserved tracks, trunk layers, padding | as release 1.0.1 | 9.0% top; 0 DFM violations | own checks | met |
+| bench, coverage, gate-level simulation, `equiv`, `rtl`, DRC, LVS, levels | pass | pass | sign-off | met |
+| mutants | 85% all, 70% control | 28 of 30, 19 of 20; survivors 21, 27, 105 | sign-off | met |
+| release run | within 5 hours | 2 hours 40 minutes | make run, r21 | met |
 
 The change takes about 4.5 minutes from the database of release 1.0.1 to GDS
 (netlist comparison 1.5, layout stage 0.9 with its reports, stream 2), against
 about 7 for the whole top (synthesis, 5 minutes from floorplan to the filled
 layout, stream 2), both on eight threads with other runs beside them (r18).
 
-What stays open: the change's whole sign-off run (r19) was started again
-after r18 stopped on the names of the new flops
-([runs/r18_eco_names.rst](runs/r18_eco_names.rst)); the figures above marked
-r18 come from the flow and from the checks that r18 finished. The release run
-of 1.1 (`make signoff SIGNOFF_FLAGS=--release` from one commit in a clean
-clone) has not been made, and needs the change's record in
-`runs/signoff.csv` from r19 first. A sign-off run of a top holds about 24 GB,
-so the two tops side by side need most of the machine's 47 GB. Release 1.1 is
-not declared and is not signed off.
+What stays open:
+
+- The two view checks of release 1.0.1 stay open at the same pins and ports
+  (`signoff/pending`): the partition's views are up to 1.3 ps optimistic at 4
+  of 8,928 pin checks, and the top's views at 3 of 1,784 ports.
+- Mutant 21 survives: it ends the ERROR answers after a `gpu_clk` reset up to
+  two cycles earlier, which the interface specification leaves open. Mutants
+  27 and 105 change nothing at the ports, as bound checks that run in CI
+  show, but the sign-off tool counts them as survivors.
+- The two tops cannot be signed off side by side: each run holds 17 to 19 GB
+  in the sign-off tool's own process and up to 8 GB in its timer, so
+  `make signoff` runs them one after the other.
+- The top's hold margin of 20 ps and its 8,518 hold buffers stay as in
+  release 1.0.1.
+
 
 ## Release 1.0.1
 
@@ -230,7 +248,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 tool's function checks (lock, design, bench, coverage and mutants) at both levels, the
 unit benches, the four-state reset check, the partition's flow through
 placement with its floorplan check and equivalence check, and the early
-constraint checks of both levels. It ends with a line `N passed, N failed`.
+constraint checks of both levels. For the interrupt change of release 1.1 it
+runs the sign-off tool's lock, design and bench checks, the unit benches, the
+reset check, every bench run with the bound checks, and the equivalence check,
+all on the patched copies. It ends with a line `N passed, N failed`.
 
 | Target | Action |
 |---|---|
@@ -240,9 +261,10 @@ constraint checks of both levels. It ends with a line `N passed, N failed`.
 | `make reset-check` | four-state simulation: no control output unknown after reset |
 | `make model` | the protocol models (outside CI) |
 | `make icache_bank-place`, `make icache-place` | a level through placement |
-| `make signoff` | every level rebuilt to GDS, the sign-off tool's whole run at each level, then the own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
-| `make checks` | the project's own checks on the signed-off netlists and parasitics |
-| `make handoff` | the files for chip integration of both levels, from the routed results, in `build/handoff/` |
+| `make signoff` | both levels of release 1.0.1 rebuilt to GDS, the change of release 1.1 made on the top, the sign-off tool's whole run of the partition, the changed top and the top of release 1.0.1 (the tops one after the other), then the hand-off and the own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
+| `make eco-layout`, `make eco-bench-checks` | the change of release 1.1 on the routed top; every bench run of the change with its bound checks |
+| `make checks` | the project's own checks on the signed-off netlists and parasitics (the changed top's, and `RELEASE_TOP=icache` for release 1.0.1's) |
+| `make handoff` | the files for chip integration of the partition and the changed top, from the routed results, in `build/handoff/` |
 | `make check-partition-model` | the partition's timing views against its netlist and parasitics at every boundary pin |
 | `make check-partition-model-signoff-rc` | the same comparison with trial views written from the sign-off tool's extraction of the partition |
 | `make dfm-doc`, `make integration-figures` | the DFM compliance report and the generated tables of the integration notes |
