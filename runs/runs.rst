@@ -212,6 +212,15 @@ the standard-cell area reported by the layout tool, without macros.
      - none
      - 0
      - 6,339 (as r19)
+   * - r22
+     - both levels and ``icache_inv_irq``, r21 repeated on a replaced machine
+     - routed, filled, signed off (all three configurations); same DEF files as r21
+     - +72.7 (sign-off, SS)
+     - 0
+     - +22.1 (sign-off, FF)
+     - none
+     - 0
+     - 6,339 (as r19)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -239,3 +248,4 @@ something.
    r19_eco_signoff
    r20_release_memory
    r21_release
+   r22_release_repeat

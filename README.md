@@ -31,6 +31,9 @@ the top (DEF `ecf3ec70`). The sign-off tool signs off all three configurations u
 the partition, the top of release 1.0.1, and the changed top under its own
 configuration with its `[frozen]` table and goals. Every figure agrees with
 its record in `runs/signoff.csv`. The make run took 2 hours 40 minutes.
+Run r22 ([runs/r22_release_repeat.rst](runs/r22_release_repeat.rst))
+repeated that run on a replaced machine at commit `a259073`: the same three DEF
+files, the same sign-off figures and own-check results, in 2 hours 54 minutes.
 
 | Target of the change | Limit | Measured (r21) | Source | Status |
 |---|---|---|---|---|
