@@ -15,7 +15,6 @@ include tools/tools.mk
 -include ci.mk
 -include signoff.mk
 -include flow/handoff.mk
--include eco/inv_done_irq/eco.mk
 
 # levels
 TOP_icache_bank := icache_bank

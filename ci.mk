@@ -1,5 +1,5 @@
 CI_THREADS ?= 8
-CI_STEPS := function_bank function_top units reset_check flow_bank early_bank early_top function_eco units_eco equiv_eco bench_checks_eco
+CI_STEPS := function_bank function_top units reset_check bench_checks flow_bank early_bank early_top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -31,6 +31,10 @@ ci-units:
 ci-reset_check:
 	$(MAKE) --no-print-directory reset-check
 
+# every bench run with the bound checks
+ci-bench_checks:
+	$(MAKE) --no-print-directory bench-checks SIM_THREADS=$(CI_THREADS)
+
 # the partition through placement, its floorplan check and its equivalence with the RTL
 ci-flow_bank:
 	$(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS)
@@ -42,19 +46,3 @@ ci-early_bank: ci-flow_bank
 ci-early_top: ci-flow_bank
 	$(MAKE) --no-print-directory icache-synth icache-partition-views THREADS=$(CI_THREADS)
 	signoff run signoff/icache.toml -j $(CI_THREADS) --early build/icache/synth/icache.v --out build/signoff/icache.early
-
-# the interrupt change of release 1.1: the sign-off tool's bench checks on the patched copies, the unit benches
-# and the reset check on them, the equivalence of their synthesized netlist with the patched RTL, and every
-# bench run with the bound checks
-ci-function_eco:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/icache_inv_irq.toml -j $(CI_THREADS) --only lock,design,bench --out build/signoff/icache_inv_irq.ci
-
-ci-units_eco:
-	$(MAKE) --no-print-directory eco-unit eco-reset-check SIM_THREADS=$(CI_THREADS)
-
-ci-equiv_eco:
-	$(MAKE) --no-print-directory eco-equiv THREADS=$(CI_THREADS)
-
-ci-bench_checks_eco:
-	$(MAKE) --no-print-directory eco-bench-checks SIM_THREADS=$(CI_THREADS)

@@ -11,9 +11,8 @@ CHECK_MACRO_LIBS = $(sort $(call macro_lib,icache) $(call macro_lib,icache_bank)
 CHECK_MACRO_MODELS := $(foreach macro,$(CHECK_MACROS),tb/models/$(macro).sv)
 check_liberty = $(KIT_$(1)_LIB) $(CHECK_MACRO_LIBS)
 
-# The top that the checks judge and the hand-off carries is the changed top of release 1.1. RELEASE_TOP=icache
-# takes the routed top of release 1.0.1 instead.
-RELEASE_TOP ?= icache_inv_irq
+# The top that the checks judge and the hand-off carries: the routed top's build folder.
+RELEASE_TOP := icache
 top_level = $(if $(filter icache,$(1)),$(RELEASE_TOP),$(1))
 
 # The checks read what sign-off read and extracted. CHECK_SOURCE=flow reads the flow's own netlists and
@@ -199,16 +198,13 @@ checks:
 	@cat $(CHECKS)/checks.txt
 	@! grep -q '^FAIL' $(CHECKS)/checks.txt
 
-# Every level of release 1.0.1 rebuilt to GDS, the change of release 1.1 made on its top, and the three
-# configurations signed off: the partition's as soon as it is built, beside the top's layout, and the two
-# tops once the top is built and the partition's run has ended, since the tops' levels check reads that
-# run's verdict. The tops run one after the other, the changed top first: a top's run holds 17 to 19 GB in
-# the sign-off tool's own process and up to 8 GB more in its timer, so two do not fit in 47 GB. Then the
-# hand-off of release 1.1, whose views the own checks judge, and the own checks on the changed top.
+# Both levels built to GDS and signed off: the partition's run as soon as it is built, beside the top's
+# layout, and the top's once the top is built and the partition's run has ended, since the top's levels
+# check reads that run's verdict. Then the hand-off, whose views the own checks judge, and the own checks.
 # SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := icache_bank icache icache_inv_irq
+SIGNOFF_LEVELS := icache_bank icache
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(CHECKS)/signoff_$(1).log 2>&1
 
@@ -218,8 +214,8 @@ signoff:
 	@rm -f $(CHECKS)/signoff.txt $(foreach level,$(SIGNOFF_LEVELS),$(CHECKS)/signoff_$(level).log)
 	$(MAKE) --no-print-directory icache_bank-gds icache_bank-views icache_bank-rc-timing
 	{ $(call signoff_run,icache_bank) & partition=$$!; \
-	  $(MAKE) --no-print-directory icache-partition-views icache-gds icache-rc-timing eco-gds eco-rc-extraction \
-	    && { wait $$partition; $(call signoff_run,$(ECO_LEVEL)); $(call signoff_run,icache); }; \
+	  $(MAKE) --no-print-directory icache-partition-views icache-gds icache-rc-timing \
+	    && { wait $$partition; $(call signoff_run,icache); }; \
 	  wait; } || true
 	@for level in $(SIGNOFF_LEVELS); do \
 	  tail -1 $(CHECKS)/signoff_$$level.log 2>/dev/null | grep -q '^SIGNOFF PASS' && status=pass || status=FAIL; \

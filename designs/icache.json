@@ -88,7 +88,9 @@
    "+test=l2_error",
    "+test=reset_gpu",
    "+test=reset_fab",
-   "+test=review"
+   "+test=review",
+   "+test=inv_irq",
+   "+test=inv_irq_reset"
   ]
  },
  "spec": "doc/interface.rst",

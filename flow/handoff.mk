@@ -15,7 +15,7 @@ HANDOFF_RESERVED := M6 5 M7 4
 TOP_VIEWS := $(BUILD)/$(RELEASE_TOP)/views
 
 # a layout session on a level as it is handed off: $(call handoff_layout,LEVEL,SCRIPT,LOG)
-handoff_layout = $(if $(filter icache,$(call top_level,$(1))),$(call layout,$(1),$(2),$(3)),$(call eco_layout,$(2),$(3)))
+handoff_layout = $(call layout,$(1),$(2),$(3))
 
 # the partition's views at each corner, as the top reads them
 partition_corner_SS := slow

@@ -3,7 +3,7 @@ include tools/sim.mk
 RTL_FILES := $(shell cat rtl/files.f)
 BENCH_FILES := $(shell cat tb/files.f)
 MODEL_FILES := $(wildcard tb/models/*.sv)
-BENCH_TESTS := workload latency misses walks faults invalidate l2_error reset_gpu reset_fab review
+BENCH_TESTS := workload latency misses walks faults invalidate l2_error reset_gpu reset_fab review inv_irq inv_irq_reset
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
 SIM_THREADS ?= 4
 
@@ -39,6 +39,24 @@ unit:
 	    echo "$$unit: FAIL"; exit 1; fi; \
 	  echo "$$unit: pass"; \
 	done
+
+# every bench run with the bound checks of tb/icache_checks.sv, which reach inside the design and which the
+# sign-off bench therefore leaves out; a run passes only with no failed assertion
+CHECKED_BENCH := $(BENCH_FILES) tb/icache_checks.sv
+
+.PHONY: bench-checks
+bench-checks:
+	@mkdir -p build/bench_checks
+	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --Mdir build/bench_checks/obj --top-module icache_tb -o ../icache_tb \
+	  $(MODEL_FILES) $(RTL_FILES) $(CHECKED_BENCH) >build/bench_checks/build.log 2>&1 \
+	  || { tail -20 build/bench_checks/build.log; exit 1; }
+	@failed=0; for test in $(BENCH_TESTS); do \
+	  build/bench_checks/icache_tb +test=$$test +period_ns=1.176 >build/bench_checks/$$test.log 2>&1 || true; \
+	  if grep -q "^BENCH PASS" build/bench_checks/$$test.log && ! grep -q "BENCH FAIL" build/bench_checks/$$test.log \
+	    && ! grep -qi "assertion failed\|%Error" build/bench_checks/$$test.log; then \
+	    echo "$$test: pass"; else echo "$$test: FAIL"; failed=1; fi; \
+	done; exit $$failed
 
 # four-state reset simulation: no control output unknown after reset
 reset-check:

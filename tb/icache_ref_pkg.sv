@@ -15,7 +15,15 @@ package icache_ref_pkg;
   localparam bit [11:0] REG_QUEUE_ADDR   = 12'h400;
   localparam bit [11:0] REG_QUEUE_INFO   = 12'h404;
 
-  localparam bit [31:0] ID_VALUE = 32'h1CAC_0100;
+  localparam bit [31:0] ID_VALUE = 32'h1CAC_0110;
+  localparam bit [15:0] ID_BLOCK = 16'h1CAC;
+  localparam bit [7:0]  ID_MAJOR = 8'h01;
+  localparam bit [3:0]  ID_REVISION = 4'd1;
+
+  localparam int IRQ_FAULT_PARKED = 0;
+  localparam int IRQ_L2_ERROR     = 1;
+  localparam int IRQ_INV_DONE     = 2;
+  localparam bit [31:0] IRQ_BITS  = 32'h7;
 
   localparam int STATUS_INV_BUSY      = 0;
   localparam int STATUS_INIT_BUSY     = 1;
@@ -546,6 +554,11 @@ package icache_ref_pkg;
   bit l2_hold_walks = 1'b0;
   bit l2_in_order = 1'b0;
   int l2_stale_in_flight = 0;
+
+  // one line read held back by the L2, and the edge of its last beat
+  bit        l2_hold_target = 1'b0;
+  bit [33:0] l2_target_line = 34'd0;
+  longint    l2_target_last_edge = 0;
 
   // L2 read counts
   int line_reads [bit [33:0]];

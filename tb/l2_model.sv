@@ -99,6 +99,8 @@ module l2_model
         continue;
       if (!reads[i].stale && !reads[i].line && l2_hold_walks)
         continue;
+      if (!reads[i].stale && reads[i].line && l2_hold_target && reads[i].address[35:2] == l2_target_line)
+        continue;
       due.push_back(reads[i]);
       if (l2_in_order)
         break;
@@ -113,6 +115,8 @@ module l2_model
     l2_beats++;
     if (current.stale)
       stale_beats++;
+    if (current.line && current.beat == 4 && current.address[35:2] == l2_target_line)
+      l2_target_last_edge = gpu_edge;
     if (current.beat == (current.line ? 4 : 1)) begin
       foreach (reads[i])
         if (reads[i] == current) begin

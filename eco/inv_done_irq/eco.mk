@@ -1,6 +1,10 @@
 # Release 1.1: the invalidation-done interrupt, as a change on the routed top of release 1.0.1
 # The frozen design is rebuilt as it was. The change is patched into copies of its RTL and testbench,
 # synthesised with the same script, and made on the routed, filled top by a scripted stage.
+# The RTL now holds the change and both levels are laid out from it, so these files are outside the
+# build and CI. They run at commit 3469137, whose Makefile includes this file and whose sign-off
+# configuration of the change is signoff/icache_inv_irq.toml (here icache_inv_irq.toml, beside
+# designs/icache_inv_irq.json).
 ECO_LEVEL := icache_inv_irq
 ECO_DIR := eco/inv_done_irq
 ECO_BUILD := $(BUILD)/$(ECO_LEVEL)

@@ -401,7 +401,7 @@ module control_tb;
     fab_wait(12);
 
     // id and wait states
-    read_word_check(12'h000, 32'h1CAC_0100, "ID");
+    read_word_check(12'h000, 32'h1CAC_0110, "ID");
     if (waits_min < 3)
       fail("register access finished with fewer than three wait states");
 
@@ -414,7 +414,7 @@ module control_tb;
 
     // irq enable
     write_word(12'h008, 32'hffff_ffff);
-    read_word_check(12'h008, 32'h3, "IRQ_ENABLE");
+    read_word_check(12'h008, 32'h7, "IRQ_ENABLE");
     write_word(12'h008, 32'h0000_0002);
     read_word_check(12'h008, 32'h2, "IRQ_ENABLE");
     write_word(12'h008, 32'h0);
@@ -443,7 +443,7 @@ module control_tb;
       write_word(ignored_writes[i], 32'hffff_ffff);
     foreach (unmapped_reads[i])
       read_word_check(unmapped_reads[i], 32'h0, "unmapped read");
-    read_word_check(12'h000, 32'h1CAC_0100, "ID after write");
+    read_word_check(12'h000, 32'h1CAC_0110, "ID after write");
     read_word_check(12'h004, 32'h0, "STATUS after write");
     fab_wait(4);
     if (inv_log.size() != inv_count || replay_log.size() != 0)
@@ -451,6 +451,9 @@ module control_tb;
     check_all_slots("slots after unmapped writes");
 
     // interrupt status, write one to clear
+    // the invalidations above have left INV_DONE set
+    read_word_check(12'h00C, 32'h4, "IRQ_STATUS after the invalidations");
+    write_word(12'h00C, 32'h4);
     gpu_pulse(l2_error);
     gpu_pulse(fault_parked);
     fab_wait(2);
@@ -573,7 +576,7 @@ module control_tb;
     if (result.resp || second.resp || second.rdata !== 32'h3)
       fail("back-to-back write and read");
     take_result(result);
-    if (result.resp || result.rdata !== 32'h1CAC_0100)
+    if (result.resp || result.rdata !== 32'h1CAC_0110)
       fail("read after a busy transfer");
     write_word(12'h008, 32'h0);
 
@@ -591,7 +594,7 @@ module control_tb;
       fail("back-to-back transfers during gpu reset not answered with error");
     fab_wait(40);
     clear_slot_model();
-    read_word_check(12'h000, 32'h1CAC_0100, "ID after gpu reset");
+    read_word_check(12'h000, 32'h1CAC_0110, "ID after gpu reset");
     read_word_check(12'h008, 32'h0, "IRQ_ENABLE after gpu reset");
     check_all_slots("slots after gpu reset");
 
@@ -612,7 +615,7 @@ module control_tb;
       fab_wait(40);
       if (inv_log.size() != 0)
         fail("the transfer answered with error started an invalidation");
-      read_word_check(12'h000, 32'h1CAC_0100, "ID after gpu reset in flight");
+      read_word_check(12'h000, 32'h1CAC_0110, "ID after gpu reset in flight");
     end
 
     // fabric reset in the middle of a crossing, with the next transfer in the first cycle after it
@@ -674,7 +677,8 @@ module control_tb;
     @(negedge gpu_clk);
     inv_hold = 1'b0;
     take_result(result);
-    if (result.resp || result.rdata !== 32'h1)
+    // INV_DONE is left set by the invalidations of the context writes above
+    if (result.resp || result.rdata !== 32'h5)
       fail("transfer after the abandoned access");
     expect_inv(8'h5C, "abandoned INV_CMD");
     check_all_slots("slots after the fabric resets");
