@@ -113,9 +113,12 @@ covers the finding.
        fill evicts the first line before its fetches have been replayed, and
        they return the fifth line's data.
      - high
-     - A line entry reserves its way at allocation and keeps it locked until
-       its last fetch is answered. A miss that finds every way of its set
-       locked waits and retries.
+     - A line entry takes its way at allocation and keeps it locked until its
+       last fetch is answered, except while its miss waits for a walk, a walker
+       or replay-queue space. It locks the way again before the miss is sent
+       once more, and writes it invalid first if another line was filled there
+       in the meantime. A miss that finds every way of its set locked waits and
+       retries.
      - ``review``, ``misses``; bank pipeline model
    * - S2
      - A walk that starts after an invalidation has marked the in-flight walks

@@ -301,4 +301,6 @@ start the invalidation and wait for ``ahb_irq``. A driver that serves both
 releases reads the revision field of ``ID`` first, since bit 2 reads zero in
 release 1.0.1. On a fault interrupt it reads
 ``QUEUE_VALID`` and the queue entries, mends the tables, and writes
-``REPLAY_CMD`` for each entry, then clears ``IRQ_STATUS``.
+``REPLAY_CMD`` for each entry, then clears ``IRQ_STATUS``. A fault parked
+after its read of ``QUEUE_VALID`` keeps ``IRQ_STATUS`` bit 0 set through the
+clear, so ``ahb_irq`` stays high and the driver serves the queue again.

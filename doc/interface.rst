@@ -288,20 +288,27 @@ Misses, fills and translation
 
 A fetch that misses is held by its bank in a miss status register (MSHR) file of
 17 line entries and a pool of 64 targets, one for every fetch that the ports
-can have outstanding. Each line entry has one way of its set
-reserved for its line from allocation until the last waiting fetch has been
-answered, and the way's old line is invalidated before the L2 read is issued.
+can have outstanding. Each line entry takes one way of its set for its line
+at allocation and holds it locked until the last waiting fetch has been
+answered, except while its miss waits for a walk, for a walker to free or for
+replay-queue space. A miss that waits there holds no way, so another miss can
+take the way in the meantime. Before the waiting miss is sent again its entry
+locks its way once more, as soon as no other entry holds it, and writes the
+way's tag word invalid first if another line has been filled there since. A
+way's old line is always invalidated before the L2 read is issued.
 A miss to a line that already has an entry joins it as a target and sends no
-second read. The reserved way is the lowest invalid way of the set that no
+second read. The way taken at allocation is the lowest invalid way of the set that no
 entry holds if there is one, else the way that a 3-bit tree pseudo-LRU names if
 no entry holds it, else the lowest way that no entry holds. A hit of a new
 request and an allocation each make their way the most recently used; a replay
 does not. The TLB replaces its entries in round-robin order, with a pointer
 that neither an invalidation nor an entry's validity moves, and
 neither the TLB nor the walk cache ever holds an entry that is not valid, nor
-the TLB a page that is not executable. The translation unit translates a new entry's line by its 16-entry
-TLB or, on a TLB miss, by one of two page walkers, and the L2 read is then
-issued. When the line's four beats have been written, each waiting fetch is
+the TLB a page that is not executable. The translation unit translates an entry's line by its 16-entry
+TLB and issues the L2 read on a hit. On a TLB miss one of two page walkers
+fills the TLB, and the entry's miss is then sent again and read from it. In
+each bank, misses waiting to be sent go in the order in which their line
+entries were allocated. When the line's four beats have been written, each waiting fetch is
 answered from the bank's store, as a replay. A miss waiting on a walk never
 stalls hits or other cores' misses.
 
@@ -326,8 +333,9 @@ Outcomes where requests meet
        new line is issued. It is answered with the old line's data after a new
        fill.
    * - Five or more lines of one set of one bank missing at once
-     - Four fill, one way each. The others wait and retry when a way frees. No
-       waiting fetch is answered with another line's data.
+     - Four fill, one way each. The others wait and retry when a way frees or
+       an entry stops holding one. No waiting fetch is answered with another
+       line's data.
    * - A miss that finds no free line entry
      - It waits in the target pool and retries when an entry frees. Each port
        owns one line entry of every bank, so one core's misses waiting on walks
@@ -337,7 +345,9 @@ Outcomes where requests meet
        one cycle.
    * - Both walkers busy
      - A TLB miss of a page that neither walker is walking retries when a walk
-       ends. It does not stall misses behind it, which can hit the TLB.
+       ends. It does not stall misses behind it, which can hit the TLB. After
+       the wake the bank sends its retried misses oldest first, so a miss is
+       never overtaken by later misses of its bank at a walker that frees.
    * - Misses of one page while it is walked
      - They share the walk and are translated from the TLB when it ends.
    * - A walk that faults
@@ -345,8 +355,8 @@ Outcomes where requests meet
        cause and level, the line entry is freed, and its fetches wait. The
        interrupt is raised if enabled.
    * - A fault with the replay queue full
-     - The line entry is held, the walker is freed, and the miss walks again
-       once the queue has space.
+     - The line entry is held without a way, the walker is freed, and the miss
+       walks again once the queue has space.
    * - Replay of a parked fault
      - The queue entry is freed at once and its fetches are looked up again as
        new misses: they walk, and fault again if the table is unchanged.
@@ -440,7 +450,7 @@ both with an OKAY response. Write-one-to-clear bits are marked W1C.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
-     - 0 a fault was parked; 1 an L2 error was seen; 2 an invalidation ended (``INV_DONE``). ``ahb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 2:0
+     - 0 a fault was parked, held set while ``QUEUE_VALID`` is not zero, so a write of 1 clears it only once the queue is empty; 1 an L2 error was seen; 2 an invalidation ended (``INV_DONE``). ``ahb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 2:0
    * - 0x010
      - ``INV_CMD``
      - WO

@@ -272,19 +272,22 @@ from registers.
      - Action of the bank
    * - 0
      - ``RETRY``
-     - The entry sends its miss again after the next ``xlat_wake``, or at once if ``xlat_wake`` is high in the same cycle.
+     - The entry sends its miss again after the next ``xlat_wake``, or at once if ``xlat_wake`` is high in the same cycle. To an entry in ``WALK`` it means that the walk ended without a fault, and the miss is sent again.
    * - 1
      - ``PARKED``
-     - The entry's fault is in queue entry ``xlat_queue``. Its targets wait tagged with that index and the entry and its way are freed.
+     - The walk faulted and the fault is in queue entry ``xlat_queue``. The entry's targets wait tagged with that index and the entry is freed.
    * - 2
      - ``FAULT_WAIT``
-     - The queue was full. The entry keeps its line and sends its miss again once ``xlat_queue_full`` is low.
+     - The walk faulted and the queue was full. The entry keeps its line and sends its miss again once ``xlat_queue_full`` is low.
    * - 3
      - ``REPLAY``
      - Sent to all banks. Targets tagged ``xlat_queue`` are looked up again as new requests.
    * - 4
      - ``ABORT``
      - Sent to all banks. Targets tagged ``xlat_queue`` are answered with the fault flag.
+   * - 5
+     - ``WALK``
+     - The lookup missed the TLB and started a walk for the entry, which waits for the walk's ``RETRY``, ``PARKED`` or ``FAULT_WAIT``.
 
 The translation unit drives ``xlat_wake`` and the results from one register
 stage, so a walk that ends after a ``RETRY`` decision wakes the entry in the
@@ -293,8 +296,8 @@ same cycle as the ``RETRY`` or later.
 Bank
 ----
 
-Each line entry holds its line (tag, set, ASID), its reserved way, a state, a
-stale bit, the owning port and a beat count. Its states are:
+Each line entry holds its line (tag, set, ASID), its way, a lock bit, a
+displaced bit, a state, a stale bit, the owning port and a beat count. Its states are:
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +308,8 @@ stale bit, the owning port and a beat count. Its states are:
      - allocated; the reserved way's tag word is to be written invalid
    * - ``XLAT``
      - the miss is to be sent, or is in the translation unit
+   * - ``WALK``
+     - a walk for the miss runs
    * - ``RETRY_WAIT``
      - told to retry after a wake
    * - ``FAULT_WAIT``
@@ -347,8 +352,8 @@ A miss in S2 does one of the following, in order of preference:
 
 1. join a valid, not stale line entry with the same line (in ``DONE`` the target
    is made ``READY`` at once);
-2. allocate an entry and a way that no entry holds, and schedule the victim's
-   invalidation;
+2. allocate an entry and a way that no entry holds locked or claims, and
+   schedule the victim's invalidation;
 3. wait as a ``WAITING`` target.
 
 A new request that misses takes a free target, which always exists because the
@@ -374,12 +379,25 @@ least five cycles from its token to S2, this keeps the three-cycle rule. On an
 L2 error the entry and its way free when the last beat is written, and the
 targets become fault replays, which need no entry.
 
-The victim's invalidation is skipped when the reserved way was read invalid
-in S1: only a way that an entry holds could have been written since. An entry
+An entry's way is locked from its allocation until the entry frees, except
+while the entry waits in ``WALK``, ``RETRY_WAIT`` or ``FAULT_WAIT``. A
+``RETRY``, ``WALK`` or ``FAULT_WAIT`` result unlocks it, and the targets keep
+the way. An unlocked entry that is ready to send again (``MISS`` after a wake,
+or ``FAULT_WAIT`` once the queue has space) claims its way, so no allocation
+takes it, and locks it again once no other entry of the set holds it locked.
+One entry locks again in a cycle. An allocation or a lock of the same set and
+way by another entry while the entry is unlocked sets its displaced bit, and a
+displaced entry goes through ``VICTIM`` again before ``MISS``. Only a locked
+entry in ``MISS`` sends its miss. The misses to send and the entries to lock
+again are each chosen oldest first, by an age matrix that orders the entries
+by allocation.
+
+The victim's invalidation is skipped when the way was read invalid in S1:
+only a way that an entry holds locked or claims could have been written since. An entry
 that enters ``FAULT_WAIT`` clears its stale bit, because it walks again later,
 so ``inv_stale_busy`` never waits on replay-queue space.
 
-Any entry that frees wakes every waiting target to retry. A miss that would
+Any entry that frees or unlocks its way wakes every waiting target to retry. A miss that would
 start waiting in the same cycle as a free is written as a retry at once,
 because it would otherwise miss the only wake. Tokens are chosen round robin
 from the last target pushed.
@@ -504,6 +522,11 @@ of any walk that ends later, and a ``REPLAY`` or ``ABORT`` reaches every bank
 before a ``PARKED`` that reuses its index, because the entry's valid bit clears
 in the cycle the command is registered for the banks. The results, wakes and
 line reads of a TLB hit are valid two cycles after the miss transfer. A lookup
+that misses the TLB answers ``RETRY`` when it cannot walk and ``WALK`` when it
+starts a walk. A walk that succeeds writes the TLB and answers ``RETRY`` with
+the wake, so its entry, which waited without a way, locks one and sends the
+miss again, and the line read is issued from the TLB. Only a TLB hit issues a
+line read. A lookup
 goes ahead only while the line-read queue has space, so an L2 that holds
 ``l2_req_ready`` low stops translation too.
 

@@ -77,10 +77,12 @@ module bank_mshr #(
   localparam logic [3:0] ENTRY_TAG = 4'd7;
   localparam logic [3:0] ENTRY_TAG_BUSY = 4'd8;
   localparam logic [3:0] ENTRY_DONE = 4'd9;
+  localparam logic [3:0] ENTRY_WALK = 4'd10;
 
   localparam logic [2:0] XLAT_RETRY = 3'd0;
   localparam logic [2:0] XLAT_PARKED = 3'd1;
   localparam logic [2:0] XLAT_FAULT_WAIT = 3'd2;
+  localparam logic [2:0] XLAT_WALK = 3'd5;
 
   localparam int SHARED_FIRST = 8;
 
@@ -93,6 +95,8 @@ module bank_mshr #(
   logic [4:0]  entry_set   [MSHR_ENTRIES];
   logic [7:0]  entry_asid  [MSHR_ENTRIES];
   logic [1:0]  entry_way   [MSHR_ENTRIES];
+  logic        entry_locked [MSHR_ENTRIES];
+  logic        entry_displaced [MSHR_ENTRIES];
 
   logic [MSHR_ENTRIES-1:0] busy;
   logic [MSHR_ENTRIES-1:0] same_set;
@@ -112,6 +116,14 @@ module bank_mshr #(
   logic [MSHR_ENTRIES-1:0] fill_select;
   logic [MSHR_ENTRIES-1:0] command_select;
   logic [MSHR_ENTRIES-1:0] freeing;
+  logic [MSHR_ENTRIES-1:0] unlocking;
+  logic [MSHR_ENTRIES-1:0] claim;
+  logic [MSHR_ENTRIES-1:0] locked_entries;
+  logic [MSHR_ENTRIES-1:0] clash;
+  logic [MSHR_ENTRIES-1:0] relock_wait;
+  logic [MSHR_ENTRIES-1:0] relock_grant;
+  logic                    age_first [MSHR_ENTRIES][MSHR_ENTRIES];
+  logic [MSHR_ENTRIES-1:0] older [MSHR_ENTRIES];
   logic [MSHR_ENTRIES-1:0] stale_busy;
 
   logic        shared_found;
@@ -130,7 +142,10 @@ module bank_mshr #(
   logic        victim_found;
   logic [6:0]  victim_index;
   logic        send_found;
-  logic [6:0]  send_index;
+  logic [4:0]  send_index;
+  logic        relock;
+  logic        queue_full;
+  logic [MSHR_ENTRIES-1:0] same_slot [MSHR_ENTRIES];
   logic        send;
   logic        op_error;
   logic        op_stale;
@@ -157,12 +172,15 @@ module bank_mshr #(
     assign stale_busy[e] = entry_stale[e];
   end
 
+  // An entry locks its way from allocation until it waits for a walk, a wake or queue space, and again from
+  // before it sends its miss once more, so a miss that waits for translation holds no way. An entry ready to
+  // lock again claims its way, so that no new allocation takes it in the meantime.
   always_comb begin
     held = 4'b0000;
     merge_entry = '0;
     merge_way = '0;
     for (int e = 0; e < MSHR_ENTRIES; e++) begin
-      if (same_set[e])
+      if (same_set[e] && (entry_locked[e] || claim[e]))
         held = held | 4'(1 << entry_way[e]);
       if (match[e]) begin
         merge_entry = merge_entry | 5'(e);
@@ -209,7 +227,9 @@ module bank_mshr #(
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_wait
     assign tag_wait[e] = entry_state[e] == ENTRY_TAG;
     assign victim_wait[e] = entry_state[e] == ENTRY_VICTIM;
-    assign send_wait[e] = entry_state[e] == ENTRY_MISS || (entry_state[e] == ENTRY_FAULT_WAIT && !xlat_queue_full);
+    assign send_wait[e] = entry_state[e] == ENTRY_MISS && entry_locked[e];
+    assign claim[e] = !entry_locked[e]
+                      && (entry_state[e] == ENTRY_MISS || (entry_state[e] == ENTRY_FAULT_WAIT && !queue_full));
     assign op_select[e] = op_entry == 5'(e);
     assign beat_select[e] = beat_entry == 5'(e);
     assign fill_select[e] = fill_entry == 5'(e);
@@ -230,12 +250,81 @@ module bank_mshr #(
     .grant  (victim_grant)
   );
 
-  bank_pick #(.WIDTH(MSHR_ENTRIES)) u_pick_send (
-    .request(send_wait),
-    .found  (send_found),
-    .index  (send_index),
-    .grant  (send_grant)
-  );
+  // age order of the entries, by allocation: pair e < f holds whether f was allocated first
+  for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_age
+    for (genvar f = 0; f < MSHR_ENTRIES; f++) begin : g_pair
+      if (f > e) begin : g_upper
+        logic first;
+
+        always_ff @(posedge gpu_clk) begin
+          if (rst)
+            first <= 1'b0;
+          else if (alloc && (alloc_grant[e] || alloc_grant[f]))
+            first <= alloc_grant[e];
+        end
+
+        assign age_first[e][f] = first;
+      end else begin : g_lower
+        assign age_first[e][f] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_older
+    for (genvar f = 0; f < MSHR_ENTRIES; f++) begin : g_pair
+      if (f > e) begin : g_upper
+        assign older[e][f] = age_first[e][f];
+      end else if (f < e) begin : g_lower
+        assign older[e][f] = !age_first[f][e];
+      end else begin : g_self
+        assign older[e][f] = 1'b0;
+      end
+    end
+  end
+
+  // A miss refused for want of a walker competes again after the next wake. The oldest entry sends first, so
+  // that no miss waits while later ones take every walker that frees.
+  for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_oldest
+    assign send_grant[e] = send_wait[e] && (send_wait & older[e]) == '0;
+    assign relock_grant[e] = relock_wait[e] && (relock_wait & older[e]) == '0;
+  end
+
+  assign send_found = send_wait != '0;
+  assign relock = relock_wait != '0;
+
+  always_comb begin
+    send_index = '0;
+    for (int e = 0; e < MSHR_ENTRIES; e++)
+      if (send_grant[e])
+        send_index = send_index | 5'(e);
+  end
+
+  // the queue's space is seen a cycle late by the entries that wait for it, which only delays their walk
+  always_ff @(posedge gpu_clk) begin
+    if (rst)
+      queue_full <= 1'b1;
+    else
+      queue_full <= xlat_queue_full;
+  end
+
+  // pairs of entries on one way of one set
+  for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_slot
+    for (genvar f = 0; f < MSHR_ENTRIES; f++) begin : g_pair
+      if (f > e) begin : g_upper
+        assign same_slot[e][f] = entry_set[e] == entry_set[f] && entry_way[e] == entry_way[f];
+      end else if (f < e) begin : g_lower
+        assign same_slot[e][f] = same_slot[f][e];
+      end else begin : g_self
+        assign same_slot[e][f] = 1'b0;
+      end
+    end
+  end
+
+  // an entry locks its way again once no other entry has it locked, one entry a cycle
+  for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_clash
+    assign clash[e] = (same_slot[e] & busy & locked_entries) != '0;
+    assign relock_wait[e] = claim[e] && !clash[e];
+  end
 
   assign tag_pending = tag_found;
   assign tag_entry = tag_index[4:0];
@@ -290,8 +379,8 @@ module bank_mshr #(
   // results for the targets of the entry in S2
   assign entry_event_valid = tag_done || (beat_done && (op_error || op_stale));
   assign entry_event_fault = beat_done && op_error;
-  assign command = xlat_valid && xlat_kind <= XLAT_FAULT_WAIT;
-  assign wake = freeing != '0;
+  assign command = xlat_valid && (xlat_kind <= XLAT_FAULT_WAIT || xlat_kind == XLAT_WALK);
+  assign wake = (freeing | unlocking) != '0;
 
   // entries
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_entry
@@ -300,7 +389,11 @@ module bank_mshr #(
     logic       answer_here;
     logic       command_here;
     logic       fill_here;
+    logic       relock_here;
+    logic       displace_here;
     logic       update;
+    logic       next_locked;
+    logic       next_displaced;
     logic [3:0] next_state;
     logic       next_stale;
     logic [1:0] next_beats;
@@ -317,6 +410,9 @@ module bank_mshr #(
     logic [4:0]  set;
     logic [7:0]  asid;
     logic [1:0]  way;
+    logic        locked;
+    logic        displaced;
+    logic        displace_pending;
 
     assign entry_state[e] = state;
     assign entry_stale[e] = stale;
@@ -327,15 +423,33 @@ module bank_mshr #(
     assign entry_set[e] = set;
     assign entry_asid[e] = asid;
     assign entry_way[e] = way;
+    assign entry_locked[e] = locked;
+    assign locked_entries[e] = locked;
+    assign entry_displaced[e] = displaced;
 
     assign alloc_here = alloc && alloc_grant[e];
     assign merge_here = merge && match[e];
     assign answer_here = answer && op_select[e];
     assign command_here = command && command_select[e];
     assign fill_here = fill_valid && fill_select[e];
+    assign relock_here = relock_grant[e];
     assign freeing[e] = (done[e] && entry_count[e] == '0)
                         || (command_here && xlat_kind == XLAT_PARKED)
                         || (beat_done && op_select[e] && entry_error[e]);
+    assign unlocking[e] = command_here && xlat_kind != XLAT_PARKED && entry_locked[e];
+
+    // Another entry that takes this entry's way while it is unlocked fills a line there, which has to be
+    // written invalid before this entry's own beats. The mark lands a cycle later, and the entry cannot lock
+    // before then, since the taker holds the way locked from the next cycle.
+    always_ff @(posedge gpu_clk) begin
+      if (rst)
+        displace_pending <= 1'b0;
+      else
+        displace_pending <= (alloc && !alloc_grant[e] && same_set[e] && alloc_way == entry_way[e])
+                            || (relock && !relock_grant[e] && (relock_grant & same_slot[e]) != '0);
+    end
+
+    assign displace_here = displace_pending && busy[e] && !entry_locked[e];
 
     always_comb begin
       next_state = entry_state[e];
@@ -343,6 +457,8 @@ module bank_mshr #(
       next_beats = entry_beats[e];
       next_error = entry_error[e];
       next_count = entry_count[e];
+      next_locked = entry_locked[e];
+      next_displaced = entry_displaced[e] || displace_here;
 
       if (alloc_here) begin
         next_state = alloc_victim ? ENTRY_VICTIM : ENTRY_MISS;
@@ -350,25 +466,42 @@ module bank_mshr #(
         next_beats = '0;
         next_error = 1'b0;
         next_count = 7'd1;
+        next_locked = 1'b1;
+        next_displaced = 1'b0;
       end else begin
+        if (relock_here) begin
+          next_locked = 1'b1;
+          next_displaced = 1'b0;
+        end
+        if (command_here)
+          next_locked = 1'b0;
+
         case (entry_state[e])
           ENTRY_VICTIM: begin
             if (victim_issue && victim_grant[e])
               next_state = ENTRY_MISS;
           end
           ENTRY_MISS, ENTRY_FAULT_WAIT: begin
-            if (send && send_grant[e])
+            if (relock_here)
+              next_state = entry_displaced[e] ? ENTRY_VICTIM : ENTRY_MISS;
+            else if (send && send_grant[e])
               next_state = ENTRY_XLAT;
           end
           ENTRY_XLAT: begin
             if (command_here && xlat_kind == XLAT_RETRY)
               next_state = xlat_wake ? ENTRY_MISS : ENTRY_RETRY_WAIT;
+            else if (command_here && xlat_kind == XLAT_WALK)
+              next_state = ENTRY_WALK;
+            else if (fill_here)
+              next_state = ENTRY_FILL;
+          end
+          ENTRY_WALK: begin
+            if (command_here && xlat_kind == XLAT_RETRY)
+              next_state = ENTRY_MISS;
             else if (command_here && xlat_kind == XLAT_PARKED)
               next_state = ENTRY_FREE;
             else if (command_here && xlat_kind == XLAT_FAULT_WAIT)
               next_state = ENTRY_FAULT_WAIT;
-            else if (fill_here)
-              next_state = ENTRY_FILL;
           end
           ENTRY_RETRY_WAIT: begin
             if (xlat_wake)
@@ -411,6 +544,7 @@ module bank_mshr #(
     end
 
     assign update = alloc_here || merge_here || answer_here || command_here || fill_here || freeing[e]
+                    || relock_here || displace_here
                     || (victim_issue && victim_grant[e]) || (send && send_grant[e])
                     || (tag_issue && tag_grant[e]) || ((beat_done || tag_done) && op_select[e])
                     || xlat_wake || inv_start;
@@ -429,12 +563,16 @@ module bank_mshr #(
         beats <= '0;
         error <= 1'b0;
         count <= '0;
+        locked <= 1'b0;
+        displaced <= 1'b0;
       end else begin
         state <= next_state;
         stale <= next_stale;
         beats <= next_beats;
         error <= next_error;
         count <= next_count;
+        locked <= next_locked;
+        displaced <= next_displaced;
       end
     end
 
@@ -468,7 +606,7 @@ module bank_mshr #(
 
   always_ff @(posedge gpu_clk) begin
     if (send) begin
-      miss_entry <= send_index[4:0];
+      miss_entry <= send_index;
       miss_tag <= send_tag;
       miss_set <= send_set;
       miss_asid <= send_asid;
@@ -497,15 +635,28 @@ module bank_mshr #(
 
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_entry_checks
     a_command_state: assert property (@(posedge gpu_clk) disable iff (checks_off)
-      !g_entry[e].command_here || entry_state[e] == ENTRY_XLAT);
+      !g_entry[e].command_here
+      || (entry_state[e] == ENTRY_XLAT && (xlat_kind == XLAT_RETRY || xlat_kind == XLAT_WALK))
+      || (entry_state[e] == ENTRY_WALK && xlat_kind != XLAT_WALK));
+    a_send_locked: assert property (@(posedge gpu_clk) disable iff (checks_off)
+      !(send && send_grant[e]) || entry_locked[e]);
     a_fill_state: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !g_entry[e].fill_here || (entry_state[e] == ENTRY_XLAT || entry_state[e] == ENTRY_FILL));
     a_count_room: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !g_entry[e].answer_here || entry_count[e] != '0);
+    // a free by PARKED takes the merging target with it
     a_merge_kept: assert property (@(posedge gpu_clk) disable iff (checks_off)
-      !g_entry[e].merge_here || !freeing[e]);
+      !g_entry[e].merge_here || !freeing[e] || (g_entry[e].command_here && xlat_kind == XLAT_PARKED));
   end
 
   a_one_match: assert property (@(posedge gpu_clk) disable iff (checks_off) (match & (match - 1'b1)) == '0);
+  a_one_send: assert property (@(posedge gpu_clk) disable iff (checks_off) (send_grant & (send_grant - 1'b1)) == '0);
+  a_one_relock: assert property (@(posedge gpu_clk) disable iff (checks_off) (relock_grant & (relock_grant - 1'b1)) == '0);
+
+  // no two busy entries hold one way of a set locked
+  for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_lock_checks
+    a_lock_alone: assert property (@(posedge gpu_clk) disable iff (checks_off)
+      !(busy[e] && entry_locked[e]) || !clash[e]);
+  end
 `endif
 endmodule

@@ -363,7 +363,7 @@ module bank_targets #(
       !(target_state[t] == TARGET_FREE && g_target[t].update) || g_target[t].miss_here);
   end
 
-  // An entry is parked only from XLAT and has its fill event only in FILL or TAG_BUSY, so the order of
+  // An entry is parked only from WALK and has its fill event only in FILL or TAG_BUSY, so the order of
   // the two in a target's update never decides.
   a_event_parked: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !(entry_event_valid && xlat_valid && xlat_kind == XLAT_PARKED && xlat_entry == entry_event_entry));

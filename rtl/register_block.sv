@@ -182,6 +182,8 @@ module register_block (
   assign inv_done = inv_busy_seen && !inv_busy;
 
   // interrupt status, a new event wins over its clear
+  // Bit 0 stays set while the queue holds a fault, so that a fault parked after the driver's read of
+  // QUEUE_VALID survives the driver's clear at the end of its round.
   always_ff @(posedge gpu_clk) begin
     if (rst) begin
       inv_busy_seen <= 1'b0;
@@ -189,7 +191,7 @@ module register_block (
       irq <= 1'b0;
     end else begin
       inv_busy_seen <= inv_busy;
-      irq_status <= (irq_status & ~irq_clear) | {inv_done, l2_error, fault_parked};
+      irq_status <= (irq_status & ~irq_clear) | {inv_done, l2_error, fault_parked || rq_valid != '0};
       irq <= |(irq_status & irq_enable);
     end
   end

@@ -58,6 +58,7 @@ module xlat_unit (
   localparam logic [2:0] KIND_FAULT_WAIT = 3'd2;
   localparam logic [2:0] KIND_REPLAY = 3'd3;
   localparam logic [2:0] KIND_ABORT = 3'd4;
+  localparam logic [2:0] KIND_WALK = 3'd5;
 
   logic        op_valid;
   logic        op_take;
@@ -127,7 +128,6 @@ module xlat_unit (
   logic        done_success;
   logic        done_fault;
   logic        lookup_take;
-  logic        lookup_retry;
   logic        lookup_walk;
   logic        result_valid;
   logic [1:0]  result_bank;
@@ -296,7 +296,9 @@ module xlat_unit (
   // finished walks, queue commands and lookups share this one stage, one per cycle in that order.
   // a RETRY therefore leaves before the wake of any walk that ends later, and a REPLAY or ABORT
   // leaves before any PARKED that reuses its queue entry.
-  assign walker_ready = walker_done & (~walker_success | {2{line_space}});
+  // A walk that succeeds only fills the TLB and tells its entry to send the miss again, since the entry
+  // waited without a way and has to lock one before its line is read.
+  assign walker_ready = walker_done;
   assign take_walker = |walker_ready;
   assign done_walker = !walker_ready[0];
   assign walker_retire[0] = walker_ready[0];
@@ -314,7 +316,6 @@ module xlat_unit (
     assign walker_match[walker] = walker_busy[walker] & (walker_asid[walker] == op_asid) & (walker_va[walker][33:6] == op_va[33:6]);
   end
 
-  assign lookup_retry = !tlb_hit & ((|walker_match) | (&walker_busy));
   assign lookup_walk = !tlb_hit & !(|walker_match) & !(&walker_busy);
   assign walker_start[0] = lookup_take & lookup_walk & !walker_busy[0];
   assign walker_start[1] = lookup_take & lookup_walk & walker_busy[0];
@@ -325,9 +326,9 @@ module xlat_unit (
   assign park_word = {walker_va[done_walker], walker_asid[done_walker], walker_cause[done_walker], walker_level[done_walker]};
 
   // line reads
-  assign line_push = (lookup_take & tlb_hit) | tlb_write;
-  assign line_push_addr = take_walker ? {walker_frame[done_walker], walker_va[done_walker][5:0]} : {tlb_frame, op_va[5:0]};
-  assign line_push_id = take_walker ? {walker_bank[done_walker], walker_entry[done_walker]} : {op_bank, op_entry};
+  assign line_push = lookup_take & tlb_hit;
+  assign line_push_addr = {tlb_frame, op_va[5:0]};
+  assign line_push_id = {op_bank, op_entry};
 
   xlat_buffer #(
     .WIDTH(41)
@@ -344,7 +345,7 @@ module xlat_unit (
   );
 
   // results for one bank
-  assign result_valid = (lookup_take & lookup_retry) | (take_walker & !done_success);
+  assign result_valid = (lookup_take & !tlb_hit) | take_walker;
   assign result_bank = take_walker ? walker_bank[done_walker] : op_bank;
   assign result_entry = take_walker ? walker_entry[done_walker] : op_entry;
   assign result_queue = park_index;
@@ -352,6 +353,7 @@ module xlat_unit (
   always_comb begin
     result_kind = KIND_RETRY;
     if (take_walker && done_fault) result_kind = queue_full ? KIND_FAULT_WAIT : KIND_PARKED;
+    if (!take_walker && lookup_walk) result_kind = KIND_WALK;
   end
 
   // result registers, one set per bank

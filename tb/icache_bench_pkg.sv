@@ -1349,10 +1349,15 @@ package icache_bench_pkg;
         fail("ahb_irq high with the fault interrupt disabled");
       ahb.write(REG_IRQ_ENABLE, 32'h1);
       check_irq(1'b1, "once the fault interrupt was enabled");
+      // bit 0 holds while the queue holds the fault
       write_irq_status(2'b11);
-      check_irq(1'b0, "after IRQ_STATUS was cleared");
+      ahb.check(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after a clear with the fault queued");
+      check_irq(1'b1, "after a clear with the fault queued");
       service_queue(handled);
       wait_idle();
+      write_irq_status(2'b01);
+      ahb.check(REG_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS after a clear with the queue empty");
+      check_irq(1'b0, "after a clear with the queue empty");
 
       // two slots, one ASID
       lower_root = model.memory.new_root();
@@ -2675,14 +2680,15 @@ package icache_bench_pkg;
       wait_outstanding(1);
       ahb.check(REG_IRQ_STATUS, IRQ_BITS, 32'h7, "IRQ_STATUS with all three sources set");
 
+      // bit 0 holds while the queue holds the fault
       write_timed(REG_IRQ_STATUS, 32'h1, update_edge, 1);
-      ahb.check(REG_IRQ_STATUS, IRQ_BITS, 32'h6, "IRQ_STATUS after a clear of bit 0");
+      ahb.check(REG_IRQ_STATUS, IRQ_BITS, 32'h7, "IRQ_STATUS after a clear of bit 0 with the fault queued");
       write_timed(REG_IRQ_STATUS, 32'h4, update_edge, 1);
-      ahb.check(REG_IRQ_STATUS, IRQ_BITS, 32'h2, "IRQ_STATUS after a clear of bit 2");
+      ahb.check(REG_IRQ_STATUS, IRQ_BITS, 32'h3, "IRQ_STATUS after a clear of bit 2");
       ahb.check(REG_STATUS, 32'h8, 32'h8, "STATUS.L2_ERROR after a clear of INV_DONE");
-      write_timed(REG_IRQ_ENABLE, 32'h5, update_edge, 0);
+      write_timed(REG_IRQ_ENABLE, 32'h4, update_edge, 0);
       write_timed(REG_IRQ_STATUS, 32'h2, update_edge, 0);
-      ahb.check(REG_IRQ_STATUS, IRQ_BITS, 32'h0, "IRQ_STATUS after a clear of bit 1");
+      ahb.check(REG_IRQ_STATUS, IRQ_BITS, 32'h1, "IRQ_STATUS after a clear of bit 1");
       ahb.check(REG_STATUS, 32'h8, 32'h0, "STATUS.L2_ERROR after its clear");
 
       check_freed = 1'b1;
@@ -2754,10 +2760,11 @@ package icache_bench_pkg;
       end
     endtask
 
-    // Four lines fill one set of bank 1 and a fifth waits for a way. Three of the four wait on walks that the L2
-    // holds back, and the fourth has four fetches waiting on its fill. Its way is reserved until the last of them
-    // is answered, and the waiting line takes it once the entry frees, through a retry. The lines are missed in
-    // turn, so that the filled line takes the line entry that comes at its place among the shared entries.
+    // Four lines fill one set of bank 1 and a fifth waits for a way. Three of the four are translated and wait
+    // on line reads that the L2 holds back, and the fourth has four fetches waiting on its fill. Its way is
+    // locked until the last of them is answered, and the waiting line takes it once the entry frees, through a
+    // retry. The lines are missed in turn, so that the filled line takes the line entry that comes at its place
+    // among the shared entries.
     task automatic way_release(int place, int set, output longint gap);
       bit [39:0] regions [5];
       bit [39:0] lines [5];
@@ -2771,13 +2778,15 @@ package icache_bench_pkg;
       end
       set_traffic(8, 0);
       set_l2(100, 0, 40, 40, 5, 5);
-      send(0, 8'hC5, line_va(regions[3], set ^ 1, 2));
-      send(1, 8'hC5, line_va(regions[4], set ^ 1, 2));
+      for (int index = 0; index < 5; index++)
+        send(index, 8'hC5, line_va(regions[index], set ^ 1, 2));
       wait_idle();
 
       keep_finished = 1'b1;
       finished_fetches.delete();
-      l2_hold_walks = 1'b1;
+      l2_held_lines.delete();
+      for (int index = 0; index < 3; index++)
+        l2_held_lines[physical_line(8'hC5, lines[index])] = 1'b1;
       for (int index = 0, held = 0; index < 4; index++) begin
         if (index == place) begin
           for (int port = 0; port < 4; port++)
@@ -2803,7 +2812,7 @@ package icache_bench_pkg;
         fail($sformatf("way release: %0d of 4 fetches of the filled line and %0d of 3 held lines answered",
                        finished_with_tag(1), finished_with_tag(2)));
       gap = retry_answer - last_answer;
-      l2_hold_walks = 1'b0;
+      l2_held_lines.delete();
       wait_idle();
       keep_finished = 1'b0;
     endtask

@@ -557,6 +557,7 @@ package icache_ref_pkg;
 
   // one line read held back by the L2, and the edge of its last beat
   bit        l2_hold_target = 1'b0;
+  bit        l2_held_lines [bit [33:0]];
   bit [33:0] l2_target_line = 34'd0;
   longint    l2_target_last_edge = 0;
 

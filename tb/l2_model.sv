@@ -101,6 +101,8 @@ module l2_model
         continue;
       if (!reads[i].stale && reads[i].line && l2_hold_target && reads[i].address[35:2] == l2_target_line)
         continue;
+      if (!reads[i].stale && reads[i].line && l2_held_lines.exists(reads[i].address[35:2]))
+        continue;
       due.push_back(reads[i]);
       if (l2_in_order)
         break;

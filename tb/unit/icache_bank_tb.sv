@@ -9,8 +9,11 @@ module icache_bank_tb #(
   localparam int KIND_FAULT_WAIT = 2;
   localparam int KIND_REPLAY = 3;
   localparam int KIND_ABORT = 4;
+  localparam int KIND_WALK = 5;
+  localparam int WALK_CYCLES = 5;
 
-  typedef enum int {ACT_OK, ACT_HOLD, ACT_RETRY_LATER, ACT_RETRY_SAME, ACT_PARK, ACT_FAULT_WAIT, ACT_ERROR} action_e;
+  typedef enum int {ACT_OK, ACT_HOLD, ACT_RETRY_LATER, ACT_RETRY_SAME, ACT_PARK, ACT_FAULT_WAIT, ACT_ERROR,
+                    ACT_WALK} action_e;
 
   typedef struct {
     logic [7:0]  asid;
@@ -140,6 +143,7 @@ module icache_bank_tb #(
   command_t    command_queue [$];
   policy_t     policy_list [$];
   held_t       held_list [$];
+  held_t       walk_list [$];
   transfer_t   transfer_log [$];
   int          wake_cycles [$];
   int          miss_count [logic [39:0]];
@@ -260,8 +264,18 @@ module icache_bank_tb #(
         wake_cycles.push_back(cycle + 3 + policy.argument);
       end
       ACT_RETRY_SAME: schedule_command(cycle + 3, KIND_RETRY, entry, 0, 1'b1);
-      ACT_PARK: schedule_command(cycle + 3, KIND_PARKED, entry, policy.argument, 1'b0);
-      ACT_FAULT_WAIT: schedule_command(cycle + 3, KIND_FAULT_WAIT, entry, 0, 1'b0);
+      ACT_PARK: begin
+        schedule_command(cycle + 3, KIND_WALK, entry, 0, 1'b0);
+        schedule_command(cycle + 3 + WALK_CYCLES, KIND_PARKED, entry, policy.argument, 1'b1);
+      end
+      ACT_FAULT_WAIT: begin
+        schedule_command(cycle + 3, KIND_WALK, entry, 0, 1'b0);
+        schedule_command(cycle + 3 + WALK_CYCLES, KIND_FAULT_WAIT, entry, 0, 1'b1);
+      end
+      ACT_WALK: begin
+        schedule_command(cycle + 3, KIND_WALK, entry, 0, 1'b0);
+        walk_list.push_back('{key: key, entry: entry, version: memory_version[key[39:32]]});
+      end
       ACT_ERROR: schedule_fill(entry, key, cycle + 4, policy.argument, memory_version[key[39:32]]);
       default: fail("unknown policy");
     endcase
@@ -511,15 +525,20 @@ module icache_bank_tb #(
     fail("release of a line that is not held");
   endtask
 
-  task automatic park_line(line_t line, int at, int queue);
-    for (int i = 0; i < held_list.size(); i++) begin
-      if (held_list[i].key == key_of(line)) begin
-        schedule_command(at, KIND_PARKED, held_list[i].entry, queue, 1'b0);
-        held_list.delete(i);
+  // a walk that the model holds ends with a park, a full queue or a retry of the miss
+  task automatic end_walk(line_t line, int at, int kind, int queue = 0);
+    for (int i = 0; i < walk_list.size(); i++) begin
+      if (walk_list[i].key == key_of(line)) begin
+        schedule_command(at, kind, walk_list[i].entry, queue, 1'b1);
+        walk_list.delete(i);
         return;
       end
     end
-    fail("park of a line that is not held");
+    fail("end of a walk that is not held");
+  endtask
+
+  task automatic park_line(line_t line, int at, int queue);
+    end_walk(line, at, KIND_PARKED, queue);
   endtask
 
   function automatic logic [45:0] tag_word(int way, int set);
@@ -670,6 +689,83 @@ module icache_bank_tb #(
     miss_stall = 1'b0;
   endtask
 
+  // Four lines of one set wait on walks, then with the queue full. A fifth line of the set, from another port,
+  // is translated at once and must take a way at once, since only entries past translation lock one.
+  task automatic test_waits_hold_no_way(bit queue_full);
+    line_t waiting [4];
+    line_t other;
+    int    set;
+
+    set = queue_full ? 26 : 25;
+    for (int i = 0; i < 4; i++) begin
+      waiting[i] = make_line(8'h1A, 27'h4D0_0000 + i, set);
+      set_policy(waiting[i], queue_full ? ACT_FAULT_WAIT : ACT_WALK);
+      fetch(0, i, waiting[i], i % 4);
+    end
+    queue_full_request = queue_full;
+    for (int i = 0; i < 4; i++)
+      wait_transfers(waiting[i], 1);
+    cycles(30);
+
+    // the L2 answers in 4 cycles, so a few tens of cycles cover the translation, the read and the answer
+    other = make_line(8'h1B, 27'h4D1_0000, set);
+    fetch(1, 0, other, 2);
+    wait_answered(1, 0, 40);
+
+    for (int i = 0; i < 4; i++)
+      if (!queue_full)
+        end_walk(waiting[i], cycle + 1 + 2 * i, KIND_RETRY);
+    queue_full_request = 1'b0;
+    wait_idle(queue_full ? "faults waiting for the queue beside a translated line" : "walks beside a translated line");
+    for (int i = 0; i < 4; i++)
+      if (misses(waiting[i]) != 2)
+        fail($sformatf("line %0d waiting on its translation sent %0d misses, expected two", i, misses(waiting[i])));
+  endtask
+
+  // Two misses wait for a walker to free, the later one in the lower entry. After the wake the older one is
+  // sent first, so that a refused miss is never overtaken by later ones.
+  task automatic test_send_order();
+    line_t fillers [16];
+    line_t first;
+    line_t second;
+    int    shared_count;
+    int    first_cycle;
+    int    second_cycle;
+
+    shared_count = MSHR_ENTRIES - 8;
+    for (int i = 0; i < shared_count; i++) begin
+      fillers[i] = make_line(8'h1C, 27'h4E0_0000 + i, i);
+      set_policy(fillers[i], ACT_HOLD);
+      fetch(4 + i % 2, i / 2, fillers[i], 0);
+    end
+    for (int i = 0; i < shared_count; i++)
+      wait_transfers(fillers[i], 1);
+
+    first = make_line(8'h1C, 27'h4E1_0000, 27);
+    second = make_line(8'h1C, 27'h4E1_0001, 28);
+    set_policy(first, ACT_RETRY_LATER, 30);
+    set_policy(second, ACT_RETRY_LATER, 1000);
+    fetch(7, 0, first, 1);
+    wait_transfers(first, 1);
+    fetch(2, 0, second, 1);
+    wait_transfers(second, 1);
+    if (entry_of_last_transfer(first) != 7 || entry_of_last_transfer(second) != 2)
+      fail("send order: the misses did not take the entries of their ports");
+    wait_transfers(first, 2, 60);
+    wait_transfers(second, 2, 60);
+    first_cycle = cycle_of_last_transfer(first);
+    second_cycle = cycle_of_last_transfer(second);
+    if (first_cycle > second_cycle)
+      fail($sformatf("send order: the later miss was sent again at cycle %0d, before the older one at %0d",
+                     second_cycle, first_cycle));
+    while (held_list.size() > 0) begin
+      release_line(make_line(held_list[0].key[39:32], held_list[0].key[31:5], held_list[0].key[4:0]));
+      cycles(2);
+    end
+    wait_idle("send order");
+    wake_cycles.delete();
+  endtask
+
   task automatic test_victim();
     line_t resident [4];
     line_t incoming;
@@ -742,7 +838,7 @@ module icache_bank_tb #(
     wait_transfers(first, 1);
     if (entry_of_last_transfer(first) != 1)
       fail($sformatf("port 1 miss took entry %0d", entry_of_last_transfer(first)));
-    set_policy(second, ACT_HOLD);
+    set_policy(second, ACT_WALK);
     fetch(1, 1, second, 1, 1);
 
     // port 2 still has its own entry
@@ -964,6 +1060,9 @@ module icache_bank_tb #(
     test_merge();
     test_tag_write_race();
     test_five_lines_one_set();
+    test_waits_hold_no_way(0);
+    test_waits_hold_no_way(1);
+    test_send_order();
     test_victim();
     test_entries();
     test_retry();

@@ -6,6 +6,7 @@ module translation_tb;
   localparam logic [2:0] KIND_FAULT_WAIT = 3'd2;
   localparam logic [2:0] KIND_REPLAY = 3'd3;
   localparam logic [2:0] KIND_ABORT = 3'd4;
+  localparam logic [2:0] KIND_WALK = 3'd5;
   localparam int WATCHDOG_CYCLES = 60000;
 
   logic         gpu_clk = 1'b0;
@@ -222,6 +223,7 @@ module translation_tb;
     E_RETRY_WAIT,
     E_FAULT_WAIT,
     E_PARKED,
+    E_WALK,
     E_DONE,
     E_ABORTED
   } entry_state_t;
@@ -267,6 +269,8 @@ module translation_tb;
   int           retry_count = 0;
   int           retry_wake_count = 0;
   int           park_count = 0;
+  int           walk_count = 0;
+  int           walk_end_count = 0;
   int           fault_wait_count = 0;
   int           broadcast_count = 0;
   int           line_count = 0;
@@ -296,7 +300,7 @@ module translation_tb;
 
   task automatic request(int bank, int entry, logic [39:0] va, logic [7:0] asid);
     if (va[7:6] != 2'(bank)) fail($sformatf("bench error: VA %h is not in bank %0d", va, bank));
-    if (entry_state[bank][entry] inside {E_SEND, E_XLAT, E_RETRY_WAIT, E_FAULT_WAIT, E_PARKED}) begin
+    if (entry_state[bank][entry] inside {E_SEND, E_XLAT, E_WALK, E_RETRY_WAIT, E_FAULT_WAIT, E_PARKED}) begin
       fail($sformatf("bench error: bank %0d entry %0d is busy", bank, entry));
     end
     entry_va[bank][entry] = va;
@@ -359,8 +363,12 @@ module translation_tb;
           queue = int'(xlat_queue[5*bank +: 5]);
           case (kind)
             KIND_RETRY: begin
-              if (entry_state[bank][entry] != E_XLAT) fail($sformatf("RETRY for idle bank %0d entry %0d", bank, entry));
-              retry_count++;
+              if (!(entry_state[bank][entry] inside {E_XLAT, E_WALK})) fail($sformatf("RETRY for idle bank %0d entry %0d", bank, entry));
+              if (entry_state[bank][entry] == E_WALK && !xlat_wake[bank]) fail($sformatf("walk of bank %0d entry %0d ended without a wake", bank, entry));
+              if (entry_state[bank][entry] == E_WALK)
+                walk_end_count++;
+              else
+                retry_count++;
               if (xlat_wake[bank]) begin
                 retry_wake_count++;
                 entry_state[bank][entry] = E_SEND;
@@ -369,8 +377,13 @@ module translation_tb;
                 entry_state[bank][entry] = E_RETRY_WAIT;
               end
             end
+            KIND_WALK: begin
+              if (entry_state[bank][entry] != E_XLAT) fail($sformatf("WALK for idle bank %0d entry %0d", bank, entry));
+              entry_state[bank][entry] = E_WALK;
+              walk_count++;
+            end
             KIND_PARKED: begin
-              if (entry_state[bank][entry] != E_XLAT) fail($sformatf("PARKED for idle bank %0d entry %0d", bank, entry));
+              if (entry_state[bank][entry] != E_WALK) fail($sformatf("PARKED for idle bank %0d entry %0d", bank, entry));
               if (!entry_expect[bank][entry].fault) fail($sformatf("bank %0d entry %0d parked but should translate", bank, entry));
               if (parked_outstanding[queue]) fail($sformatf("queue entry %0d parked again before its command", queue));
               parked_outstanding[queue] = 1;
@@ -379,7 +392,7 @@ module translation_tb;
               park_count++;
             end
             KIND_FAULT_WAIT: begin
-              if (entry_state[bank][entry] != E_XLAT) fail($sformatf("FAULT_WAIT for idle bank %0d entry %0d", bank, entry));
+              if (entry_state[bank][entry] != E_WALK) fail($sformatf("FAULT_WAIT for idle bank %0d entry %0d", bank, entry));
               if (!entry_expect[bank][entry].fault) fail($sformatf("bank %0d entry %0d fault-waits but should translate", bank, entry));
               if (!xlat_queue_full[bank]) fail("FAULT_WAIT while the queue is not full");
               entry_state[bank][entry] = E_FAULT_WAIT;
