@@ -283,11 +283,12 @@ Requirements on the L2
   the reset.
 - A request on ``l2_req_valid`` can be withdrawn unaccepted in the first four
   cycles after ``gpu_rst_n`` is asserted.
-- After ``gpu_rst_n`` is released, the L2 must have returned every beat of the
-  reads that it accepted before the reset within 256 ``gpu_clk`` cycles,
-  counted from the fifth edge after the release. The cache accepts and discards
-  them during that time and issues no read. A beat that arrives later would be
-  taken as part of a new read with the same ID.
+- After ``gpu_rst_n`` is released, the L2 must return every beat of the reads
+  that it accepted before the reset by edge 261, counting the first
+  ``gpu_clk`` edge with ``gpu_rst_n`` high as edge 1. The cache accepts and
+  discards the beats taken at edges 6 to 261 and issues no read before then.
+  A beat that arrives later would be taken as part of a new read with the same
+  ID.
 
 Driver sequence
 ---------------

@@ -136,7 +136,7 @@ Fetch port ``i`` (0 to 7) uses slice ``i`` of each packed vector, for example
    * - ``fab_clk``, ``fab_rst_n``
      - 1, 1
      - in
-     - fabric clock (400 MHz, asynchronous to ``gpu_clk``) and its reset
+     - fabric clock (400 MHz, asynchronous to ``gpu_clk``) and its reset. The clock may run at any frequency up to that of ``gpu_clk``, at any phase, and may stop between AHB transfers
    * - ``scan_en``, ``test_mode``
      - 1, 1
      - in
@@ -277,8 +277,8 @@ Worked example, with all pointers at zero. Port 0 holds requests for banks 0 and
 In cycle 1 bank 1's grant to port 0 is not accepted, so ``g[1]`` stays at 0 and
 bank 1 grants port 0 again in cycle 2, ahead of port 5.
 
-While a port keeps requesting a bank, the bank serves no other port twice
-before it. While, in addition, the set of ports requesting that bank stays the
+While a port keeps requesting a bank, the bank grants no other port's new
+request twice before it. Replays go first and are not counted. While, in addition, the set of ports requesting that bank stays the
 same and the bank is neither busy nor holding a replay, the port is served
 within 32 cycles. A bank that is busy grants nothing, replays included, and a
 bank whose replay grant is not accepted grants nothing else in that cycle.
@@ -308,9 +308,12 @@ the TLB a page that is not executable. The translation unit translates an entry'
 TLB and issues the L2 read on a hit. On a TLB miss one of two page walkers
 fills the TLB, and the entry's miss is then sent again and read from it. In
 each bank, misses waiting to be sent go in the order in which their line
-entries were allocated. When the line's four beats have been written, each waiting fetch is
+entries were allocated. A miss of an ASID that no valid slot holds is
+translated by the TLB if its page is there, and only a walk faults with cause
+3. When the line's four beats have been written, each waiting fetch is
 answered from the bank's store, as a replay. A miss waiting on a walk never
-stalls hits or other cores' misses.
+stalls hits or other cores' misses. A hit waits for no walk or fill, but can
+wait behind the replays that its bank holds.
 
 Outcomes where requests meet
 ----------------------------
@@ -380,7 +383,9 @@ Outcomes where requests meet
        the walk cache and its misses walk again. A fetch transferred after
        ``INV_BUSY`` falls sees only the new mapping. A fetch transferred before
        may see either. A miss held for replay-queue space is not stale and does
-       not hold off completion.
+       not hold off completion. The invalidation ends once the walk-cache sweep
+       (384 to 512 cycles) and the tag sweeps have ended and every stale fill
+       and walk has finished.
    * - Context-slot write with walks in flight
      - A write to ``CONTEXT_ASID[s]`` starts an invalidation of the ASID written
        and a write to ``CONTEXT_ROOT[s]`` one of the slot's ASID, valid or not,
@@ -480,6 +485,8 @@ both with an OKAY response. Write-one-to-clear bits are marked W1C.
      - RO
      - 1:0 VA[39:38]; 9:2 ASID; 11:10 cause; 13:12 level; 31 valid
 
+Writes to RO registers and to bits that the table does not name are ignored,
+and reads of WO registers and of such bits return zero, all with OKAY.
 When two context slots hold the same valid ASID, the lower slot is used. Reads of
 ``QUEUE_ADDR`` and ``QUEUE_INFO`` of an invalid entry return zero. A write to
 ``INV_CMD`` or a context slot completes only once the invalidation has
@@ -566,19 +573,20 @@ own clock by the block.
        ``l2_req_valid`` and ``l2_rsp_ready`` are low, and stay low while it is
        asserted. Outstanding fetches are dropped without responses, L2 reads in
        flight are abandoned, parked faults are lost, and the registers and
-       context slots return to their reset values. The AHB slave answers ERROR
+       context slots return to their reset values within four ``gpu_clk``
+       cycles. The AHB slave answers ERROR
        to every transfer from the moment the fabric side sees the reset until
        the ``gpu_clk`` side is out of reset, including a transfer already in
        its data phase. A request on ``l2_req_valid`` can be withdrawn
        unaccepted in the first four cycles of the reset.
    * - ``gpu_rst_n`` released
-     - From the fifth ``gpu_clk`` edge after the release the initialization
-       runs: every tag valid bit and every walk-cache entry is written invalid,
-       and for 256 cycles ``l2_rsp_ready`` is high and every beat that arrives
-       is discarded. ``STATUS.INIT_BUSY`` is high meanwhile.
-       ``fetch_req_ready`` rises in the cycle after both have ended, and
-       ``l2_req_valid`` may rise from then on. The first request transferred
-       in the cycle that ``fetch_req_ready`` rises is served normally.
+     - Counting the first ``gpu_clk`` edge with ``gpu_rst_n`` high as edge 1,
+       the initialization runs from edge 5: every tag valid bit and every
+       walk-cache entry is written invalid, ``l2_rsp_ready`` is high from edge
+       5, and every beat taken at edges 6 to 261 is discarded.
+       ``STATUS.INIT_BUSY`` is high meanwhile. ``fetch_req_ready`` is high from
+       edge 262, so the first request can be transferred at edge 263, and it is
+       served normally. ``l2_req_valid`` may rise from then on.
    * - ``fab_rst_n`` asserted
      - Within four ``fab_clk`` cycles ``ahb_hreadyout`` is high and ``ahb_irq`` low. A register access that
        was crossing is abandoned: it has taken effect or not, and the

@@ -37,7 +37,9 @@ Targets
    * - Hit latency
      - at most 9 cycles port to port (8 planned); allocation in one cycle
    * - Sustained rate, eight cores hitting across the banks
-     - at least 3.2 fetch blocks per cycle
+     - at least 3.2 fetch blocks per cycle, with every core keeping eight
+       fetches to cached lines outstanding, in sequential streams or to random
+       banks
    * - Partition utilization
      - 52%; channels between partitions at most 12 um
    * - SLVT cells
