@@ -565,7 +565,8 @@ module icache_bank_tb #(
       u_bank.u_tag2.u_macro.memory[s] = {10'h155, 1'b1, 8'h23, 27'(s)};
       u_bank.u_tag3.u_macro.memory[s] = {10'h2AA, 1'b1, 8'h24, 27'(s)};
     end
-    cycles(3);
+    // The bank's own checks start after four cycles of reset, so the reset is held for six.
+    cycles(6);
     reset_request = 1'b0;
     cycles(3);
     if (!slot_init)
