@@ -28,16 +28,21 @@ bench-all: build/sim/icache_tb
 	    echo "$$test: pass"; else echo "$$test: FAIL"; failed=1; fi; \
 	done; exit $$failed
 
+# a bench named with a parameter, bench@NAME=VALUE, is built again with that value under a name of its own
+UNIT_RUNS := $(UNIT_BENCHES) icache_bank_tb@MSHR_ENTRIES=20
+
 unit:
 	@mkdir -p build/unit
-	@for unit in $(UNIT_BENCHES); do \
-	  verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir build/unit/$$unit \
-	    --top-module $$unit -o $$unit $(MODEL_FILES) $(RTL_FILES) tb/unit/$$unit.sv >build/unit/$$unit.build.log 2>&1 \
-	    || { echo "$$unit: build failed"; exit 1; }; \
-	  build/unit/$$unit/$$unit >build/unit/$$unit.log 2>&1; \
-	  if grep -q "BENCH FAIL" build/unit/$$unit.log || ! grep -q "BENCH PASS" build/unit/$$unit.log; then \
-	    echo "$$unit: FAIL"; exit 1; fi; \
-	  echo "$$unit: pass"; \
+	@for run in $(UNIT_RUNS); do \
+	  unit=$${run%%@*}; name=$$unit; parameter=; \
+	  if [ "$$run" != "$$unit" ]; then parameter=-G$${run#*@}; name=$${unit}_$${run##*=}; fi; \
+	  verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir build/unit/$$name $$parameter \
+	    --top-module $$unit -o $$unit $(MODEL_FILES) $(RTL_FILES) tb/unit/$$unit.sv >build/unit/$$name.build.log 2>&1 \
+	    || { echo "$$name: build failed"; exit 1; }; \
+	  build/unit/$$name/$$unit >build/unit/$$name.log 2>&1 || true; \
+	  if grep -q "BENCH FAIL" build/unit/$$name.log || ! grep -q "BENCH PASS" build/unit/$$name.log; then \
+	    echo "$$name: FAIL"; exit 1; fi; \
+	  echo "$$name: pass"; \
 	done
 
 # every bench run with the bound checks of tb/icache_checks.sv, which reach inside the design and which the

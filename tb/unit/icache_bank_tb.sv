@@ -837,6 +837,28 @@ module icache_bank_tb #(
       fail("aborted line was looked up again");
   endtask
 
+  // The translation parks a miss 8 cycles after its transfer. A second fetch of the line, issued 0 to 10 cycles
+  // after the transfer, meets the park in its lookup in one of the trials.
+  task automatic test_merge_at_park();
+    line_t line;
+    int transfer;
+    for (int offset = 0; offset <= 10; offset++) begin
+      line = make_line(8'h1A, 27'h7A0_0000 + offset, offset);
+      set_policy(line, ACT_HOLD);
+      fetch(1, 4, line, 0);
+      wait_transfers(line, 1);
+      transfer = cycle_of_last_transfer(line);
+      park_line(line, transfer + 8, 20 + offset);
+      cycles(offset);
+      fetch(6, 4, line, 2);
+      cycles(30);
+      schedule_command(cycle + 1, KIND_REPLAY, 0, 20 + offset, 1'b0);
+      wait_idle($sformatf("second fetch %0d cycles after a miss parked at 8", offset));
+    end
+    $display("merge at park: second fetch 0 to 10 cycles after the miss transfer, parked at 8, MSHR_ENTRIES %0d",
+             MSHR_ENTRIES);
+  endtask
+
   task automatic test_fault_wait();
     line_t line;
     int start;
@@ -969,6 +991,7 @@ module icache_bank_tb #(
     test_entries();
     test_retry();
     test_parked();
+    test_merge_at_park();
     test_fault_wait();
     test_l2_error();
     test_stale_fill();
