@@ -880,6 +880,101 @@ package icache_bench_pkg;
       for (int bank = 0; bank < BANKS; bank += 3)
         port_entries_with_victims(root, bank);
       replay_after_wrap(root);
+      set_beside_stalled(root);
+    endtask
+
+    task automatic timed_fetch(int port, bit [7:0] asid, bit [39:0] va, int limit, output longint latency);
+      int waited = 0;
+      keep_finished = 1'b1;
+      finished_fetches.delete();
+      send(port, asid, va, 61);
+      while (finished_with_tag(61) == 0 && waited < limit) begin
+        @(negedge vif.gpu_clk);
+        waited++;
+      end
+      latency = -1;
+      foreach (finished_fetches[i])
+        if (finished_fetches[i].tag == 61)
+          latency = finished_fetches[i].response_edge - finished_fetches[i].transfer_edge;
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+    endtask
+
+    function automatic string cycles_text(longint latency, int limit);
+      if (latency < 0)
+        return $sformatf("not answered within %0d cycles", limit);
+      return $sformatf("answered in %0d cycles", latency);
+    endfunction
+
+    // Core 0 holds every way of set 5 of bank 0 with misses that wait on walks, then with misses that wait for
+    // replay queue space. Core 1 then misses a fifth line of the set, whose page of another ASID is in the TLB.
+    task automatic set_beside_stalled(bit [26:0] root);
+      bit [26:0] other_root;
+      bit [39:0] other_regions [2];
+      bit [39:0] regions [4];
+      bit [39:0] abort_region;
+      longint    alone;
+      longint    beside_walks;
+      longint    beside_faults;
+      // A TLB hit and a 4-cycle line read take a few tens of cycles, so a miss that waits for nothing of
+      // another core is answered well within 100.
+      int        bound = 100;
+
+      setup_asid(4, 8'h4B, other_root);
+      foreach (other_regions[i]) begin
+        other_regions[i] = fresh_region();
+        map_region(other_root, other_regions[i]);
+      end
+      set_traffic(8, 0);
+      set_l2(100, 0, 4, 4, 4, 4);
+
+      // pages of ASID 4B in the TLB, and the same miss into an idle set
+      send(1, 8'h4B, line_va(other_regions[0], 6, 2));
+      send(1, 8'h4B, line_va(other_regions[1], 6, 2));
+      wait_idle();
+      timed_fetch(1, 8'h4B, line_va(other_regions[1], 7, 0), 200, alone);
+
+      // four walks, every table read answered after 300 cycles
+      foreach (regions[i]) begin
+        regions[i] = fresh_region();
+        map_region(root, regions[i]);
+      end
+      set_l2(100, 0, 4, 4, 300, 300);
+      foreach (regions[i])
+        send(0, 8'hA6, line_va(regions[i], 5, 0));
+      wait_edges(200);
+      timed_fetch(1, 8'h4B, line_va(other_regions[0], 5, 0), 3000, beside_walks);
+      wait_idle();
+
+      // 32 parked faults of other cores in other banks fill the queue, then four faults wait for space
+      set_l2(100, 0, 4, 4, 4, 4);
+      abort_region = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+      foreach (regions[i])
+        regions[i] = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b0);
+      broken_view = model.copy();
+      for (int index = 0; index < QUEUE_ENTRIES; index++)
+        send(2 + index % 6, 8'hA6, line_va(abort_region, index % 16, 1 + index / 16));
+      wait_queue_count(QUEUE_ENTRIES);
+      send(1, 8'h4B, line_va(other_regions[1], 6, 3));
+      wait_outstanding(QUEUE_ENTRIES, 200);
+      foreach (regions[i])
+        send(0, 8'hA6, line_va(regions[i], 5, 0));
+      wait_edges(400);
+      timed_fetch(1, 8'h4B, line_va(other_regions[1], 5, 0), 600, beside_faults);
+      service_enabled = 1'b1;
+      wait_idle();
+      stop_service();
+      write_irq_status(2'b11);
+
+      $display("misses: fifth line of a set %s beside four walking misses of another core and %s beside four waiting for queue space (at most %0d), %0d cycles alone",
+               cycles_text(beside_walks, 3000), cycles_text(beside_faults, 600), bound, alone);
+      protocol_checks++;
+      if (beside_walks < 0 || beside_walks > bound)
+        fail($sformatf("miss of core 1 %s beside misses of core 0 waiting on walks in its set",
+                       cycles_text(beside_walks, 3000)));
+      if (beside_faults < 0 || beside_faults > bound)
+        fail($sformatf("miss of core 1 %s beside misses of core 0 waiting for replay queue space in its set",
+                       cycles_text(beside_faults, 600)));
     endtask
 
     // Targets 54 and 55 of bank 0 become ready after every other target has been replayed or parked, so the
