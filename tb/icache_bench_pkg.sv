@@ -1466,6 +1466,146 @@ package icache_bench_pkg;
 
       // replay grant against the other banks
       replay_beside_hits(root, region_ok, ok_lines);
+
+      irq_driven_service(root, 40);
+    endtask
+
+    // A STATUS read that shows a queue entry while ahb_irq is low. The interrupt follows IRQ_STATUS within six
+    // fab_clk cycles, and two more are left for its synchronizer, so it must be high by then. The figure is the
+    // number of fab_clk cycles from the start of the read for which ahb_irq stayed low, up to 400.
+    task automatic probe_queue(output bit missed, output bit [31:0] status, output int low_cycles);
+      bit rose;
+      bit reading;
+      missed = 1'b0;
+      low_cycles = 0;
+      rose = 1'b0;
+      reading = 1'b1;
+      fork
+        begin
+          ahb.read(REG_STATUS, status);
+          reading = 1'b0;
+        end
+        while (reading) begin
+          rose |= (vif.ahb_irq === 1'b1);
+          @(negedge vif.fab_clk);
+          low_cycles++;
+        end
+      join
+      if (rose || status[13:8] == 0)
+        return;
+      for (int cycle = 0; cycle < 8; cycle++) begin
+        @(negedge vif.fab_clk);
+        low_cycles++;
+        if (vif.ahb_irq === 1'b1)
+          return;
+      end
+      missed = 1'b1;
+      while (vif.ahb_irq !== 1'b1 && low_cycles < 400) begin
+        @(negedge vif.fab_clk);
+        low_cycles++;
+      end
+    endtask
+
+    // Faults of every core at random moments, served by interrupt in the driver sequence of the integration
+    // notes. Each fault has a page of its own, because a page is mended once.
+    task automatic irq_driven_service(bit [26:0] root, int fault_count);
+      bit [39:0] base;
+      bit [39:0] pages [$];
+      bit        loading;
+      bit        missed;
+      bit        stalled;
+      bit [31:0] status;
+      bit [31:0] valid_bits;
+      bit [31:0] address;
+      bit [31:0] info;
+      bit [7:0]  asid;
+      bit [39:0] va;
+      int        rounds;
+      int        served;
+      int        probes;
+      int        waited;
+      int        low_cycles;
+      longint    start;
+
+      base = fresh_region();
+      for (int page = 0; page < fault_count; page++) begin
+        pages.push_back({base[39:21], 9'(page), 12'h000});
+        model.memory.map_page(root, pages[page], model.memory.new_page());
+        model.memory.set_entry_bit(root, pages[page], 3, 0, 1'b0);
+        add_repair(REPAIR_VALID, 8'h9D, root, pages[page], 3);
+      end
+      refresh_resolved();
+      broken_view = model.copy();
+      set_traffic(8, 0);
+      set_l2(80, 10, 5, 30, 5, 30);
+      write_irq_status(2'b11);
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+
+      loading = 1'b1;
+      missed = 1'b0;
+      stalled = 1'b0;
+      rounds = 0;
+      served = 0;
+      probes = 0;
+      start = gpu_edge;
+      fork
+        begin
+          foreach (pages[page]) begin
+            send($urandom_range(0, PORTS - 1), 8'h9D, pages[page] + {28'd0, 8'($urandom()), 4'd0});
+            wait_edges($urandom_range(1, 79));
+          end
+          loading = 1'b0;
+        end
+        while (!missed && !stalled && (loading || pending_count() != 0)) begin
+          // wait for the interrupt, looking at the queue now and then
+          waited = 0;
+          while (vif.ahb_irq !== 1'b1 && !missed && !stalled && (loading || pending_count() != 0)) begin
+            @(negedge vif.fab_clk);
+            waited++;
+            if (waited % 64 == 8) begin
+              probe_queue(missed, status, low_cycles);
+              probes++;
+            end
+            stalled = (waited > 4000);
+          end
+          if (vif.ahb_irq !== 1'b1)
+            continue;
+
+          // serve every valid entry, then clear bit 0
+          rounds++;
+          ahb.read(REG_QUEUE_VALID, valid_bits);
+          for (int index = 0; index < QUEUE_ENTRIES; index++) begin
+            if (!valid_bits[index])
+              continue;
+            ahb.read(REG_QUEUE_ADDR + 12'(8 * index), address);
+            ahb.read(REG_QUEUE_INFO + 12'(8 * index), info);
+            check_entry(index, address, info, asid, va);
+            apply_repairs({asid, va[39:12]});
+            ahb.write(REG_REPLAY_CMD, 32'(index));
+            replays_sent++;
+            served++;
+          end
+          write_irq_status(3'b001);
+          repeat (8) @(negedge vif.fab_clk);
+        end
+      join
+
+      $display("faults: %0d faults, %0d entries served by interrupt in %0d rounds, %0d looks at the queue with ahb_irq low",
+               fault_count, served, rounds, probes);
+      protocol_checks++;
+      if (missed)
+        fail($sformatf("faults: %0d queue entries valid (STATUS %08h) with ahb_irq low for %s fab_clk cycles after interrupt round %0d (at most 8)",
+                       status[13:8], status, (low_cycles >= 400) ? "at least 400" : $sformatf("%0d", low_cycles), rounds));
+      if (stalled)
+        fail($sformatf("faults: %0d fetches waiting with no fault interrupt for 4000 fab_clk cycles", pending_count()));
+
+      // after a miss the queue is left to polling, so that the run ends
+      if (missed || stalled) begin
+        service_enabled = 1'b1;
+        wait_idle();
+        stop_service();
+      end
+      write_irq_status(2'b11);
     endtask
 
     // Parked faults from ports 0, 1, 4 and 5 hold targets 0 to 18 of bank 0, so each miss below, from port 2, 3,
