@@ -1237,6 +1237,8 @@ package icache_bench_pkg;
       send(3, 8'hC3, line_va(region, 13, 2));
       wait_idle();
       check_walk_reads(root, region, "page missed after its ASID was invalidated");
+
+      walker_fairness(root, 16000);
     endtask
 
     // round robin keeps the sixteen pages written last. each round fetches from the oldest of them, which must
@@ -1278,6 +1280,94 @@ package icache_bench_pkg;
       if (table_read_count() == reads)
         fail($sformatf("page %010h still translated after sixteen newer pages", pages[15]));
       $display("walks: TLB replacement in round-robin order over 32 pages");
+    endtask
+
+    // Eight cores fetch alike from 64 pages, four times what the TLB holds, so most misses walk and wait for
+    // one of the two walkers.
+    task automatic walker_fairness(bit [26:0] root, int window_cycles);
+      bit [39:0] base;
+      bit [39:0] pages [$];
+      int        answers [PORTS];
+      longint    window_start;
+      longint    window_end;
+      longint    wait_sum;
+      longint    wait_count;
+      longint    longest;
+      int        longest_port;
+      int        fewest;
+      real       mean_answers;
+      real       mean_wait;
+      string     text;
+
+      base = fresh_region();
+      for (int page = 0; page < 64; page++) begin
+        pages.push_back({base[39:21], 9'(page), 12'h000});
+        model.memory.map_page(root, pages[page], model.memory.new_page());
+      end
+      set_traffic(8, 0);
+      set_l2(100, 0, 100, 200, 100, 200);
+      keep_finished = 1'b1;
+      finished_fetches.delete();
+
+      // random set, line and block of bank 0
+      for (int cycle = 0; cycle < 300 + window_cycles; cycle++) begin
+        if (cycle == 300)
+          window_start = gpu_edge;
+        for (int port = 0; port < PORTS; port++)
+          if (commands[port].size() == 0)
+            send(port, 8'hC3, pages[$urandom_range(0, 63)] + {28'd0, 4'($urandom()), 2'd0, 2'($urandom()), 4'd0}, 55);
+        @(negedge vif.gpu_clk);
+      end
+      window_end = gpu_edge;
+      wait_idle();
+
+      foreach (answers[port])
+        answers[port] = 0;
+      wait_sum = 0;
+      wait_count = 0;
+      longest = 0;
+      longest_port = 0;
+      foreach (finished_fetches[i]) begin
+        fetch_record record = finished_fetches[i];
+        if (record.tag != 55)
+          continue;
+        if (record.response_edge >= window_start && record.response_edge < window_end)
+          answers[record.port]++;
+        if (record.transfer_edge >= window_start && record.transfer_edge < window_end) begin
+          wait_sum += record.response_edge - record.transfer_edge;
+          wait_count++;
+          if (record.response_edge - record.transfer_edge > longest) begin
+            longest = record.response_edge - record.transfer_edge;
+            longest_port = record.port;
+          end
+        end
+      end
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+
+      mean_answers = 0.0;
+      fewest = answers[0];
+      text = "";
+      foreach (answers[port]) begin
+        mean_answers += real'(answers[port]) / PORTS;
+        if (answers[port] < fewest)
+          fewest = answers[port];
+        text = {text, $sformatf(" %0d", answers[port])};
+      end
+      mean_wait = real'(wait_sum) / real'(wait_count);
+      $display("walks: fairness over %0d cycles, answers per core%s, min/mean %.2f (at least 0.80)",
+               window_cycles, text, real'(fewest) / mean_answers);
+      $display("walks: mean wait %.0f cycles, longest %0d at core %0d, longest/mean %.2f (at most 4)",
+               mean_wait, longest, longest_port, real'(longest) / mean_wait);
+      protocol_checks++;
+      // Cores that ask alike are served alike. Over some 40 answers a core, a fair share varies by about a
+      // tenth, so a core below 80% of the mean is served less.
+      if (real'(fewest) < 0.8 * mean_answers)
+        fail($sformatf("a core got %0d answers against a mean of %.1f", fewest, mean_answers));
+      // A miss that gets a walker in its turn waits about as long as the others, so a wait of four times the
+      // mean means that later misses took the walkers ahead of it.
+      if (real'(longest) > 4.0 * mean_wait)
+        fail($sformatf("a miss waited %0d cycles against a mean wait of %.0f", longest, mean_wait));
     endtask
 
     task automatic check_walk_reads(bit [26:0] root, bit [39:0] va, string what);
