@@ -1319,6 +1319,10 @@ package icache_bench_pkg;
         @(negedge vif.gpu_clk);
       end
       window_end = gpu_edge;
+
+      // The fetches left are drained with a fast L2, to keep the run short. Each of them is still counted with
+      // a wait that reaches past the end of the window.
+      set_l2(100, 0, 5, 10, 5, 10);
       wait_idle();
 
       foreach (answers[port])
