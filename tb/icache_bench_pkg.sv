@@ -2725,7 +2725,7 @@ package icache_bench_pkg;
 
     // A second miss of a line reaches its line entry in the cycle in which the entry's walk faults and frees
     // it. The offset of the second miss is swept over the parking cycle.
-    task automatic review_merge_at_park(bit [26:0] root, int first_offset, int last_offset);
+    task automatic review_merge_at_park(bit [7:0] asid, bit [26:0] root, int first_offset, int last_offset);
       bit [39:0] base;
       bit [39:0] pages [$];
       bit [39:0] line;
@@ -2738,22 +2738,22 @@ package icache_bench_pkg;
         model.memory.map_page(root, pages[page], model.memory.new_page());
         if (page > 0) begin
           model.memory.set_entry_bit(root, pages[page], 3, 0, 1'b0);
-          add_repair(REPAIR_VALID, 8'hA6, root, pages[page], 3);
+          add_repair(REPAIR_VALID, asid, root, pages[page], 3);
         end
       end
       refresh_resolved();
       broken_view = model.copy();
 
       // the first page leaves the upper levels in the walk cache
-      send(0, 8'hA6, pages[0]);
+      send(0, asid, pages[0]);
       wait_idle();
       $display("review: second miss of a faulting line of bank 0, %0d to %0d cycles after the first", first_offset, last_offset);
       service_enabled = 1'b1;
       for (int offset = first_offset; offset <= last_offset; offset++) begin
         line = pages[offset - first_offset + 1] + {28'd0, 4'(offset), 2'd0, 6'd0};
-        send(2, 8'hA6, line);
+        send(2, asid, line);
         wait_edges(offset);
-        send(5, 8'hA6, line + 40'h10);
+        send(5, asid, line + 40'h10);
         wait_edges(100);
       end
       wait_idle();
@@ -2776,8 +2776,11 @@ package icache_bench_pkg;
       review_five_lines(root);
       review_queue_space(root);
       review_replay_entries_held(root);
-      review_merge_at_park(root, 10, 30);
       review_reset(root);
+
+      // the reset leaves slot 7 on another root
+      setup_asid(8, 8'h6C, root);
+      review_merge_at_park(8'h6C, root, 10, 30);
     endtask
 
     // invalidation-done interrupt
