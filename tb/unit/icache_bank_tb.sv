@@ -991,11 +991,11 @@ module icache_bank_tb #(
     test_entries();
     test_retry();
     test_parked();
-    test_merge_at_park();
     test_fault_wait();
     test_l2_error();
     test_stale_fill();
     test_sweep();
+    test_merge_at_park();
 
     if (busy_cycles_during_init == 0)
       fail("no reserved slots seen during the reset sweep");
