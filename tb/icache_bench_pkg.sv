@@ -900,6 +900,23 @@ package icache_bench_pkg;
       finished_fetches.delete();
     endtask
 
+    // Every valid entry is aborted without being read, which is quicker than the full service.
+    task automatic abort_queue(int limit = 6000);
+      bit [31:0] valid_bits;
+      longint    start;
+      start = gpu_edge;
+      while (pending_count() != 0 && gpu_edge - start < limit) begin
+        ahb.read(REG_QUEUE_VALID, valid_bits);
+        for (int index = 0; index < QUEUE_ENTRIES; index++)
+          if (valid_bits[index]) begin
+            ahb.write(REG_REPLAY_CMD, 32'h100 | 32'(index));
+            aborts_sent++;
+          end
+      end
+      if (pending_count() != 0)
+        fail($sformatf("%0d fetches still waiting after every queue entry was aborted for %0d cycles", pending_count(), limit));
+    endtask
+
     function automatic string cycles_text(longint latency, int limit);
       if (latency < 0)
         return $sformatf("not answered within %0d cycles", limit);
@@ -950,7 +967,7 @@ package icache_bench_pkg;
       set_l2(100, 0, 4, 4, 4, 4);
       abort_region = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
       foreach (regions[i])
-        regions[i] = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b0);
+        regions[i] = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
       broken_view = model.copy();
       for (int index = 0; index < QUEUE_ENTRIES; index++)
         send(2 + index % 6, 8'hA6, line_va(abort_region, index % 16, 1 + index / 16));
@@ -961,9 +978,7 @@ package icache_bench_pkg;
         send(0, 8'hA6, line_va(regions[i], 5, 0));
       wait_edges(400);
       timed_fetch(1, 8'h4B, line_va(other_regions[1], 5, 0), 600, beside_faults);
-      service_enabled = 1'b1;
-      wait_idle();
-      stop_service();
+      abort_queue();
       write_irq_status(2'b11);
 
       $display("misses: fifth line of a set %s beside four walking misses of another core and %s beside four waiting for queue space (at most %0d), %0d cycles alone",
