@@ -1615,8 +1615,8 @@ package icache_bench_pkg;
       end
     endtask
 
-    // Faults of every core at random moments, served by interrupt in the driver sequence of the integration
-    // notes. Each fault has a page of its own, because a page is mended once.
+    // Faults of every core at random moments, served by interrupt in the order that the integration notes give
+    // under Driver sequence. Each fault has a page of its own, because a page is mended once.
     task automatic irq_driven_service(bit [26:0] root, int fault_count);
       bit [39:0] base;
       bit [39:0] pages [$];
