@@ -880,6 +880,116 @@ package icache_bench_pkg;
       for (int bank = 0; bank < BANKS; bank += 3)
         port_entries_with_victims(root, bank);
       replay_after_wrap(root);
+      set_beside_stalled(root);
+    endtask
+
+    task automatic timed_fetch(int port, bit [7:0] asid, bit [39:0] va, int limit, output longint latency);
+      int waited = 0;
+      keep_finished = 1'b1;
+      finished_fetches.delete();
+      send(port, asid, va, 61);
+      while (finished_with_tag(61) == 0 && waited < limit) begin
+        @(negedge vif.gpu_clk);
+        waited++;
+      end
+      latency = -1;
+      foreach (finished_fetches[i])
+        if (finished_fetches[i].tag == 61)
+          latency = finished_fetches[i].response_edge - finished_fetches[i].transfer_edge;
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+    endtask
+
+    // Every valid entry is aborted without being read, which is quicker than the full service.
+    task automatic abort_queue(int limit = 6000);
+      bit [31:0] valid_bits;
+      longint    start;
+      start = gpu_edge;
+      while (pending_count() != 0 && gpu_edge - start < limit) begin
+        ahb.read(REG_QUEUE_VALID, valid_bits);
+        for (int index = 0; index < QUEUE_ENTRIES; index++)
+          if (valid_bits[index]) begin
+            ahb.write(REG_REPLAY_CMD, 32'h100 | 32'(index));
+            aborts_sent++;
+          end
+      end
+      if (pending_count() != 0)
+        fail($sformatf("%0d fetches still waiting after every queue entry was aborted for %0d cycles", pending_count(), limit));
+    endtask
+
+    function automatic string cycles_text(longint latency, int limit);
+      if (latency < 0)
+        return $sformatf("not answered within %0d cycles", limit);
+      return $sformatf("answered in %0d cycles", latency);
+    endfunction
+
+    // Core 0 holds every way of set 5 of bank 0 with misses that wait on walks, then with misses that wait for
+    // replay queue space. Core 1 then misses a fifth line of the set, whose page of another ASID is in the TLB.
+    task automatic set_beside_stalled(bit [26:0] root);
+      bit [26:0] other_root;
+      bit [39:0] other_regions [2];
+      bit [39:0] regions [4];
+      bit [39:0] abort_region;
+      longint    alone;
+      longint    beside_walks;
+      longint    beside_faults;
+      // A TLB hit and a 4-cycle line read take a few tens of cycles, so a miss that waits for nothing of
+      // another core is answered well within 100.
+      int        bound = 100;
+
+      setup_asid(4, 8'h4B, other_root);
+      foreach (other_regions[i]) begin
+        other_regions[i] = fresh_region();
+        map_region(other_root, other_regions[i]);
+      end
+      set_traffic(8, 0);
+      set_l2(100, 0, 4, 4, 4, 4);
+
+      // pages of ASID 4B in the TLB, and the same miss into an idle set
+      send(1, 8'h4B, line_va(other_regions[0], 6, 2));
+      send(1, 8'h4B, line_va(other_regions[1], 6, 2));
+      wait_idle();
+      timed_fetch(1, 8'h4B, line_va(other_regions[1], 7, 0), 200, alone);
+
+      // four walks, every table read answered after 300 cycles
+      foreach (regions[i]) begin
+        regions[i] = fresh_region();
+        map_region(root, regions[i]);
+      end
+      set_l2(100, 0, 4, 4, 300, 300);
+      foreach (regions[i])
+        send(0, 8'hA6, line_va(regions[i], 5, 0));
+      wait_edges(200);
+      timed_fetch(1, 8'h4B, line_va(other_regions[0], 5, 0), 3000, beside_walks);
+      wait_idle();
+
+      // 32 parked faults of other cores in other banks fill the queue, then four faults wait for space
+      set_l2(100, 0, 4, 4, 4, 4);
+      abort_region = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+      foreach (regions[i])
+        regions[i] = broken_region(8'hA6, root, CAUSE_NOT_VALID, 3, 1'b1);
+      broken_view = model.copy();
+      for (int index = 0; index < QUEUE_ENTRIES; index++)
+        send(2 + index % 6, 8'hA6, line_va(abort_region, index % 16, 1 + index / 16));
+      wait_queue_count(QUEUE_ENTRIES);
+      send(1, 8'h4B, line_va(other_regions[1], 6, 3));
+      wait_outstanding(QUEUE_ENTRIES, 200);
+      foreach (regions[i])
+        send(0, 8'hA6, line_va(regions[i], 5, 0));
+      wait_edges(400);
+      timed_fetch(1, 8'h4B, line_va(other_regions[1], 5, 0), 600, beside_faults);
+      abort_queue();
+      write_irq_status(2'b11);
+
+      $display("misses: fifth line of a set %s beside four walking misses of another core and %s beside four waiting for queue space (at most %0d), %0d cycles alone",
+               cycles_text(beside_walks, 3000), cycles_text(beside_faults, 600), bound, alone);
+      protocol_checks++;
+      if (beside_walks < 0 || beside_walks > bound)
+        fail($sformatf("miss of core 1 %s beside misses of core 0 waiting on walks in its set",
+                       cycles_text(beside_walks, 3000)));
+      if (beside_faults < 0 || beside_faults > bound)
+        fail($sformatf("miss of core 1 %s beside misses of core 0 waiting for replay queue space in its set",
+                       cycles_text(beside_faults, 600)));
     endtask
 
     // Targets 54 and 55 of bank 0 become ready after every other target has been replayed or parked, so the
@@ -1142,6 +1252,8 @@ package icache_bench_pkg;
       send(3, 8'hC3, line_va(region, 13, 2));
       wait_idle();
       check_walk_reads(root, region, "page missed after its ASID was invalidated");
+
+      walker_fairness(root, 16000);
     endtask
 
     // round robin keeps the sixteen pages written last. each round fetches from the oldest of them, which must
@@ -1183,6 +1295,98 @@ package icache_bench_pkg;
       if (table_read_count() == reads)
         fail($sformatf("page %010h still translated after sixteen newer pages", pages[15]));
       $display("walks: TLB replacement in round-robin order over 32 pages");
+    endtask
+
+    // Eight cores fetch alike from 64 pages, four times what the TLB holds, so most misses walk and wait for
+    // one of the two walkers.
+    task automatic walker_fairness(bit [26:0] root, int window_cycles);
+      bit [39:0] base;
+      bit [39:0] pages [$];
+      int        answers [PORTS];
+      longint    window_start;
+      longint    window_end;
+      longint    wait_sum;
+      longint    wait_count;
+      longint    longest;
+      int        longest_port;
+      int        fewest;
+      real       mean_answers;
+      real       mean_wait;
+      string     text;
+
+      base = fresh_region();
+      for (int page = 0; page < 64; page++) begin
+        pages.push_back({base[39:21], 9'(page), 12'h000});
+        model.memory.map_page(root, pages[page], model.memory.new_page());
+      end
+      set_traffic(8, 0);
+      set_l2(100, 0, 100, 200, 100, 200);
+      keep_finished = 1'b1;
+      finished_fetches.delete();
+
+      // random set, line and block of bank 0
+      for (int cycle = 0; cycle < 300 + window_cycles; cycle++) begin
+        if (cycle == 300)
+          window_start = gpu_edge;
+        for (int port = 0; port < PORTS; port++)
+          if (commands[port].size() == 0)
+            send(port, 8'hC3, pages[$urandom_range(0, 63)] + {28'd0, 4'($urandom()), 2'd0, 2'($urandom()), 4'd0}, 55);
+        @(negedge vif.gpu_clk);
+      end
+      window_end = gpu_edge;
+
+      // The fetches left are drained with a fast L2, to keep the run short. Each of them is still counted with
+      // a wait that reaches past the end of the window.
+      set_l2(100, 0, 5, 10, 5, 10);
+      wait_idle();
+
+      foreach (answers[port])
+        answers[port] = 0;
+      wait_sum = 0;
+      wait_count = 0;
+      longest = 0;
+      longest_port = 0;
+      foreach (finished_fetches[i]) begin
+        fetch_record record = finished_fetches[i];
+        if (record.tag != 55)
+          continue;
+        if (record.response_edge >= window_start && record.response_edge < window_end)
+          answers[record.port]++;
+        if (record.transfer_edge >= window_start && record.transfer_edge < window_end) begin
+          wait_sum += record.response_edge - record.transfer_edge;
+          wait_count++;
+          if (record.response_edge - record.transfer_edge > longest) begin
+            longest = record.response_edge - record.transfer_edge;
+            longest_port = record.port;
+          end
+        end
+      end
+      keep_finished = 1'b0;
+      finished_fetches.delete();
+
+      mean_answers = 0.0;
+      fewest = answers[0];
+      text = "";
+      foreach (answers[port]) begin
+        mean_answers += real'(answers[port]) / PORTS;
+        if (answers[port] < fewest)
+          fewest = answers[port];
+        text = {text, $sformatf(" %0d", answers[port])};
+      end
+      mean_wait = real'(wait_sum) / real'(wait_count);
+      $display("walks: fairness over %0d cycles, answers per core%s, min/mean %.2f (at least 0.80)",
+               window_cycles, text, real'(fewest) / mean_answers);
+      $display("walks: mean wait %.0f cycles, longest %0d at core %0d, longest/mean %.2f (at most 4)",
+               mean_wait, longest, longest_port, real'(longest) / mean_wait);
+      protocol_checks++;
+      // Cores that ask alike are served alike. Over some 40 answers a core, a fair share varies by about a
+      // tenth, so a core below 80% of the mean is served less.
+      if (real'(fewest) < 0.8 * mean_answers)
+        fail($sformatf("a core got %0d answers against a mean of %.1f", fewest, mean_answers));
+      // A miss that gets a walker in its turn waits about as long as the others, so a wait of four times the
+      // mean means that later misses took the walkers ahead of it.
+      if (real'(longest) > 4.0 * mean_wait)
+        fail($sformatf("a miss waited %0d cycles against a mean wait of %.0f", longest, mean_wait));
     endtask
 
     task automatic check_walk_reads(bit [26:0] root, bit [39:0] va, string what);
@@ -1376,6 +1580,146 @@ package icache_bench_pkg;
 
       // replay grant against the other banks
       replay_beside_hits(root, region_ok, ok_lines);
+
+      irq_driven_service(root, 40);
+    endtask
+
+    // A STATUS read that shows a queue entry while ahb_irq is low. The interrupt follows IRQ_STATUS within six
+    // fab_clk cycles, and two more are left for its synchronizer, so it must be high by then. The figure is the
+    // number of fab_clk cycles from the start of the read for which ahb_irq stayed low, up to 400.
+    task automatic probe_queue(output bit missed, output bit [31:0] status, output int low_cycles);
+      bit rose;
+      bit reading;
+      missed = 1'b0;
+      low_cycles = 0;
+      rose = 1'b0;
+      reading = 1'b1;
+      fork
+        begin
+          ahb.read(REG_STATUS, status);
+          reading = 1'b0;
+        end
+        while (reading) begin
+          rose |= (vif.ahb_irq === 1'b1);
+          @(negedge vif.fab_clk);
+          low_cycles++;
+        end
+      join
+      if (rose || status[13:8] == 0)
+        return;
+      for (int cycle = 0; cycle < 8; cycle++) begin
+        @(negedge vif.fab_clk);
+        low_cycles++;
+        if (vif.ahb_irq === 1'b1)
+          return;
+      end
+      missed = 1'b1;
+      while (vif.ahb_irq !== 1'b1 && low_cycles < 400) begin
+        @(negedge vif.fab_clk);
+        low_cycles++;
+      end
+    endtask
+
+    // Faults of every core at random moments, served by interrupt in the order that the integration notes give
+    // under Driver sequence. Each fault has a page of its own, because a page is mended once.
+    task automatic irq_driven_service(bit [26:0] root, int fault_count);
+      bit [39:0] base;
+      bit [39:0] pages [$];
+      bit        loading;
+      bit        missed;
+      bit        stalled;
+      bit [31:0] status;
+      bit [31:0] valid_bits;
+      bit [31:0] address;
+      bit [31:0] info;
+      bit [7:0]  asid;
+      bit [39:0] va;
+      int        rounds;
+      int        served;
+      int        probes;
+      int        waited;
+      int        low_cycles;
+      longint    start;
+
+      base = fresh_region();
+      for (int page = 0; page < fault_count; page++) begin
+        pages.push_back({base[39:21], 9'(page), 12'h000});
+        model.memory.map_page(root, pages[page], model.memory.new_page());
+        model.memory.set_entry_bit(root, pages[page], 3, 0, 1'b0);
+        add_repair(REPAIR_VALID, 8'h9D, root, pages[page], 3);
+      end
+      refresh_resolved();
+      broken_view = model.copy();
+      set_traffic(8, 0);
+      set_l2(80, 10, 5, 30, 5, 30);
+      write_irq_status(2'b11);
+      ahb.write(REG_IRQ_ENABLE, 32'h1);
+
+      loading = 1'b1;
+      missed = 1'b0;
+      stalled = 1'b0;
+      rounds = 0;
+      served = 0;
+      probes = 0;
+      start = gpu_edge;
+      fork
+        begin
+          foreach (pages[page]) begin
+            send($urandom_range(0, PORTS - 1), 8'h9D, pages[page] + {28'd0, 8'($urandom()), 4'd0});
+            wait_edges($urandom_range(1, 79));
+          end
+          loading = 1'b0;
+        end
+        while (!missed && !stalled && (loading || pending_count() != 0)) begin
+          // wait for the interrupt, looking at the queue now and then
+          waited = 0;
+          while (vif.ahb_irq !== 1'b1 && !missed && !stalled && (loading || pending_count() != 0)) begin
+            @(negedge vif.fab_clk);
+            waited++;
+            if (waited % 64 == 8) begin
+              probe_queue(missed, status, low_cycles);
+              probes++;
+            end
+            stalled = (waited > 4000);
+          end
+          if (vif.ahb_irq !== 1'b1)
+            continue;
+
+          // serve every valid entry, then clear bit 0
+          rounds++;
+          ahb.read(REG_QUEUE_VALID, valid_bits);
+          for (int index = 0; index < QUEUE_ENTRIES; index++) begin
+            if (!valid_bits[index])
+              continue;
+            ahb.read(REG_QUEUE_ADDR + 12'(8 * index), address);
+            ahb.read(REG_QUEUE_INFO + 12'(8 * index), info);
+            check_entry(index, address, info, asid, va);
+            apply_repairs({asid, va[39:12]});
+            ahb.write(REG_REPLAY_CMD, 32'(index));
+            replays_sent++;
+            served++;
+          end
+          write_irq_status(3'b001);
+          repeat (8) @(negedge vif.fab_clk);
+        end
+      join
+
+      $display("faults: %0d faults, %0d entries served by interrupt in %0d rounds, %0d looks at the queue with ahb_irq low",
+               fault_count, served, rounds, probes);
+      protocol_checks++;
+      if (missed)
+        fail($sformatf("faults: %0d queue entries valid (STATUS %08h) with ahb_irq low for %s fab_clk cycles after interrupt round %0d (at most 8)",
+                       status[13:8], status, (low_cycles >= 400) ? "at least 400" : $sformatf("%0d", low_cycles), rounds));
+      if (stalled)
+        fail($sformatf("faults: %0d fetches waiting with no fault interrupt for 4000 fab_clk cycles", pending_count()));
+
+      // after a miss the queue is left to polling, so that the run ends
+      if (missed || stalled) begin
+        service_enabled = 1'b1;
+        wait_idle();
+        stop_service();
+      end
+      write_irq_status(2'b11);
     endtask
 
     // Parked faults from ports 0, 1, 4 and 5 hold targets 0 to 18 of bank 0, so each miss below, from port 2, 3,
@@ -2399,6 +2743,45 @@ package icache_bench_pkg;
                stale_beats - stale_before);
     endtask
 
+    // A second miss of a line reaches its line entry in the cycle in which the entry's walk faults and frees
+    // it. The offset of the second miss is swept over the parking cycle.
+    task automatic review_merge_at_park(bit [7:0] asid, bit [26:0] root, int first_offset, int last_offset);
+      bit [39:0] base;
+      bit [39:0] pages [$];
+      bit [39:0] line;
+
+      set_traffic(8, 0);
+      set_l2(100, 0, 3, 3, 3, 3);
+      base = fresh_region();
+      for (int page = 0; page <= last_offset - first_offset + 1; page++) begin
+        pages.push_back({base[39:21], 9'(page), 12'h000});
+        model.memory.map_page(root, pages[page], model.memory.new_page());
+        if (page > 0) begin
+          model.memory.set_entry_bit(root, pages[page], 3, 0, 1'b0);
+          add_repair(REPAIR_VALID, asid, root, pages[page], 3);
+        end
+      end
+      refresh_resolved();
+      broken_view = model.copy();
+
+      // the first page leaves the upper levels in the walk cache
+      send(0, asid, pages[0]);
+      wait_idle();
+      $display("review: second miss of a faulting line of bank 0, %0d to %0d cycles after the first", first_offset, last_offset);
+      service_enabled = 1'b1;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        line = pages[offset - first_offset + 1] + {28'd0, 4'(offset), 2'd0, 6'd0};
+        send(2, asid, line);
+        wait_edges(offset);
+        send(5, asid, line + 40'h10);
+        wait_edges(100);
+      end
+      wait_idle();
+      stop_service();
+      write_irq_status(2'b01);
+      $display("review: both misses of each faulting line answered after the replay");
+    endtask
+
     task automatic run_review();
       bit [26:0] root;
       setup_asid(7, 8'hA6, root);
@@ -2414,6 +2797,10 @@ package icache_bench_pkg;
       review_queue_space(root);
       review_replay_entries_held(root);
       review_reset(root);
+
+      // the reset leaves slot 7 on another root
+      setup_asid(8, 8'h6C, root);
+      review_merge_at_park(8'h6C, root, 10, 30);
     endtask
 
     // invalidation-done interrupt
