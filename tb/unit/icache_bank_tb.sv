@@ -940,7 +940,7 @@ module icache_bank_tb #(
     int transfer;
     for (int offset = 0; offset <= 10; offset++) begin
       line = make_line(8'h1A, 27'h7A0_0000 + offset, offset);
-      set_policy(line, ACT_HOLD);
+      set_policy(line, ACT_WALK);
       fetch(1, 4, line, 0);
       wait_transfers(line, 1);
       transfer = cycle_of_last_transfer(line);
