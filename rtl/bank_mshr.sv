@@ -133,6 +133,8 @@ module bank_mshr #(
   logic        entry_found;
   logic [3:0]  held;
   logic [3:0]  available;
+  logic [3:0]  kept;
+  logic [3:0]  choice;
   logic [3:0]  fresh;
   logic        way_found;
   logic        alloc_victim;
@@ -145,6 +147,7 @@ module bank_mshr #(
   logic [4:0]  send_index;
   logic        relock;
   logic        queue_full;
+  logic        unlocked;
   logic [MSHR_ENTRIES-1:0] same_slot [MSHR_ENTRIES];
   logic        send;
   logic        op_error;
@@ -177,11 +180,14 @@ module bank_mshr #(
   // lock again claims its way, so that no new allocation takes it in the meantime.
   always_comb begin
     held = 4'b0000;
+    kept = 4'b0000;
     merge_entry = '0;
     merge_way = '0;
     for (int e = 0; e < MSHR_ENTRIES; e++) begin
       if (same_set[e] && (entry_locked[e] || claim[e]))
         held = held | 4'(1 << entry_way[e]);
+      if (same_set[e] && !entry_locked[e] && !claim[e])
+        kept = kept | 4'(1 << entry_way[e]);
       if (match[e]) begin
         merge_entry = merge_entry | 5'(e);
         merge_way = merge_way | entry_way[e];
@@ -215,10 +221,13 @@ module bank_mshr #(
   assign alloc_grant = shared_found ? shared_grant : port_select;
 
   // way choice
+  // A way that a waiting entry keeps for its line is taken only when no other way is free, since the entry
+  // would write that way invalid again before its own fill.
   assign available = ~held;
-  assign fresh = available & ~lookup_way_valid;
+  assign choice = (available & ~kept) != 4'b0000 ? available & ~kept : available;
+  assign fresh = choice & ~lookup_way_valid;
   assign way_found = available != 4'b0000;
-  assign alloc_way = fresh != 4'b0000 ? first_way(fresh) : (available[lru_way] ? lru_way : first_way(available));
+  assign alloc_way = fresh != 4'b0000 ? first_way(fresh) : (choice[lru_way] ? lru_way : first_way(choice));
   assign alloc_victim = lookup_way_valid[alloc_way];
   assign alloc = lookup_miss && match == '0 && entry_found && way_found;
   assign stale_new = (inv_window || inv_start) && lookup_asid == inv_asid;
@@ -380,7 +389,16 @@ module bank_mshr #(
   assign entry_event_valid = tag_done || (beat_done && (op_error || op_stale));
   assign entry_event_fault = beat_done && op_error;
   assign command = xlat_valid && (xlat_kind <= XLAT_FAULT_WAIT || xlat_kind == XLAT_WALK);
-  assign wake = (freeing | unlocking) != '0;
+  // A way that unlocks is free for allocation from the next cycle, so its wake is sent then. A miss that
+  // decides to wait in the cycle of the unlock still sees that wake.
+  always_ff @(posedge gpu_clk) begin
+    if (rst)
+      unlocked <= 1'b0;
+    else
+      unlocked <= unlocking != '0;
+  end
+
+  assign wake = freeing != '0 || unlocked;
 
   // entries
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_entry

@@ -62,7 +62,7 @@ set clock_advance_below 30
 # 64-target netlist the tree grew a fourth level, and from three levels down the early buffer hung below a
 # BUFx4 70 um from its driver and clocked them 57 ps after the mean (miss_tag[13] missed by 30 ps).
 set clock_advance_depth 2
-set clock_advance_buffer BUFx8_ASAP7_75t_L
+set clock_advance_buffer BUFx4_ASAP7_75t_R
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_ndr clock_trunk
