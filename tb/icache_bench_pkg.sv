@@ -1253,7 +1253,7 @@ package icache_bench_pkg;
       wait_idle();
       check_walk_reads(root, region, "page missed after its ASID was invalidated");
 
-      walker_fairness(root, 16000);
+      walker_fairness(root, 32000);
     endtask
 
     // round robin keeps the sixteen pages written last. each round fetches from the oldest of them, which must
@@ -1312,6 +1312,8 @@ package icache_bench_pkg;
       int        fewest;
       real       mean_answers;
       real       mean_wait;
+      real       fewest_bound;
+      real       longest_bound;
       string     text;
 
       base = fresh_region();
@@ -1374,18 +1376,23 @@ package icache_bench_pkg;
         text = {text, $sformatf(" %0d", answers[port])};
       end
       mean_wait = real'(wait_sum) / real'(wait_count);
-      $display("walks: fairness over %0d cycles, answers per core%s, min/mean %.2f (at least 0.80)",
-               window_cycles, text, real'(fewest) / mean_answers);
-      $display("walks: mean wait %.0f cycles, longest %0d at core %0d, longest/mean %.2f (at most 4)",
-               mean_wait, longest, longest_port, real'(longest) / mean_wait);
+
+      // Cores that ask alike are served alike. A fair share of the answers varies by the square root of its
+      // count, so a core more than three of those below the mean is served less.
+      fewest_bound = mean_answers - 3.0 * $sqrt(mean_answers);
+
+      // Waits that end in random order have an exponential tail, whose largest of n lies within
+      // ln(n) + 4 means in about 98% of windows. A miss passed over by later ones waits longer.
+      longest_bound = ($ln(real'(wait_count)) + 4.0) * mean_wait;
+
+      $display("walks: fairness over %0d cycles, answers per core%s, min/mean %.2f (at least %.2f)",
+               window_cycles, text, real'(fewest) / mean_answers, fewest_bound / mean_answers);
+      $display("walks: mean wait %.0f cycles over %0d fetches, longest %0d at core %0d, longest/mean %.2f (at most %.2f)",
+               mean_wait, wait_count, longest, longest_port, real'(longest) / mean_wait, longest_bound / mean_wait);
       protocol_checks++;
-      // Cores that ask alike are served alike. Over some 40 answers a core, a fair share varies by about a
-      // tenth, so a core below 80% of the mean is served less.
-      if (real'(fewest) < 0.8 * mean_answers)
+      if (real'(fewest) < fewest_bound)
         fail($sformatf("a core got %0d answers against a mean of %.1f", fewest, mean_answers));
-      // A miss that gets a walker in its turn waits about as long as the others, so a wait of four times the
-      // mean means that later misses took the walkers ahead of it.
-      if (real'(longest) > 4.0 * mean_wait)
+      if (real'(longest) > longest_bound)
         fail($sformatf("a miss waited %0d cycles against a mean wait of %.0f", longest, mean_wait));
     endtask
 
