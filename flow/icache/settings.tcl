@@ -134,7 +134,10 @@ set long_bus_layers {150 M4-M7 400 M6-M7}
 # The router finds free tracks on every one, and a route with four such edges was detailed with no
 # violation. A full second route to clear them lost 23 ps of setup.
 set groute_overflow_limit 10
-set groute_slack_floor 20
+# Chains 0, 6 and 7 end in the register block at the east end, and their scan outputs on the west edge are
+# timed in the functional mode too. The global route prices those wires up to 24 ps worse than the detailed
+# route does, so its floor sits below them.
+set groute_slack_floor 25
 set groute_setup_margin 10
 set routed_setup_margin 5
 
