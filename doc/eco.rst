@@ -8,6 +8,12 @@ interface specification, sections "Registers" and "Invalidation-done
 interrupt". The change is made on the routed, filled top of release 1.0.1. The
 partition does not change, and no target of the block is relaxed.
 
+The RTL now holds the change, and both levels are laid out from it by the
+flow. The scripts, patches and sign-off configuration of the change stay in
+``eco/inv_done_irq/``, outside the build and CI, and run at commit
+``3469137``. The figures below are those of the change on the top of release
+1.0.1.
+
 The change
 ----------
 

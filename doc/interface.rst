@@ -299,7 +299,9 @@ way's old line is always invalidated before the L2 read is issued.
 A miss to a line that already has an entry joins it as a target and sends no
 second read. The way taken at allocation is the lowest invalid way of the set that no
 entry holds if there is one, else the way that a 3-bit tree pseudo-LRU names if
-no entry holds it, else the lowest way that no entry holds. A hit of a new
+no entry holds it, else the lowest way that no entry holds. The choice is made
+among the ways that no waiting entry keeps for its line, and among all the
+ways that no entry holds only when every free way is kept. A hit of a new
 request and an allocation each make their way the most recently used; a replay
 does not. The TLB replaces its entries in round-robin order, with a pointer
 that neither an invalidation nor an entry's validity moves, and

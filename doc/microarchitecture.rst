@@ -352,8 +352,9 @@ A miss in S2 does one of the following, in order of preference:
 
 1. join a valid, not stale line entry with the same line (in ``DONE`` the target
    is made ``READY`` at once);
-2. allocate an entry and a way that no entry holds locked or claims, and
-   schedule the victim's invalidation;
+2. allocate an entry and a way that no entry holds locked or claims, if
+   possible one that no unlocked entry keeps, and schedule the victim's
+   invalidation;
 3. wait as a ``WAITING`` target.
 
 A new request that misses takes a free target, which always exists because the
@@ -397,7 +398,8 @@ only a way that an entry holds locked or claims could have been written since. A
 that enters ``FAULT_WAIT`` clears its stale bit, because it walks again later,
 so ``inv_stale_busy`` never waits on replay-queue space.
 
-Any entry that frees or unlocks its way wakes every waiting target to retry. A miss that would
+Any entry that frees wakes every waiting target to retry, and an entry that
+unlocks its way does so in the next cycle, when the way is free. A miss that would
 start waiting in the same cycle as a free is written as a retry at once,
 because it would otherwise miss the only wake. Tokens are chosen round robin
 from the last target pushed.

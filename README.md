@@ -15,9 +15,9 @@ two levels: the partition `icache_bank`, placed four times, and the top
 
 Release 1.1 adds the invalidation-done interrupt: `IRQ_STATUS` bit 2 is set
 when an invalidation ends, `IRQ_ENABLE` bit 2 lets it through to `ahb_irq`,
-and `ID` reads 0x1CAC_0110, whose bits 7:4 give the revision. It is made as an
+and `ID` reads 0x1CAC_0110, whose bits 7:4 give the revision. It was made as an
 ECO on the routed, filled top of release 1.0.1, whose RTL, testbench,
-constraints and scripts stay as they are. The partition does not change. The
+constraints and scripts stayed as they were, and the partition did not change. The
 method, the targets and their derivation are in
 [doc/eco.rst](doc/eco.rst), and the outcome wherever the interrupt's events
 meet in [doc/interface.rst](doc/interface.rst).
@@ -57,20 +57,10 @@ The change takes about 4.5 minutes from the database of release 1.0.1 to GDS
 about 7 for the whole top (synthesis, 5 minutes from floorplan to the filled
 layout, stream 2), both on eight threads with other runs beside them (r18).
 
-What stays open:
-
-- The two view checks of release 1.0.1 stay open at the same pins and ports
-  (`signoff/pending`): the partition's views are up to 1.3 ps optimistic at 4
-  of 8,928 pin checks, and the top's views at 3 of 1,784 ports.
-- Mutant 21 survives: it ends the ERROR answers after a `gpu_clk` reset up to
-  two cycles earlier, which the interface specification leaves open. Mutants
-  27 and 105 change nothing at the ports, as bound checks that run in CI
-  show, but the sign-off tool counts them as survivors.
-- The two tops cannot be signed off side by side: each run holds 17 to 19 GB
-  in the sign-off tool's own process and up to 8 GB in its timer, so
-  `make signoff` runs them one after the other.
-- The top's hold margin of 20 ps and its 8,518 hold buffers stay as in
-  release 1.0.1.
+The change's scripts, patches and sign-off configuration stay in
+`eco/inv_done_irq/`, outside the build and CI. They run at commit `3469137`,
+where the Makefile includes `eco/inv_done_irq/eco.mk` and the configuration is
+`signoff/icache_inv_irq.toml`.
 
 
 ## Release 1.0.1
@@ -249,12 +239,10 @@ mutants).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 tool's function checks (lock, design, bench, coverage and mutants) at both levels, the
-unit benches, the four-state reset check, the partition's flow through
-placement with its floorplan check and equivalence check, and the early
-constraint checks of both levels. For the interrupt change of release 1.1 it
-runs the sign-off tool's lock, design and bench checks, the unit benches, the
-reset check, every bench run with the bound checks, and the equivalence check,
-all on the patched copies. It ends with a line `N passed, N failed`.
+unit benches, the four-state reset check, every bench run with the bound checks
+of `tb/icache_checks.sv`, the partition's flow through placement with its
+floorplan check and equivalence check, and the early constraint checks of both
+levels. It ends with a line `N passed, N failed`.
 
 | Target | Action |
 |---|---|
@@ -264,10 +252,10 @@ all on the patched copies. It ends with a line `N passed, N failed`.
 | `make reset-check` | four-state simulation: no control output unknown after reset |
 | `make model` | the protocol models (outside CI) |
 | `make icache_bank-place`, `make icache-place` | a level through placement |
-| `make signoff` | both levels of release 1.0.1 rebuilt to GDS, the change of release 1.1 made on the top, the sign-off tool's whole run of the partition, the changed top and the top of release 1.0.1 (the tops one after the other), then the hand-off and the own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
-| `make eco-layout`, `make eco-bench-checks` | the change of release 1.1 on the routed top; every bench run of the change with its bound checks |
-| `make checks` | the project's own checks on the signed-off netlists and parasitics (the changed top's, and `RELEASE_TOP=icache` for release 1.0.1's) |
-| `make handoff` | the files for chip integration of the partition and the changed top, from the routed results, in `build/handoff/` |
+| `make bench-checks` | every bench run with the bound checks, which reach inside the design |
+| `make signoff` | both levels built to GDS, the sign-off tool's whole run of the partition beside the top's layout and then of the top, the hand-off and the own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
+| `make checks` | the project's own checks on the signed-off netlists and parasitics |
+| `make handoff` | the files for chip integration of both levels, from the routed results, in `build/handoff/` |
 | `make check-partition-model` | the partition's timing views against its netlist and parasitics at every boundary pin |
 | `make check-partition-model-signoff-rc` | the same comparison with trial views written from the sign-off tool's extraction of the partition |
 | `make dfm-doc`, `make integration-figures` | the DFM compliance report and the generated tables of the integration notes |
