@@ -927,12 +927,15 @@ package icache_bench_pkg;
     // replay queue space. Core 1 then misses a fifth line of the set, whose page of another ASID is in the TLB.
     task automatic set_beside_stalled(bit [26:0] root);
       bit [26:0] other_root;
-      bit [39:0] other_regions [2];
+      bit [39:0] other_regions [3];
       bit [39:0] regions [4];
       bit [39:0] abort_region;
       longint    alone;
       longint    beside_walks;
       longint    beside_faults;
+      longint    beside_unlock;
+      // the L2 takes no request for the first 30 cycles of the unlock case
+      int        stall = 30;
       // A TLB hit and a 4-cycle line read take a few tens of cycles, so a miss that waits for nothing of
       // another core is answered well within 100.
       int        bound = 100;
@@ -948,6 +951,7 @@ package icache_bench_pkg;
       // pages of ASID 4B in the TLB, and the same miss into an idle set
       send(1, 8'h4B, line_va(other_regions[0], 6, 2));
       send(1, 8'h4B, line_va(other_regions[1], 6, 2));
+      send(1, 8'h4B, line_va(other_regions[2], 6, 2));
       wait_idle();
       timed_fetch(1, 8'h4B, line_va(other_regions[1], 7, 0), 200, alone);
 
@@ -980,9 +984,35 @@ package icache_bench_pkg;
       timed_fetch(1, 8'h4B, line_va(other_regions[1], 5, 0), 600, beside_faults);
       abort_queue();
       write_irq_status(2'b11);
+      wait_idle();
+
+      // Line reads of other cores that the L2 does not take stop the lookups, so four new misses of core 0
+      // hold every way of the set locked, and core 1's miss into the set waits. When the L2 takes requests
+      // again, those lookups start walks and unlock the ways, and the unlock must wake core 1's miss.
+      foreach (regions[i]) begin
+        regions[i] = fresh_region();
+        map_region(root, regions[i]);
+      end
+      set_l2(0, 0, 4, 4, 300, 300);
+      for (int index = 0; index < 6; index++)
+        send(2 + index % 6, 8'h4B, line_va(other_regions[index % 3], 8 + index, 1 + index % 3));
+      wait_edges(10);
+      foreach (regions[i])
+        send(0, 8'hA6, line_va(regions[i], 5, 0));
+      wait_edges(10);
+      fork
+        timed_fetch(1, 8'h4B, line_va(other_regions[2], 5, 0), 3000, beside_unlock);
+        begin
+          wait_edges(stall);
+          set_l2(100, 0, 4, 4, 300, 300);
+        end
+      join
+      wait_idle();
 
       $display("misses: fifth line of a set %s beside four walking misses of another core and %s beside four waiting for queue space (at most %0d), %0d cycles alone",
                cycles_text(beside_walks, 3000), cycles_text(beside_faults, 600), bound, alone);
+      $display("misses: fifth line of a set %s beside four locked misses that unlock after a %0d-cycle L2 stall (at most %0d)",
+               cycles_text(beside_unlock, 3000), stall, stall + bound);
       protocol_checks++;
       if (beside_walks < 0 || beside_walks > bound)
         fail($sformatf("miss of core 1 %s beside misses of core 0 waiting on walks in its set",
@@ -990,6 +1020,9 @@ package icache_bench_pkg;
       if (beside_faults < 0 || beside_faults > bound)
         fail($sformatf("miss of core 1 %s beside misses of core 0 waiting for replay queue space in its set",
                        cycles_text(beside_faults, 600)));
+      if (beside_unlock < 0 || beside_unlock > stall + bound)
+        fail($sformatf("miss of core 1 %s beside misses of core 0 that unlocked their ways at the start of their walks",
+                       cycles_text(beside_unlock, 3000)));
     endtask
 
     // Targets 54 and 55 of bank 0 become ready after every other target has been replayed or parked, so the
