@@ -9,7 +9,7 @@ const
   QUEUE : 1;
   MAX_VER : 1;
   REMAPS : 1;
-  MENDS : 1;
+  MENDS : 0;
   L2_ERRORS : 1;
 
   ENTRIES : CORES + SHARED;
@@ -21,6 +21,10 @@ const
   VICTIM_BEFORE_MISS : true;
   STALE_WALK_IN_WINDOW : true;
   FAULT_WAIT_EXEMPT : true;
+  RELOCK_ALONE : true;
+  DISPLACED_VICTIM : true;
+  UNLOCKED_WAY_FREE : true;
+  WAKE_WITH_UNLOCK : true;
 
 type
   core_t : 0..CORES-1;
@@ -46,13 +50,15 @@ type
     line : line_t;
   end;
 
-  entry_state_t : enum { E_FREE, E_VICTIM, E_XLAT, E_RETRY_WAIT, E_FAULT_WAIT,
-                         E_FILL, E_TAG, E_DONE };
+  entry_state_t : enum { E_FREE, E_VICTIM, E_XLAT, E_WALK, E_RETRY_WAIT,
+                         E_FAULT_WAIT, E_FILL, E_TAG, E_DONE };
 
   entry_rec_t : record
     state : entry_state_t;
     line : line_t;
     way : way_t;
+    locked : boolean;
+    displaced : boolean;
     stale : boolean;
     sent : boolean;
     beats : beat_count_t;
@@ -72,12 +78,13 @@ type
     minver : ver_t;
   end;
 
-  msg_kind_t : enum { M_RETRY, M_PARKED, M_FAULT_WAIT, M_REPLAY, M_ABORT, M_WAKE };
+  msg_kind_t : enum { M_RETRY, M_PARKED, M_FAULT_WAIT, M_REPLAY, M_ABORT, M_WALK };
 
   msg_t : record
     kind : msg_kind_t;
     entry : entry_t;
     queue : queue_t;
+    wake : boolean;
   end;
 
   xlat_entry_t : record
@@ -93,7 +100,7 @@ type
     stale : boolean;
     phase : walk_phase_t;
     ver : ver_t;
-    waiting : array [entry_t] of boolean;
+    entry : entry_t;
   end;
 
   line_read_t : record
@@ -128,6 +135,7 @@ var
   store : array [way_t] of array [beat_t] of data_t;
   entries : array [entry_t] of entry_rec_t;
   targets : array [target_t] of target_rec_t;
+  older : array [entry_t] of array [entry_t] of boolean;
 
   -- translation unit, replay queue and fill unit
   tlb : array [line_t] of xlat_entry_t;
@@ -154,24 +162,46 @@ begin
   return t / SLOTS;
 end;
 
-function way_locked(w : way_t) : boolean;
-begin
-  return exists e : entry_t do entries[e].state != E_FREE & entries[e].way = w end;
-end;
-
 function queue_full() : boolean;
 begin
   return forall q : queue_t do rq[q].valid end;
 end;
 
-function waiting_count() : 0..ENTRIES;
-var n : 0..ENTRIES;
+-- an unlocked entry ready to send again
+function claims(e : entry_t) : boolean;
 begin
-  n := 0;
-  for e : entry_t do
-    if walker.waiting[e] then n := n + 1; end;
+  return entries[e].state != E_FREE & !entries[e].locked
+       & ((entries[e].state = E_XLAT & !entries[e].sent)
+          | (entries[e].state = E_FAULT_WAIT & !queue_full()));
+end;
+
+function way_taken(w : way_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].state != E_FREE & entries[e].way = w & (entries[e].locked | claims(e))
   end;
-  return n;
+end;
+
+function way_held(w : way_t) : boolean;
+begin
+  return way_taken(w)
+       | (!UNLOCKED_WAY_FREE & exists e : entry_t do
+            entries[e].state != E_FREE & entries[e].way = w
+          end);
+end;
+
+function can_relock(e : entry_t) : boolean;
+begin
+  return claims(e)
+       & !(RELOCK_ALONE & exists f : entry_t do
+             f != e & entries[f].state != E_FREE & entries[f].locked
+             & entries[f].way = entries[e].way
+           end);
+end;
+
+function can_send(e : entry_t) : boolean;
+begin
+  return entries[e].state = E_XLAT & !entries[e].sent & entries[e].locked;
 end;
 
 function entry_has_targets(e : entry_t) : boolean;
@@ -207,6 +237,7 @@ begin
   undefine xq[xq_count];
   xq[xq_count].kind := kind;
   xq[xq_count].entry := e;
+  xq[xq_count].wake := false;
   xq_count := xq_count + 1;
 end;
 
@@ -216,6 +247,7 @@ begin
   undefine xq[xq_count];
   xq[xq_count].kind := kind;
   xq[xq_count].queue := q;
+  xq[xq_count].wake := false;
   xq_count := xq_count + 1;
 end;
 
@@ -223,14 +255,6 @@ procedure push_park(e : entry_t; q : queue_t);
 begin
   push_queue(M_PARKED, q);
   xq[xq_count - 1].entry := e;
-end;
-
-procedure push_wake();
-begin
-  assert xq_count < XQ_DEPTH "translation result queue overflow";
-  undefine xq[xq_count];
-  xq[xq_count].kind := M_WAKE;
-  xq_count := xq_count + 1;
 end;
 
 -- responses
@@ -260,14 +284,42 @@ end;
 
 -- bank
 
-procedure free_entry(e : entry_t);
+procedure wake_targets();
 begin
-  undefine entries[e];
-  entries[e].state := E_FREE;
   for t : target_t do
     if targets[t].state = T_WAITING then
       targets[t].state := T_READY;
       targets[t].ready := R_RETRY;
+    end;
+  end;
+end;
+
+procedure free_entry(e : entry_t);
+begin
+  undefine entries[e];
+  entries[e].state := E_FREE;
+  for f : entry_t do
+    older[e][f] := false;
+    older[f][e] := false;
+  end;
+  wake_targets();
+end;
+
+procedure unlock(e : entry_t);
+begin
+  if entries[e].locked then
+    entries[e].locked := false;
+    if WAKE_WITH_UNLOCK then wake_targets(); end;
+  end;
+end;
+
+-- another entry takes the way of every unlocked entry that has it
+procedure displace(e : entry_t);
+begin
+  for f : entry_t do
+    if f != e & entries[f].state != E_FREE & !entries[f].locked
+       & entries[f].way = entries[e].way then
+      entries[f].displaced := true;
     end;
   end;
 end;
@@ -291,17 +343,24 @@ end;
 procedure allocate(t : target_t; e : entry_t; w : way_t);
 begin
   undefine entries[e];
-  if VICTIM_BEFORE_MISS then
+  if VICTIM_BEFORE_MISS & tag[w].valid then
     entries[e].state := E_VICTIM;
   else
     entries[e].state := E_XLAT;
   end;
   entries[e].line := targets[t].line;
   entries[e].way := w;
+  entries[e].locked := true;
+  entries[e].displaced := false;
   entries[e].stale := inv.window;
   entries[e].sent := false;
   entries[e].beats := 0;
   entries[e].l2_error := false;
+  for f : entry_t do
+    older[e][f] := f != e & entries[f].state != E_FREE;
+    older[f][e] := false;
+  end;
+  displace(e);
   attach(t, e);
 end;
 
@@ -343,13 +402,13 @@ begin
   if found then
     found := false;
     for i : way_t do
-      if !found & !way_locked(i) & !tag[i].valid then
+      if !found & !way_held(i) & !tag[i].valid then
         w := i;
         found := true;
       end;
     end;
     for i : way_t do
-      if !found & !way_locked(i) then
+      if !found & !way_held(i) then
         w := i;
         found := true;
       end;
@@ -380,9 +439,7 @@ begin
   walker.busy := true;
   walker.page := p;
   walker.stale := STALE_WALK_IN_WINDOW & inv.window;
-  for i : entry_t do
-    walker.waiting[i] := (i = e);
-  end;
+  walker.entry := e;
   if wc[p].valid then
     walker.phase := W_LEAF;
     walker.ver := wc[p].ver;
@@ -399,10 +456,9 @@ begin
   p := entries[e].line;
   if tlb[p].valid then
     issue_line(e, p, tlb[p].ver);
-  elsif walker.busy & walker.page = p then
-    walker.waiting[e] := true;
   elsif !walker.busy then
     start_walk(e, p);
+    push_entry(M_WALK, e);
   else
     push_entry(M_RETRY, e);
   end;
@@ -410,41 +466,34 @@ end;
 
 procedure end_walk(translated : boolean);
 var parked : boolean;
+    e : entry_t;
 begin
+  e := walker.entry;
   if walker.stale then
-    for e : entry_t do
-      if walker.waiting[e] then push_entry(M_RETRY, e); end;
-    end;
+    push_entry(M_RETRY, e);
   elsif translated then
     tlb[walker.page].valid := true;
     tlb[walker.page].ver := walker.ver;
     wc[walker.page].valid := true;
     wc[walker.page].ver := walker.ver;
-    for e : entry_t do
-      if walker.waiting[e] then issue_line(e, walker.page, walker.ver); end;
-    end;
+    push_entry(M_RETRY, e);
   else
-    for e : entry_t do
-      if walker.waiting[e] then
-        parked := false;
-        for q : queue_t do
-          if !parked & !rq[q].valid then
-            rq[q].valid := true;
-            rq[q].line := walker.page;
-            push_park(e, q);
-            parked := true;
-          end;
-        end;
-        if !parked then push_entry(M_FAULT_WAIT, e); end;
+    parked := false;
+    for q : queue_t do
+      if !parked & !rq[q].valid then
+        rq[q].valid := true;
+        rq[q].line := walker.page;
+        push_park(e, q);
+        parked := true;
       end;
     end;
+    if !parked then push_entry(M_FAULT_WAIT, e); end;
   end;
-  push_wake();
+
+  -- xlat_wake is registered with the walk's own result
+  xq[xq_count - 1].wake := true;
   undefine walker;
   walker.busy := false;
-  for e : entry_t do
-    walker.waiting[e] := false;
-  end;
 end;
 
 -- start states
@@ -467,6 +516,11 @@ begin
     undefine targets[t];
     targets[t].state := T_FREE;
   end;
+  for e : entry_t do
+    for f : entry_t do
+      older[e][f] := false;
+    end;
+  end;
   for p : line_t do
     undefine tlb[p];
     tlb[p].valid := false;
@@ -478,9 +532,6 @@ begin
   end;
   undefine walker;
   walker.busy := false;
-  for e : entry_t do
-    walker.waiting[e] := false;
-  end;
   undefine xq;
   xq_count := 0;
   for q : queue_t do
@@ -552,18 +603,27 @@ begin
   entries[e].state := E_XLAT;
 end;
 
+-- oldest first, by allocation
+rule "bank locks a way again"
+  can_relock(e) & !(exists f : entry_t do older[e][f] & can_relock(f) end)
+==>
+begin
+  entries[e].locked := true;
+  displace(e);
+  if entries[e].displaced & DISPLACED_VICTIM then
+    entries[e].state := E_VICTIM;
+  else
+    entries[e].state := E_XLAT;
+  end;
+  entries[e].displaced := false;
+end;
+
 rule "bank sends a miss"
-  entries[e].state = E_XLAT & !entries[e].sent & xq_count < XQ_DEPTH
+  can_send(e) & !(exists f : entry_t do older[e][f] & can_send(f) end)
+  & xq_count < XQ_DEPTH
 ==>
 begin
   accept_miss(e);
-end;
-
-rule "bank resends a faulted miss"
-  entries[e].state = E_FAULT_WAIT & !queue_full()
-==>
-begin
-  entries[e].state := E_XLAT;
 end;
 
 rule "bank writes the tag"
@@ -615,11 +675,7 @@ begin
   undefine xq[xq_count - 1];
   xq_count := xq_count - 1;
 
-  if m.kind = M_WAKE then
-    for e : entry_t do
-      if entries[e].state = E_RETRY_WAIT then entries[e].state := E_XLAT; end;
-    end;
-  elsif m.kind = M_REPLAY | m.kind = M_ABORT then
+  if m.kind = M_REPLAY | m.kind = M_ABORT then
     for t : target_t do
       if targets[t].state = T_PARKED & targets[t].queue = m.queue then
         targets[t].state := T_READY;
@@ -631,13 +687,18 @@ begin
         end;
       end;
     end;
-  else
-    if !(entries[m.entry].state = E_XLAT & entries[m.entry].sent) then
-      error "translation result for an entry that is not waiting for one";
-    end;
+  elsif entries[m.entry].state = E_XLAT & entries[m.entry].sent
+        & (m.kind = M_RETRY | m.kind = M_WALK) then
     entries[m.entry].sent := false;
+    unlock(m.entry);
     if m.kind = M_RETRY then
       entries[m.entry].state := E_RETRY_WAIT;
+    else
+      entries[m.entry].state := E_WALK;
+    end;
+  elsif entries[m.entry].state = E_WALK & m.kind != M_WALK then
+    if m.kind = M_RETRY then
+      entries[m.entry].state := E_XLAT;
     elsif m.kind = M_FAULT_WAIT then
       entries[m.entry].state := E_FAULT_WAIT;
     else
@@ -649,6 +710,14 @@ begin
         end;
       end;
       free_entry(m.entry);
+    end;
+  else
+    error "translation result for an entry that is not waiting for one";
+  end;
+
+  if m.wake then
+    for e : entry_t do
+      if entries[e].state = E_RETRY_WAIT then entries[e].state := E_XLAT; end;
     end;
   end;
 end;
@@ -694,7 +763,7 @@ end;
 ruleset err : boolean do
 rule "L2 returns a walk read"
   walker.busy & (!err | errors_left > 0)
-  & (walker.phase = W_UPPER & !err | xq_count + waiting_count() + 1 <= XQ_DEPTH)
+  & (walker.phase = W_UPPER & !err | xq_count < XQ_DEPTH)
 ==>
 begin
   if err then
@@ -856,16 +925,38 @@ invariant "one valid way per line"
     i = j | !tag[i].valid | !tag[j].valid | tag[i].line != tag[j].line
   end end;
 
-invariant "a reserved way belongs to one entry"
+invariant "a locked way belongs to one entry"
   forall i : entry_t do forall j : entry_t do
     i = j | entries[i].state = E_FREE | entries[j].state = E_FREE
-    | entries[i].way != entries[j].way
+    | !entries[i].locked | !entries[j].locked | entries[i].way != entries[j].way
   end end;
+
+invariant "an entry waiting for translation or queue space holds no way"
+  forall e : entry_t do
+    !(entries[e].state = E_WALK | entries[e].state = E_RETRY_WAIT
+      | entries[e].state = E_FAULT_WAIT)
+    | !entries[e].locked
+  end;
+
+invariant "a waiting target has no entry or way to take"
+  forall t : target_t do
+    targets[t].state != T_WAITING
+    | !((exists e : entry_t do e >= CORES & entries[e].state = E_FREE end
+         | entries[core_of(t)].state = E_FREE)
+        & (exists w : way_t do !way_taken(w) end))
+  end;
 
 invariant "an attached target waits on a live entry"
   forall t : target_t do
     targets[t].state != T_ATTACHED
     | (entries[targets[t].entry].state != E_FREE & entries[targets[t].entry].state != E_DONE)
   end;
+
+cover "a walk waits while its way is filled for another line"
+  exists e : entry_t do exists f : entry_t do
+    entries[e].state = E_WALK & entries[e].displaced
+    & (entries[f].state = E_FILL | entries[f].state = E_TAG)
+    & entries[f].way = entries[e].way
+  end end;
 
 liveness "every run can finish" all_done();

@@ -40,12 +40,12 @@ $(model_out)/messages.m: $(model_src)/messages.m
 	cp $< $@
 
 # two ways let a stale entry and a live entry of one line coexist; one beat and
-# no L2 error or mend keep the run inside the time limit
+# no L2 error keep the run inside the time limit
 $(model_out)/messages_two_way.m: $(model_src)/messages.m
 	mkdir -p $(model_out)
 	sed -e 's/^  WAYS : 1;/  WAYS : 2;/' -e 's/^  BEATS : 2;/  BEATS : 1;/' \
-	    -e 's/^  MENDS : 1;/  MENDS : 0;/' -e 's/^  L2_ERRORS : 1;/  L2_ERRORS : 0;/' $< > $@
-	test $$(grep -cE '^  (WAYS : 2|BEATS : 1|MENDS : 0|L2_ERRORS : 0);' $@) -eq 4
+	    -e 's/^  L2_ERRORS : 1;/  L2_ERRORS : 0;/' $< > $@
+	test $$(grep -cE '^  (WAYS : 2|BEATS : 1|L2_ERRORS : 0);' $@) -eq 3
 
 $(model_out)/bank_pipeline.m: $(model_src)/bank_pipeline.m
 	mkdir -p $(model_out)
@@ -72,6 +72,10 @@ model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_ou
 	$(call model_fault,messages,VICTIM_BEFORE_MISS,another line's data)
 	$(call model_fault,messages,STALE_WALK_IN_WINDOW,TLB holds an old mapping)
 	$(call model_fault,messages,FAULT_WAIT_EXEMPT,deadlock)
+	$(call model_fault,messages,RELOCK_ALONE,a locked way belongs to one entry)
+	$(call model_fault,messages,DISPLACED_VICTIM,another line's data)
+	$(call model_fault,messages,UNLOCKED_WAY_FREE,no entry or way to take)
+	$(call model_fault,messages,WAKE_WITH_UNLOCK,no entry or way to take)
 	$(call model_fault,bank_pipeline,MSHR_SEES_AHEAD,one entry per line)
 	$(call model_fault,bank_pipeline,VICTIM_BEFORE_MISS,another line's data)
 	$(call model_fault,bank_pipeline,WAKE_WITH_FREE,no entry or way to take)
@@ -83,18 +87,26 @@ model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_ou
 	sed '/sweeps the walk cache/,/^end;/s/if wc\[p\].valid then/if false then/' \
 	  $(model_out)/messages.m > $(model_out)/faults/messages_no_walk_sweep.m
 	$(call model_expect,messages_no_walk_sweep,walk cache holds an old mapping)
-	sed 's/  entries\[e\].state = E_XLAT & !entries\[e\].sent & xq_count/  entries[e].state = E_XLAT \& xq_count/' \
+	sed 's/^  return entries\[e\].state = E_XLAT & !entries\[e\].sent & entries\[e\].locked;/  return entries[e].state = E_XLAT \& entries[e].locked;/' \
 	  $(model_out)/messages.m > $(model_out)/faults/messages_resend.m
 	$(call model_expect,messages_resend,one ID\|not waiting for one)
 	sed 's/^    answer_fault(t);/    answer_fault(t); answer_fault(t);/' \
 	  $(model_out)/messages.m > $(model_out)/faults/messages_double.m
 	$(call model_expect,messages_double,not outstanding)
-	sed 's/^  push_wake();/  xq_count := xq_count;/' \
+	sed 's/^  xq\[xq_count - 1\].wake := true;/  xq[xq_count - 1].wake := false;/' \
 	  $(model_out)/messages.m > $(model_out)/faults/messages_no_wake.m
 	$(call model_expect,messages_no_wake,deadlock)
-	sed 's/  walker.stale := STALE_WALK_IN_WINDOW & inv.window;/  walker.stale := true;/' \
+	# no line is read once every walk is stale, so the cover goes too
+	sed -e 's/  walker.stale := STALE_WALK_IN_WINDOW & inv.window;/  walker.stale := true;/' \
+	    -e '/^cover "a walk waits/,/end end;/d' \
 	  $(model_out)/messages.m > $(model_out)/faults/messages_always_stale.m
 	$(call model_expect,messages_always_stale,every run can finish)
+	sed 's/^    unlock(m.entry);/    entries[m.entry].sent := false;/' \
+	  $(model_out)/messages.m > $(model_out)/faults/messages_walk_locked.m
+	$(call model_expect,messages_walk_locked,holds no way)
+	sed 's/^  return entries\[e\].state = E_XLAT & !entries\[e\].sent & entries\[e\].locked;/  return entries[e].state = E_XLAT \& !entries[e].sent;/' \
+	  $(model_out)/messages.m > $(model_out)/faults/messages_send_unlocked.m
+	$(call model_expect,messages_send_unlocked,no entry or way to take)
 	sed 's/^       & !entries\[i\].stale then/       \& false then/' \
 	  $(model_out)/messages_two_way.m > $(model_out)/faults/messages_no_merge.m
 	$(call model_expect,messages_no_merge,one live entry per line)
