@@ -7,6 +7,7 @@ const
   SHARED : 0;
   BEATS : 2;
   FREE_DELAY : 3;
+  WALKS : 1;
 
   ENTRIES : PORTS + SHARED;
   TARGETS : PORTS * SLOTS;
@@ -17,6 +18,8 @@ const
   VICTIM_BEFORE_MISS : true;
   WAKE_WITH_FREE : true;
   READY_AFTER_TAG_WRITE : true;
+  CLAIM_HOLDS_WAY : true;
+  DISPLACED_VICTIM : true;
 
 type
   port_t : 0..PORTS-1;
@@ -47,12 +50,14 @@ type
     line : line_t;
   end;
 
-  entry_state_t : enum { E_FREE, E_VICTIM, E_FILL, E_TAG, E_DONE };
+  entry_state_t : enum { E_FREE, E_VICTIM, E_FILL, E_WALK, E_MISS, E_TAG, E_DONE };
 
   entry_rec_t : record
     state : entry_state_t;
     line : line_t;
     way : way_t;
+    locked : boolean;
+    displaced : boolean;
     victim_pending : boolean;
     visible : boolean;
     arrived : beat_count_t;
@@ -79,6 +84,8 @@ var
   store : array [way_t] of array [beat_t] of line_t;
   lru : way_t;
   entries : array [entry_t] of entry_rec_t;
+  older : array [entry_t] of array [entry_t] of boolean;
+  walks_left : 0..WALKS;
   targets : array [target_t] of target_rec_t;
   beats : array [beat_index_t] of entry_t;
   beat_count : beat_fill_t;
@@ -96,9 +103,34 @@ begin
          & targets[t].entry = e;
 end;
 
-function way_locked(w : way_t) : boolean;
+-- an unlocked entry whose walk has ended
+function claims(e : entry_t) : boolean;
 begin
-  return exists e : entry_t do entries[e].state != E_FREE & entries[e].way = w end;
+  return entries[e].state = E_MISS & !entries[e].locked;
+end;
+
+function way_taken(w : way_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].state != E_FREE & entries[e].way = w & (entries[e].locked | claims(e))
+  end;
+end;
+
+function way_held(w : way_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].state != E_FREE & entries[e].way = w
+    & (entries[e].locked | (CLAIM_HOLDS_WAY & claims(e)))
+  end;
+end;
+
+function relock_wait(e : entry_t) : boolean;
+begin
+  return claims(e)
+       & !(exists f : entry_t do
+             f != e & entries[f].state != E_FREE & entries[f].locked
+             & entries[f].way = entries[e].way
+           end);
 end;
 
 function own_pending() : 0..BEAT_QUEUE + 2 * ENTRIES;
@@ -161,12 +193,27 @@ begin
   targets[t].state := T_FREE;
 end;
 
+function older_relock(e : entry_t) : boolean;
+begin
+  return exists f : entry_t do older[e][f] & relock_wait(f) end;
+end;
+
+procedure displace(e : entry_t);
+begin
+  for f : entry_t do
+    if f != e & entries[f].state != E_FREE & !entries[f].locked
+       & entries[f].way = entries[e].way then
+      entries[f].displaced := true;
+    end;
+  end;
+end;
+
 procedure touch(w : way_t);
 begin
   lru := (w = 0 ? 1 : 0);
 end;
 
--- S2 of a lookup that missed, with woke set when an entry frees at this edge
+-- S2 of a lookup that missed, with woke set when an entry frees or unlocks at this edge
 procedure match(t : target_t; line : line_t; woke : boolean);
 var found : boolean;
     e : entry_t;
@@ -201,11 +248,11 @@ begin
     found := true;
   end;
 
-  -- pseudo-LRU way among the unlocked ones
+  -- pseudo-LRU way among the ones not held
   if found then
-    if !way_locked(lru) then
+    if !way_held(lru) then
       w := lru;
-    elsif !way_locked(lru = 0 ? 1 : 0) then
+    elsif !way_held(lru = 0 ? 1 : 0) then
       w := (lru = 0 ? 1 : 0);
     else
       found := false;
@@ -216,6 +263,8 @@ begin
     undefine entries[e];
     entries[e].line := line;
     entries[e].way := w;
+    entries[e].locked := true;
+    entries[e].displaced := false;
     entries[e].visible := false;
     entries[e].arrived := 0;
     entries[e].written := 0;
@@ -225,6 +274,11 @@ begin
       entries[e].state := E_FILL;
     end;
     entries[e].victim_pending := true;
+    for f : entry_t do
+      older[e][f] := f != e & entries[f].state != E_FREE;
+      older[f][e] := false;
+    end;
+    displace(e);
     touch(w);
     targets[t].state := T_ATTACHED;
     targets[t].entry := e;
@@ -236,11 +290,16 @@ begin
   end;
 end;
 
-procedure cycle(next : op_t; fill : 0..ENTRIES);
+-- fill is the entry that receives a beat and xlat the one that receives a
+-- translation result, ENTRIES for none
+procedure cycle(next : op_t; fill : 0..ENTRIES; xlat : 0..ENTRIES);
 var freeing : array [entry_t] of boolean;
     live : array [entry_t] of boolean;
+    relocking : array [entry_t] of boolean;
+    relock_victim : array [entry_t] of boolean;
     attached : array [target_t] of boolean;
     waiting : array [target_t] of boolean;
+    unlocking : boolean;
     woke : boolean;
     own : op_t;
 begin
@@ -252,7 +311,13 @@ begin
                   & !entries[e].victim_pending
                   & !(exists t : target_t do holds_entry(t, e) end);
     if freeing[e] then woke := true; end;
+
+    -- one entry locks again in a cycle, the oldest
+    relocking[e] := relock_wait(e) & !older_relock(e);
+    relock_victim[e] := entries[e].state != E_FREE & entries[e].displaced;
   end;
+  unlocking := xlat < ENTRIES & entries[xlat].state = E_FILL;
+  if unlocking then woke := true; end;
   for t : target_t do
     attached[t] := targets[t].state = T_ATTACHED;
     waiting[t] := targets[t].state = T_WAITING;
@@ -281,15 +346,45 @@ begin
     if freeing[e] then
       undefine entries[e];
       entries[e].state := E_FREE;
-      for t : target_t do
-        if waiting[t] & targets[t].state = T_WAITING then
-          targets[t].state := T_READY;
-          targets[t].hit := false;
-          undefine targets[t].entry;
-        end;
+      for f : entry_t do
+        older[e][f] := false;
+        older[f][e] := false;
       end;
     elsif entries[e].state = E_DONE & entries[e].age < FREE_DELAY then
       entries[e].age := entries[e].age + 1;
+    end;
+  end;
+  if woke then
+    for t : target_t do
+      if waiting[t] & targets[t].state = T_WAITING then
+        targets[t].state := T_READY;
+        targets[t].hit := false;
+        undefine targets[t].entry;
+      end;
+    end;
+  end;
+
+  -- translation result: a walk starts, or it ends and the entry claims its way
+  if unlocking then
+    entries[xlat].locked := false;
+    entries[xlat].state := E_WALK;
+    walks_left := walks_left - 1;
+  elsif xlat < ENTRIES then
+    entries[xlat].state := E_MISS;
+  end;
+
+  -- lock again, through the victim write if another entry took the way
+  for e : entry_t do
+    if relocking[e] then
+      entries[e].locked := true;
+      displace(e);
+      if relock_victim[e] & DISPLACED_VICTIM then
+        entries[e].state := E_VICTIM;
+        entries[e].victim_pending := true;
+      else
+        entries[e].state := E_FILL;
+      end;
+      entries[e].displaced := false;
     end;
   end;
 
@@ -392,6 +487,15 @@ begin
           & (!entries[fill].victim_pending | !VICTIM_BEFORE_MISS));
 end;
 
+-- a miss sent with its way locked and no beat yet may start a walk
+function can_xlat(fill : 0..ENTRIES; xlat : 0..ENTRIES) : boolean;
+begin
+  return xlat = ENTRIES
+       | entries[xlat].state = E_WALK
+       | (entries[xlat].state = E_FILL & entries[xlat].arrived = 0
+          & !entries[xlat].victim_pending & walks_left > 0 & fill != xlat);
+end;
+
 startstate "reset"
 begin
   clear_op(grant);
@@ -407,7 +511,11 @@ begin
   for e : entry_t do
     undefine entries[e];
     entries[e].state := E_FREE;
+    for f : entry_t do
+      older[e][f] := false;
+    end;
   end;
+  walks_left := WALKS;
   for t : target_t do
     undefine targets[t];
     targets[t].state := T_FREE;
@@ -421,21 +529,21 @@ end;
 
 -- one rule per cycle, by what the allocator puts in the grant register
 
-ruleset fill : 0..ENTRIES do
+ruleset fill : 0..ENTRIES; xlat : 0..ENTRIES do
 rule "cycle, no grant"
-  can_fill(fill) & !all_done()
+  can_fill(fill) & can_xlat(fill, xlat) & !all_done()
 ==>
 var next : op_t;
 begin
   clear_op(next);
   if slot_busy() then next.kind := OP_OWN; end;
-  cycle(next, fill);
+  cycle(next, fill, xlat);
 end;
 end;
 
-ruleset t : target_t; l : line_t; fill : 0..ENTRIES do
+ruleset t : target_t; l : line_t; fill : 0..ENTRIES; xlat : 0..ENTRIES do
 rule "cycle, new request granted"
-  can_fill(fill) & !slot_busy() & !replay_held()
+  can_fill(fill) & can_xlat(fill, xlat) & !slot_busy() & !replay_held()
   & issued[port_of(t)] < BUDGET & targets[t].state = T_FREE
 ==>
 var next : op_t;
@@ -447,13 +555,13 @@ begin
   next.kind := OP_NEW;
   next.target := t;
   next.line := l;
-  cycle(next, fill);
+  cycle(next, fill, xlat);
 end;
 end;
 
-ruleset t : target_t; fill : 0..ENTRIES do
+ruleset t : target_t; fill : 0..ENTRIES; xlat : 0..ENTRIES do
 rule "cycle, replay granted"
-  can_fill(fill) & !slot_busy() & targets[t].state = T_READY
+  can_fill(fill) & can_xlat(fill, xlat) & !slot_busy() & targets[t].state = T_READY
 ==>
 var next : op_t;
 begin
@@ -462,7 +570,7 @@ begin
   next.kind := OP_REPLAY;
   next.target := t;
   next.line := targets[t].line;
-  cycle(next, fill);
+  cycle(next, fill, xlat);
 end;
 end;
 
@@ -491,12 +599,21 @@ invariant "a way being filled is not valid"
     entries[e].state != E_FILL | entries[e].victim_pending | !tag[entries[e].way].valid
   end;
 
+invariant "one locked entry per way"
+  forall i : entry_t do forall j : entry_t do
+    i = j | entries[i].state = E_FREE | entries[j].state = E_FREE
+    | !entries[i].locked | !entries[j].locked | entries[i].way != entries[j].way
+  end end;
+
+invariant "an entry waiting for translation holds no way"
+  forall e : entry_t do entries[e].state != E_WALK | !entries[e].locked end;
+
 invariant "a waiting target has no entry or way to take"
   forall t : target_t do
     targets[t].state != T_WAITING
     | !((exists e : entry_t do e >= PORTS & entries[e].state = E_FREE end
          | entries[port_of(t)].state = E_FREE)
-        & (exists w : way_t do !way_locked(w) end))
+        & (exists w : way_t do !way_taken(w) end))
   end;
 
 invariant "an attached target waits on a live entry"
@@ -511,5 +628,11 @@ cover "misses in consecutive cycles merge"
 cover "a miss meets its line's tag write"
   s2.kind = OP_NEW & !s2.hit & s1.kind = OP_TAG
   & entries[s1.entry].line = s2.line;
+
+cover "a walk waits while its way is filled for another line"
+  exists e : entry_t do exists f : entry_t do
+    entries[e].state = E_WALK & entries[e].displaced
+    & entries[f].state = E_FILL & entries[f].way = entries[e].way
+  end end;
 
 liveness "every run can finish" all_done();

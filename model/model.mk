@@ -51,21 +51,31 @@ $(model_out)/bank_pipeline.m: $(model_src)/bank_pipeline.m
 	mkdir -p $(model_out)
 	cp $< $@
 
+# two walks let two unlocked entries compete for one way; two fetches per port
+# keep the run inside the time limit
+$(model_out)/bank_pipeline_walks.m: $(model_src)/bank_pipeline.m
+	mkdir -p $(model_out)
+	sed -e 's/^  WALKS : 1;/  WALKS : 2;/' -e 's/^  BUDGET : 3;/  BUDGET : 2;/' $< > $@
+	test $$(grep -cE '^  (WALKS : 2|BUDGET : 2);' $@) -eq 2
+
 # a shared entry lets a lost wake-up be rescued by a later free, so the
 # faults are run without one
 $(model_out)/bank_pipeline_shared.m: $(model_src)/bank_pipeline.m
 	mkdir -p $(model_out)
-	sed 's/^  SHARED : 0;/  SHARED : 1;/' $< > $@
-	grep -q '^  SHARED : 1;' $@
+	sed -e 's/^  SHARED : 0;/  SHARED : 1;/' -e 's/^  WALKS : 1;/  WALKS : 2;/' \
+	    -e 's/^  BUDGET : 3;/  BUDGET : 2;/' $< > $@
+	test $$(grep -cE '^  (SHARED : 1|WALKS : 2|BUDGET : 2);' $@) -eq 3
 
 model: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_out)/bank_pipeline.m \
-       $(model_out)/bank_pipeline_shared.m
+       $(model_out)/bank_pipeline_walks.m $(model_out)/bank_pipeline_shared.m
 	$(call model_check,$(model_out)/messages)
 	$(call model_check,$(model_out)/messages_two_way)
 	$(call model_check,$(model_out)/bank_pipeline)
+	$(call model_check,$(model_out)/bank_pipeline_walks)
 	$(call model_check,$(model_out)/bank_pipeline_shared)
 
-model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_out)/bank_pipeline.m
+model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_out)/bank_pipeline.m \
+              $(model_out)/bank_pipeline_walks.m
 	mkdir -p $(model_out)/faults
 
 	$(call model_fault,messages,WAY_LOCK_TO_LAST_TARGET,block that holds no line)
@@ -80,6 +90,8 @@ model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_ou
 	$(call model_fault,bank_pipeline,VICTIM_BEFORE_MISS,another line's data)
 	$(call model_fault,bank_pipeline,WAKE_WITH_FREE,no entry or way to take)
 	$(call model_fault,bank_pipeline,READY_AFTER_TAG_WRITE,every run can finish)
+	$(call model_fault,bank_pipeline,CLAIM_HOLDS_WAY,one locked entry per way)
+	$(call model_fault,bank_pipeline,DISPLACED_VICTIM,a way being filled is not valid)
 
 	sed 's/  if !entries\[e\].stale & !entries\[e\].l2_error then/  if !entries[e].l2_error then/' \
 	  $(model_out)/messages.m > $(model_out)/faults/messages_stale_tag.m
@@ -113,3 +125,6 @@ model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_ou
 	sed 's/^  targets\[t\].state := T_REPLAY;/  targets[t].state := T_READY;/' \
 	  $(model_out)/bank_pipeline.m > $(model_out)/faults/bank_pipeline_regrant.m
 	$(call model_expect,bank_pipeline_regrant,not in the pipeline)
+	sed '/lock again, through the victim write/,/^  end;/s/^      displace(e);/      entries[e].displaced := false;/' \
+	  $(model_out)/bank_pipeline_walks.m > $(model_out)/faults/bank_pipeline_relock_keeps.m
+	$(call model_expect,bank_pipeline_relock_keeps,a way being filled is not valid)
