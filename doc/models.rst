@@ -42,11 +42,12 @@ that finds its receiver in a state that does not expect it is an error.
      - two cores, one fetch in flight each, two fetches each in a run
    * - Bank
      - tag and data of each way, line entries in the states of the microarchitecture
-       with their stale bit, and one target per fetch with its own line
+       with their lock, displaced and stale bits and their allocation order, and
+       one target per fetch with its own line
    * - Translation unit
-     - a TLB and a walk cache entry per page, one walker with the entries that
-       share its walk, and the ``xlat_kind`` results and ``xlat_wake`` in one
-       queue in issue order
+     - a TLB and a walk cache entry per page, one walker for one entry, and the
+       ``xlat_kind`` results in one queue in issue order, a walk's result
+       carrying ``xlat_wake``
    * - Fill unit and L2
      - one read per line entry and one per walk, answered after any delay, the
        beats of different reads in any order and one L2 error in a run
@@ -54,8 +55,16 @@ that finds its receiver in a state that does not expect it is an error.
      - one entry
    * - Driver
      - one remap of a page (new frame, leaf valid or not) followed by an
-       invalidation, one mend of a parked fault, and replay or abort of any
-       valid queue entry
+       invalidation, and replay or abort of any valid queue entry
+
+A lookup that misses the TLB answers ``WALK`` if the walker is free and
+``RETRY`` if not. A walk that succeeds fills the TLB and answers ``RETRY``, so
+only a TLB hit issues a line read. A line entry locks its way at allocation and
+unlocks it on ``RETRY``, ``WALK`` or ``FAULT_WAIT``. Once it is ready to send
+again it claims the way, which then counts as held, and locks it as soon as no
+other entry has it locked. An entry whose way another entry allocated or locked
+in the meantime writes the way invalid again before it sends. Entries lock
+again and send their misses oldest first, by allocation.
 
 Each run starts from four reset states: page 1 valid or not, and a driver that
 may replay or abort at any time or one that does neither while an invalidation
@@ -71,23 +80,22 @@ when ``INV_BUSY`` falls.
      - Line entries
      - Beats
      - L2 errors
-     - Mends
    * - ``messages``
      - 1
      - 2 (one per port)
      - 2
-     - 1
      - 1
    * - ``messages_two_way``
      - 2
      - 2 (one per port)
      - 1
      - 0
-     - 0
 
-The one-way run covers faults, errors and parking. The two-way run is needed
-for a stale entry and a live entry of one line to exist together, and gives up
-the error and the mend to stay inside the time limit.
+The one-way run covers faults, errors and parking, and a walking entry whose
+way is taken by the other entry. The two-way run is needed for a stale entry
+and a live entry of one line to exist together, and gives up the error to stay
+inside the time limit. The model can also mend a parked fault (``MENDS``), but
+both runs leave it at zero, because the one-way run with a mend takes 365 s.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -103,8 +111,14 @@ the error and the mend to stay inside the time limit.
      - Two line entries of one line exist only if one is stale.
    * - One valid way per line
      - No two valid ways hold one line.
-   * - Reserved way
-     - No two line entries hold one way.
+   * - Locked way
+     - No two line entries hold one way locked.
+   * - Translation waits
+     - A line entry in ``WALK``, ``RETRY_WAIT`` or ``FAULT_WAIT`` holds no
+       locked way.
+   * - Waiting
+     - A waiting target has neither a free line entry nor a way that no entry
+       holds locked or claims.
    * - Invalidation
      - When ``INV_BUSY`` falls, no valid line, TLB entry or walk-cache entry
        holds an old mapping, and no TLB entry holds a page whose leaf is not
@@ -113,11 +127,13 @@ the error and the mend to stay inside the time limit.
      - The only state without a successor is the end state, where every fetch
        is answered and nothing is held. From every state the end state can
        be reached.
+   * - Cover
+     - A walking entry whose way is being filled for another line is reached.
 
 The model leaves out the allocator, the other banks and their response
 collisions, more than one ASID, context-slot writes (which start the same
 invalidation), the second walker, TLB replacement, shared line entries, the
-reset and the AHB side. A fault response is accepted for any fetch, so the
+mend, the reset and the AHB side. A fault response is accepted for any fetch, so the
 model does not check that a fault has a cause. Note that the progress property
 asks only that the end can be reached, so it does not bound how long an
 invalidation waits while fetches keep joining.
@@ -127,7 +143,8 @@ Bank pipeline model
 
 ``model/bank_pipeline.m`` advances the bank by one clock edge per rule. The
 rule chooses what the allocator writes into the grant register (nothing, a new
-request or a replay) and whether a fill beat arrives. All registers are updated
+request or a replay), whether a fill beat arrives and whether a line entry
+receives a translation result. All registers are updated
 from the values of the cycle, as in the RTL.
 
 .. list-table:: Cycle
@@ -154,7 +171,11 @@ from the values of the cycle, as in the RTL.
 
 A line entry is released for its miss once its victim invalidation has passed
 S0. Fill beats may then arrive in any cycle, so the model does not rely on
-translation latency. The entry goes to ``TAG`` when its last beat is written in
+translation latency. Until its first beat the entry may instead start a walk,
+which unlocks its way and wakes the waiting targets. A later result ends the
+walk, and the entry claims its way. In each cycle the oldest claiming entry
+whose way no other entry has locked locks it again, and goes back through its
+victim invalidation if another entry allocated or locked the way meanwhile. The entry goes to ``TAG`` when its last beat is written in
 S2 and to ``DONE`` at its tag write. It frees when no target refers to it and
 ``FREE_DELAY`` (3) cycles have passed after the tag write.
 
@@ -163,20 +184,30 @@ S2 and to ``DONE`` at its tag write. It frees when no target refers to it and
 
    * - Parameter
      - ``bank_pipeline``
+     - ``bank_pipeline_walks``
      - ``bank_pipeline_shared``
    * - Ports, fetches in flight per port, fetches per port in a run
      - 2, 1, 3
-     - 2, 1, 3
+     - 2, 1, 2
+     - 2, 1, 2
    * - Lines, ways, beats
+     - 3, 2, 2
      - 3, 2, 2
      - 3, 2, 2
    * - Line entries
      - 2 (one per port)
+     - 2 (one per port)
      - 3 (one per port, one shared)
+   * - Walks in a run
+     - 1
+     - 2
+     - 2
 
-Three lines in two ways make misses wait for a way. The faults below are found
-in the run without a shared entry, since a later free of the shared entry
-hides a lost wake-up.
+Three lines in two ways make misses wait for a way. Two walks let two unlocked
+entries meet at one way, and the runs with two walks give up the third fetch of
+each port to stay inside the time limit (the shared run takes 444 s with it).
+The faults below are found in the runs without a shared entry, since a later
+free of the shared entry hides a lost wake-up.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -194,19 +225,24 @@ hides a lost wake-up.
      - No two valid ways hold one line.
    * - Victim first
      - A way whose fill has started is not valid.
+   * - Locked way
+     - No two line entries hold one way locked.
+   * - Translation waits
+     - A walking line entry holds no locked way.
    * - Waiting
-     - A waiting target has neither a line entry nor an unlocked way that it
-       could take.
+     - A waiting target has neither a line entry nor a way that no entry holds
+       locked or claims.
    * - Progress
      - As in the message model.
    * - Covers
-     - Two misses of one line in S1 and S2 before either has an entry, and a
-       miss in S2 in the cycle after the tag write of its line, are both
-       reached.
+     - Two misses of one line in S1 and S2 before either has an entry, a miss
+       in S2 in the cycle after the tag write of its line, and a walking entry
+       whose way is being filled for another line are all reached.
 
-The model leaves out translation, faults, parking, stale entries and the
-invalidation sweep (all in the message model), L2 errors, the replay token
-credits, the depth of the beat queue and the response path to the ports.
+The model leaves out the translation unit itself (a result may come in any
+cycle), faults, parking, stale entries and the invalidation sweep (all in the
+message model), L2 errors, the replay token credits, the depth of the beat
+queue and the response path to the ports.
 
 Results
 -------
@@ -219,21 +255,25 @@ Results
      - Rules fired
      - Time (s)
    * - ``messages``
-     - 8,707,207
-     - 29,639,405
-     - 221
+     - 6,670,216
+     - 19,722,510
+     - 181
    * - ``messages_two_way``
-     - 4,290,540
-     - 14,223,388
-     - 102
+     - 7,076,406
+     - 20,143,204
+     - 167
    * - ``bank_pipeline``
-     - 537,844
-     - 913,192
-     - 36
+     - 1,176,289
+     - 2,108,557
+     - 148
+   * - ``bank_pipeline_walks``
+     - 474,175
+     - 853,123
+     - 52
    * - ``bank_pipeline_shared``
-     - 639,208
-     - 1,095,466
-     - 53
+     - 543,154
+     - 979,069
+     - 91
 
 Times are wall-clock times of one run with four threads. Most of the time is
 taken by the progress property, which Rumur proves in one thread after the
@@ -293,8 +333,8 @@ Checks shown to fail
 --------------------
 
 ``make model-faults`` gives these results. The constants are rules from the
-design review and the three rules above, kept as constants so that each can be
-cleared.
+design review, the three rules above and the way-lock rules, kept as constants
+so that each can be cleared.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +356,20 @@ cleared.
    * - messages, ``FAULT_WAIT_EXEMPT`` cleared
      - the invalidation waits for a miss that waits for queue space
      - deadlock
+   * - messages, ``RELOCK_ALONE`` cleared
+     - a walking entry locks its way again while the other entry has it locked
+     - a locked way belongs to one entry
+   * - messages, ``DISPLACED_VICTIM`` cleared
+     - an entry locks again over the other entry's filled line without the
+       victim write
+     - response with another line's data
+   * - messages, ``UNLOCKED_WAY_FREE`` cleared (a walking entry still holds
+       its way)
+     - a miss waits for the way of a walking entry
+     - a waiting target has no entry or way to take
+   * - messages, ``WAKE_WITH_UNLOCK`` cleared
+     - a way unlocks without a wake
+     - a waiting target has no entry or way to take
    * - messages, stale fill writes its tag
      - an old line is installed after the sweep
      - old mapping
@@ -332,6 +386,13 @@ cleared.
    * - messages, no ``xlat_wake``
      - retried misses never resend
      - deadlock
+   * - messages, ``WALK`` keeps the lock
+     - a walking entry holds its way
+     - an entry waiting for translation or queue space holds no way
+   * - messages, a claiming entry sends without locking
+     - the claim ends and the way is free, but a miss that waited for it is
+       not woken
+     - a waiting target has no entry or way to take
    * - messages, every walk stale
      - misses walk again forever
      - every run can finish
@@ -350,11 +411,36 @@ cleared.
    * - bank_pipeline, ``READY_AFTER_TAG_WRITE`` cleared
      - join in the cycle of the tag write
      - every run can finish
+   * - bank_pipeline, ``CLAIM_HOLDS_WAY`` cleared
+     - an allocation takes the way that a claiming entry locks in the same
+       cycle
+     - one locked entry per way
+   * - bank_pipeline, ``DISPLACED_VICTIM`` cleared
+     - an entry locks again over a line filled meanwhile
+     - a way being filled is not valid
    * - bank_pipeline, replay token granted twice
      - duplicate response
      - response to a fetch that is not in the pipeline
+   * - bank_pipeline_walks, a lock does not displace the other unlocked
+       entries of its way
+     - the second entry locks again over the first entry's line
+     - a way being filled is not valid
+
+In the run where every walk is stale no line is read, so the cover is
+removed from that copy.
 
 The rule that a stale entry is never joined cannot be shown by these models. A
 fetch that joins a stale entry is transferred before ``INV_BUSY`` falls and may
 see the old mapping, so no response is wrong. The rule bounds how long an
 invalidation waits, which the progress property does not measure.
+
+The age order cannot be shown either. Both models lock entries again oldest
+first, and the message model sends misses oldest first, but the order only
+bounds how long an entry waits, which the progress property does not measure.
+The rule that one entry locks again in a cycle is not reached, because two
+claiming entries of one way that wait on a third, locked entry need three line
+entries with fetches of their own. Note that a ``FAULT_WAIT`` entry that loses
+the relock choice to an older entry stops claiming if the queue fills again in
+that cycle. Its way is then free without a wake. The models cannot reach this
+with two ports, because the waiting miss, the claiming entry and the fault that
+fills the queue again need fetches of three ports.
