@@ -244,6 +244,12 @@ cycle), faults, parking, stale entries and the invalidation sweep (all in the
 message model), L2 errors, the replay token credits, the depth of the beat
 queue and the response path to the ports.
 
+Both models wake the waiting targets in the cycle of an unlock and mark a
+displaced entry in the cycle of the allocation or lock that takes its way. The
+RTL does both a cycle later, which the taker's lock makes safe, and its
+allocation prefers a way that no waiting entry keeps. Neither model holds those
+three timings or that preference.
+
 Results
 -------
 
