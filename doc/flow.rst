@@ -1514,17 +1514,15 @@ integration. ``make integration-figures`` writes the generated tables of the int
 Changes on the routed top
 -------------------------
 
-A change asked for on a finished layout is made as an ECO. The document
-"Invalidation-done interrupt (release 1.1)" describes the one of release 1.1.
-Its RTL and testbench changes are patches that make applies to copies under
-``build/icache_inv_irq/src/``. The copies are synthesized with the frozen
-script, ``scripts/eco_compare.py`` compares that netlist with the routed one
-and writes the edit list, and ``eco/inv_done_irq/layout.tcl`` applies it to
-the routed, filled top of release 1.0.1 (``build/icache_inv_irq/8_fill.*``).
-The changed top has its own sign-off configuration with a ``[frozen]`` table,
-and ``make signoff`` runs it beside those of the two levels. The own checks and
-the hand-off take the changed top, or the top of release 1.0.1 with
-``RELEASE_TOP=icache``.
+A change asked for on a finished layout can be made as an ECO. The document
+"Invalidation-done interrupt (release 1.1)" describes the one of release 1.1,
+whose patches, scripts and sign-off configuration are in ``eco/inv_done_irq/``.
+The RTL now holds that change and both levels are laid out from it, so those
+files are outside the build and CI, and they run at commit ``3469137``. There
+make applies the patches to copies under ``build/icache_inv_irq/src/``,
+synthesizes them with the frozen script, compares that netlist with the routed
+one (``scripts/eco_compare.py``) and applies the edit list to the routed,
+filled top of release 1.0.1.
 
 Not yet covered
 ---------------
