@@ -221,6 +221,33 @@ the standard-cell area reported by the layout tool, without macros.
      - none
      - 0
      - 6,339 (as r19)
+   * - r23
+     - both levels, laid out again on the mended RTL
+     - routed, filled; partition SIGNOFF FAIL on gate-level simulation and port skew, top stopped
+     - +12.8 (partition sign-off, SS)
+     - 0
+     - +10.4 (partition sign-off, FF)
+     - none
+     - 0
+     - 4,961.6 (sign-off's cell area of the partition)
+   * - r24
+     - both levels, with the fixes of r23
+     - routed, filled; partition SIGNOFF PASS, top stopped after DRC for a better test
+     - +18.5 (partition sign-off, SS); +37.5 (top, flow)
+     - 0
+     - +7.5 (partition sign-off, FF); +22.5 (top, flow)
+     - none
+     - 0
+     - 4,946.5 (sign-off's cell area of the partition)
+   * - r25
+     - both levels, the layouts of r24 with the unlock case in the bench
+     - routed, filled; SIGNOFF PASS at both levels; own checks of skew, trunk layers and both views miss
+     - +18.5 (partition sign-off, SS); +46.7 (top sign-off, SS)
+     - 0
+     - +7.5 (partition sign-off, FF); +21.9 (top sign-off, FF)
+     - none
+     - 0
+     - 4,946.5 (sign-off's cell area of the partition)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -249,3 +276,6 @@ something.
    r20_release_memory
    r21_release
    r22_release_repeat
+   r23_relayout_first
+   r24_relayout_signoff
+   r25_relayout_record

@@ -1,36 +1,36 @@
 name,figure,value
-icache,bench_fetch_blocks_per_cycle,3.483
+icache,bench_fetch_blocks_per_cycle,3.505
 icache,bench_hit_latency_cycles,8
-icache,bench_loaded_latency_mean_cycles,14.98
-icache,cell_area_um2,6335.78
+icache,bench_loaded_latency_mean_cycles,14.9
+icache,cell_area_um2,6207.06
 icache,core_area_um2,137950
 icache,die_area_um2,138598
-icache,excepted_endpoints,15976
+icache,excepted_endpoints,15990
 icache,exceptions,29
-icache,hold_slack_ns,0.022101
+icache,hold_slack_ns,0.02192
 icache,max_delays_ns,13.676
 icache,multicycles,3
 icache,period_ns,1.176
-icache,power_mw,154.551
-icache,setup_slack_ns,0.072705
-icache,synth_cells,22743
-icache,timed_endpoints,36887
-icache,wire_length_um,1.18967e+06
-icache_bank,bench_fetch_blocks_per_cycle,3.483
+icache,power_mw,156.188
+icache,setup_slack_ns,0.046749
+icache,synth_cells,22713
+icache,timed_endpoints,36902
+icache,wire_length_um,1.20015e+06
+icache_bank,bench_fetch_blocks_per_cycle,3.505
 icache_bank,bench_hit_latency_cycles,8
-icache_bank,bench_loaded_latency_mean_cycles,14.98
-icache_bank,cell_area_um2,4544.15
+icache_bank,bench_loaded_latency_mean_cycles,14.9
+icache_bank,cell_area_um2,4946.47
 icache_bank,core_area_um2,12175.8
 icache_bank,die_area_um2,12286.8
 icache_bank,excepted_endpoints,0
 icache_bank,exceptions,1
-icache_bank,hold_slack_ns,0.013871
+icache_bank,hold_slack_ns,0.007502
 icache_bank,period_ns,1.176
-icache_bank,power_mw,33.7182
-icache_bank,setup_slack_ns,0.025353
-icache_bank,synth_cells,21495
-icache_bank,timed_endpoints,35536
-icache_bank,wire_length_um,232519
+icache_bank,power_mw,34.1616
+icache_bank,setup_slack_ns,0.018504
+icache_bank,synth_cells,24620
+icache_bank,timed_endpoints,36481
+icache_bank,wire_length_um,258492
 icache_inv_irq,bench_fetch_blocks_per_cycle,3.483
 icache_inv_irq,bench_hit_latency_cycles,8
 icache_inv_irq,bench_loaded_latency_mean_cycles,14.98
