@@ -1528,8 +1528,12 @@ Not yet covered
 ---------------
 
 Both levels are routed, filled and streamed to GDS, and both passed the
-sign-off tool's whole run under the release bars in one ``make signoff`` from
-a clean clone (r14). The own check that fails stands in ``signoff/pending``
-with its figures: the partition's timing views, which are optimistic against
-its netlist at some boundary pins. The timing of the macros rests on their
-typical view, so every slack that involves them is an estimate.
+sign-off tool's whole run in one ``make signoff`` from a clean clone (r25).
+Four own checks fail and stand in ``signoff/pending`` with their figures: the
+partition's and the top's timing views, which are optimistic against flat
+timing at a few ports, the skew over both levels at SS, and the trunk layers
+of one clock net of the partition. The skew and the trunk net were first
+seen in r25, the first run whose own checks ran on the layouts of the mended
+RTL, and are not yet mended. The timing of
+the macros rests on their typical view, so every slack that involves them is
+an estimate.
