@@ -95,9 +95,10 @@ proc in_rows {x y} {
   return 0
 }
 
-# Each macro gets a strong buffer of its own near its clock pin, fed from the net above the nearest ungated
-# leaf buffer, so that it is clocked with the registers around it. Hung on a leaf net itself, the macro's
-# pin and wire slowed that leaf and every register on it by up to 80 ps.
+# Each macro gets a strong buffer of its own near its clock pin, fed from the net clock_macro_feed_levels
+# above the nearest ungated leaf buffer's output, so that it is clocked with the registers around it despite
+# its own buffer. Hung on a leaf net itself, the macro's pin and wire slowed that leaf and every register on
+# it by up to 80 ps.
 proc hang_macro_clocks {detached} {
   set block [block]
   set leaves {}
@@ -131,10 +132,18 @@ proc hang_macro_clocks {detached} {
     }
 
     set name [string map {. _} [$inst getName]]_clock
+    set feed [input_net $nearest]
+    for {set level 1} {$level < $::clock_macro_feed_levels} {incr level} {
+      set above [net_driver $feed]
+      if {$above eq "NULL" || ![is_buffer $above] || [input_net $above] eq "NULL"} {
+        break
+      }
+      set feed [input_net $above]
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_macro_buffer] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [input_net $nearest]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     # The tag macros face a channel without rows, and legalizing from there put both buffers of a pair in
@@ -150,7 +159,8 @@ proc hang_macro_clocks {detached} {
     }
     $buffer setLocation $place_x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s %s on %s, beside %s" [$inst getName] $::macro_clock_pin $name [$nearest getName]]
+    puts [format "%s %s on %s, beside %s, fed from %s" [$inst getName] $::macro_clock_pin $name [$nearest getName] \
+      [$feed getName]]
   }
 }
 

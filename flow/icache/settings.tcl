@@ -92,6 +92,7 @@ set east_margin 12.0
 set macro_clock_pin clk
 set partition_clock_pin gpu_clk
 set clock_macro_buffer BUFx12_ASAP7_75t_L
+set clock_macro_feed_levels 1
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_advance_below 30

@@ -55,6 +55,11 @@ set setup_margin 0
 # clock tree
 set macro_clock_pin clk
 set clock_macro_buffer BUFx12_ASAP7_75t_L
+# The SRAMs' own buffers hang from the net two levels above their nearest leaf buffer's output: fed one
+# level lower, the tag SRAMs were clocked 43 ps after the partition's mean, behind the leaf level and a
+# buffer of their own. The SRAMs' input paths have more than 250 ps of setup slack, and their outputs'
+# paths gain hold slack from the earlier clock.
+set clock_macro_feed_levels 2
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_advance_below 30
