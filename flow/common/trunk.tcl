@@ -330,9 +330,17 @@ proc off_layer_trunk_nets {} {
 # scripted repair of trunk wires on the routed level
 # The router joins two trunk pins a few micrometres apart on M4 and M5 where the global route leaves both
 # pins in neighbouring gcells, since the guides of a pin's gcell span every layer. Each buffer that such a
-# net drives is moved to the free place nearest its driver, within clock_join_near of it, so that the whole
-# connection lies inside the pin-access window; the wires of the nets on its pins are destroyed and routed
-# again, and the other nets keep theirs.
+# net drives between clock_join_near and clock_join_far from its driver is moved to the free place nearest
+# that driver, within clock_join_near of it, so that the whole connection lies inside the pin-access window;
+# where there is none, to the nearest free place beyond clock_join_far, from where the net rises to the
+# trunk layers. Buffers further away stay: they are the tree's branches, and moving them to their driver
+# unbalances the tree. Only the nets on the pins of moved buffers are routed again, on lifted guides, since
+# the incremental global route writes every net's guides afresh; the other nets keep their wires.
+# A trunk net can also leave its layers far from any pin, to change track. Its double spacing leaves it two
+# of each five tracks of M6 between the reserved ones, the two side by side, and a move from one to the
+# other on the trunk layers needs two cuts closer than their spacing allows, so the router takes it down to
+# M4 and M5 where a neighbour blocks its track. A net still off its layers after the moves loses its double
+# spacing and is routed again alone, with every other wire kept. One still off after that stops the stage.
 proc repair_trunk_wires {route_args} {
   set off [off_layer_trunk_nets]
   puts "trunk repair: [llength $off] trunk nets off $::clock_trunk_layers after routing\
@@ -341,14 +349,13 @@ proc repair_trunk_wires {route_args} {
     return
   }
   set near [dbu $::clock_join_near]
+  set far [dbu $::clock_join_far]
+  set reach [dbu $::clock_join_reach]
   set row_step [dbu $::row_height]
   set rows [placement_rows]
-  global_route -start_incremental
-  set touched {}
-  set moved 0
+  set moves {}
   foreach item $off {
     set net [lindex $item 0]
-    lappend touched $net
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -367,35 +374,72 @@ proc repair_trunk_wires {route_args} {
         continue
       }
       lassign [pin_location $iterm] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $near} {
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $near || $distance > $far} {
         continue
       }
       lassign [$inst getLocation] inst_x inst_y
       set best [free_place_near $inst $source $driver_x $source_y [expr {$x - $inst_x}] $rows \
-        [list 0 [expr {$near + 2 * $row_step}] $near]]
+        [list 0 [expr {$near + 2 * $row_step}] $near $far [expr {$far + $reach}] [expr {$far + $reach}]]]
       if {$best eq ""} {
-        puts "trunk repair: no free place beside [$source getName] for [$inst getName]"
+        puts "trunk repair: no free place beside [$source getName] or beyond clock_join_far for [$inst getName]"
         continue
       }
-      lassign $best distance place_x place_y orient
+      lappend moves [list $inst {*}$best]
+    }
+  }
+
+  if {[llength $moves]} {
+    global_route -start_incremental
+    set touched {}
+    set beside 0
+    set beyond 0
+    foreach move $moves {
+      lassign $move inst distance place_x place_y orient
       $inst setOrient $orient
       $inst setLocation $place_x $place_y
-      incr moved
+      if {$distance >= $far} {
+        incr beyond
+      } else {
+        incr beside
+      }
       foreach pin [$inst getITerms] {
         if {[$pin getNet] ne "NULL" && ([$pin isInputSignal] || [$pin isOutputSignal])} {
           lappend touched [$pin getNet]
         }
       }
     }
+    set touched [lsort -unique $touched]
+    foreach net $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    lift_trunk_guides
+    detailed_route {*}$route_args
+    set off [off_layer_trunk_nets]
+    puts "trunk repair: moved $beside buffers beside their drivers and $beyond beyond clock_join_far, routed\
+      [llength $touched] nets again; [llength $off] trunk nets off $::clock_trunk_layers remain"
+  } else {
+    puts "trunk repair: no buffer to move"
   }
-  foreach net [lsort -unique $touched] {
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+
+  if {[llength $off]} {
+    foreach item $off {
+      set net [lindex $item 0]
+      $net setNonDefaultRule NULL
       odb::dbWire_destroy [$net getWire]
     }
+    detailed_route {*}$route_args
+    puts "trunk repair: routed [join [lmap item $off { [lindex $item 0] getName }] {, }] again without double spacing"
+    set off [off_layer_trunk_nets]
   }
-  global_route -end_incremental
-  detailed_route {*}$route_args
-  set left [off_layer_trunk_nets]
-  puts "trunk repair: moved $moved buffers beside their drivers and routed [llength [lsort -unique $touched]] nets again;\
-    [llength $left] trunk nets off $::clock_trunk_layers remain"
+  if {[llength $off]} {
+    write_db $::build/7_route.trunk_off.odb
+    error "trunk repair: [llength $off] trunk nets stay off $::clock_trunk_layers\
+      [join [lmap item $off { format "%s (%.3f um)" [[lindex $item 0] getName] [microns [lindex $item 1]] }] {, }]\
+      (routed database in 7_route.trunk_off.odb)"
+  }
+  puts "trunk repair: every trunk net on $::clock_trunk_layers"
 }

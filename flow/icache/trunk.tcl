@@ -80,9 +80,12 @@ proc delay_partition_clocks {} {
   }
 }
 
-# The tree builder's root buffer, which drives the trunk root and the registers' tree, goes beside the
-# clock port. Left where the builder put it, it once stood 21 um down the core, which made the trunk 23 ps
-# later and its route to the east branch 8 ps longer than to the west (skew over both levels 109 ps).
+# The tree builder's root buffer, which drives the trunk root and the registers' tree, goes in the row
+# nearest the clock port with its input pin below the port's, and is locked there, so that legalization
+# moves the cells it lands on. Left where the builder put it, it once stood 21 um down the core, which
+# made the trunk 23 ps later and its route to the east branch 8 ps longer than to the west (skew over both
+# levels 109 ps). Placed at the nearest free place instead, its input stood 1.1 um to the side of the port,
+# and the router joined the two on M4, off the trunk layers.
 proc place_tree_root {} {
   set bterm [[block] findBTerm $::clock_port]
   set loads [lsearch -all -inline -not [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
@@ -92,17 +95,24 @@ proc place_tree_root {} {
   set input [lindex $loads 0]
   set inst [$input getInst]
   lassign [pin_location [lindex [$bterm getBPins] 0]] port_x port_y
-  set rows [placement_rows]
-  set row_y [lindex [lindex [lsort -integer -index 0 [lmap row $rows { list [expr {abs([lindex $row 0] - $port_y)}] [lindex $row 0] }]] 0] 1]
-  lassign [$inst getLocation] inst_x inst_y
-  set offset [expr {[lindex [pin_location $input] 0] - $inst_x}]
-  set best [free_place_near $inst "" $port_x $row_y $offset $rows [list 0 [dbu 3.0] [dbu 3.0] 0 [dbu 12.0] [dbu 12.0]]]
-  if {$best eq ""} {
-    error "no free place for [$inst getName] within 12 um of the clock port"
+  set site [dbu $::site_width]
+  set nearest ""
+  foreach row [placement_rows] {
+    lassign $row row_y row_left row_right row_orient
+    if {$nearest eq "" || abs($row_y - $port_y) < abs([lindex $nearest 0] - $port_y)} {
+      set nearest $row
+    }
   }
-  lassign $best distance place_x place_y orient
-  $inst setOrient $orient
-  $inst setLocation $place_x $place_y
-  puts [format "tree root %s moved from (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [microns $inst_x] [microns $inst_y] \
-    [microns $place_x] [microns $place_y]]
+  lassign $nearest row_y row_left row_right row_orient
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setOrient $row_orient
+  set offset [expr {[lindex [pin_location $input] 0] - [lindex [$inst getLocation] 0]}]
+  set place_x [expr {$row_left + round(double($port_x - $offset - $row_left) / $site) * $site}]
+  if {$place_x < $row_left || $place_x + [[$inst getMaster] getWidth] > $row_right} {
+    error "the clock port lies beyond the rows' ends"
+  }
+  $inst setLocation $place_x $row_y
+  $inst setPlacementStatus LOCKED
+  puts [format "tree root %s moved from (%.2f, %.2f) to (%.2f, %.2f), its input %.3f um from the port's x" [$inst getName] \
+    [microns $inst_x] [microns $inst_y] [microns $place_x] [microns $row_y] [microns [expr {abs([lindex [pin_location $input] 0] - $port_x)}]]]
 }
