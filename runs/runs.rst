@@ -248,6 +248,33 @@ the standard-cell area reported by the layout tool, without macros.
      - none
      - 0
      - 4,946.5 (sign-off's cell area of the partition)
+   * - r26
+     - both levels, the partition's SRAM clock buffers fed a level higher (commits not landed)
+     - routed, filled; partition SIGNOFF PASS; top stopped: the trunk repair moved its branch buffers to the root
+     - +17.2 (partition sign-off, SS)
+     - 0
+     - +13.3 (partition sign-off, FF); +7.7 (top, kit's extraction)
+     - none
+     - 0
+     - 4,920.6 (sign-off's cell area of the partition)
+   * - r27
+     - both levels, with the trunk repair bounded to 4 um (commits not landed)
+     - routed, filled; SIGNOFF PASS at both levels; own checks of trunk layers and the top's views miss
+     - +17.2 (partition sign-off, SS); +36.5 (top sign-off, SS)
+     - 0
+     - +13.3 (partition sign-off, FF); +16.0 (top sign-off, FF)
+     - none
+     - 0
+     - 4,920.6 (sign-off's cell area of the partition)
+   * - r28
+     - both levels, with the SRAM clock feed, the tree root under the clock port and the trunk repair
+     - routed, filled; SIGNOFF PASS at both levels; own checks of both views miss
+     - +17.2 (partition sign-off, SS); +65.6 (top sign-off, SS)
+     - 0
+     - +13.3 (partition sign-off, FF); +19.0 (top sign-off, FF)
+     - none
+     - 0
+     - 4,920.6 (sign-off's cell area of the partition)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -279,3 +306,5 @@ something.
    r23_relayout_first
    r24_relayout_signoff
    r25_relayout_record
+   r26_r27_clock_trials
+   r28_clock_trunk_record
