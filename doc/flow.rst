@@ -496,9 +496,12 @@ its share in hand (run r14).
 
 The macros' clock pins are taken off before the tree is built, since the tree builder gives macros a tree
 of their own that clocks them well ahead of the registers. Each macro then gets a BUFx12 near its pin, fed
-from the net above the nearest leaf buffer that no clock gate precedes, so the macro is clocked with the
-registers around it. Hung on a leaf net directly, a macro's pin and wire slowed that leaf and every register
-on it by up to 80 ps. The tag macros face a channel without rows, so their buffers are placed below the
+from the net two levels above the output of the nearest leaf buffer that no clock gate precedes
+(``clock_macro_feed_levels``; one level at the top), so the macro is clocked with the registers around it
+despite its own buffer. Fed one level above, the tag macros were clocked 43 ps after the partition's mean,
+and the skew over both levels was 109.0 ps at the slow corner (run r25). Their input paths had at least
+260 ps of setup slack, and the earlier clock adds hold slack on their output paths. Hung on a leaf net
+directly, a macro's pin and wire slowed that leaf and every register on it by up to 80 ps. The tag macros face a channel without rows, so their buffers are placed below the
 macros. Legalized from the channel, both buffers of a pair went to the top row beyond the macros, where the
 VSS rail dropped 7.4 mV (1.06%).
 
@@ -1055,9 +1058,11 @@ the trunk spaced they arrived 12 ps before. The delay is added after the tree is
 repair, which then sees the responses lose as much as the requests gain. The SRAM clock pins hang on the
 register tree as in the partition, and ``fab_clk`` has its own tree.
 
-The tree builder's root buffer, which drives the trunk's root and the registers' tree, is put beside the
-clock pin after the tree is built (``place_tree_root``). Where the builder left it 21 um down the core, the
-trunk came 23 ps late.
+The tree builder's root buffer, which drives the trunk's root and the registers' tree, is put after the
+tree is built in the row nearest the clock pin, with its input under the pin, and locked there, so that
+legalization moves the cells it lands on (``place_tree_root``). Where the builder left it 21 um down the
+core, the trunk came 23 ps late; at the nearest free place beside the pin its input stood 1.1 um aside, and
+the router joined the two on M4 (runs r26 and r27).
 
 The nets into the partitions' clock pins and every inner clock net longer than 40 um, the trunk's included,
 get the double-spacing rule (``partition_clock_rule``, ``space_long_tree_nets``, 115 nets in run r16). Long
@@ -1085,12 +1090,25 @@ joined a driver and a leaf buffer 5.0 um apart on M4 and M5 for 3.7 um, since bo
 neighbouring gcells, whose guides span every layer, and the driver's pin lay under an M6 supply group.
 
 After detailed routing and timing repair, each level therefore repairs its trunk wires by script on the
-routed database (``repair_trunk_wires``): it finds every trunk net with wire off the trunk layers beyond
-1 um of its pins (``clock_pin_access``), moves each buffer that the net drives to the free place nearest the
-driver's output, within 0.8 um of it, destroys the wires of the nets on the moved buffer's pins, and routes
-those nets again while every other net keeps its wires. On the top's layout of r12, and again in r14, this moved the one leaf
-buffer and routed two nets again in 4 s, and left no trunk net off its layers; the partition has none to
-repair, and its layout is unchanged.
+routed database (``repair_trunk_wires``). It finds every trunk net with wire off the trunk layers beyond
+1 um of its pins (``clock_pin_access``) and mends it in two steps:
+
+- Each buffer that the net drives 0.8 to 4 um from the driver's output is moved to the free place nearest
+  that output, within 0.8 um of it, or, where none is free, to the nearest free place 4 to 7 um away.
+  Buffers further away are the tree's branches and stay: moved to the root, the top's west and east branch
+  buffers put the partitions' clock pins 49 ps apart (run r26). The nets on the moved buffers' pins are
+  routed again, on guides lifted anew, since the incremental global route writes every net's guides
+  afresh; every other net keeps its wires. Routed again on unlifted guides, a net that the repair had not
+  changed went from 0.3 to about 23 um off its layers (run r27).
+- A net still off its layers, which then changes track through lower layers far from its pins, loses its
+  double spacing and is routed again alone. With that rule a trunk net on M6 has two tracks of each five
+  between the reserved ones, the two side by side, and a one-track move between them on the trunk layers
+  needs two cuts closer than the cut spacing allows; where a neighbour blocks its track, the router takes
+  it down to M4 and M5 for 0.2 to 0.4 um.
+
+A trunk net still off its layers after both steps stops the stage, with the routed database written to
+``7_route.trunk_off.odb``. The nets that each step mended are listed in the route log and in the run
+records.
 
 The top's output registers that leave less than 30 ps of their budget after the tree get an early buffer of
 their own, as in the partition, but fed from the net that feeds the register's own leaf buffer. Three levels
@@ -1528,12 +1546,12 @@ Not yet covered
 ---------------
 
 Both levels are routed, filled and streamed to GDS, and both passed the
-sign-off tool's whole run in one ``make signoff`` from a clean clone (r25).
-Four own checks fail and stand in ``signoff/pending`` with their figures: the
+sign-off tool's whole run in one ``make signoff`` from a clean clone (r28).
+Two own checks fail and stand in ``signoff/pending`` with their figures: the
 partition's and the top's timing views, which are optimistic against flat
-timing at a few ports, the skew over both levels at SS, and the trunk layers
-of one clock net of the partition. The skew and the trunk net were first
-seen in r25, the first run whose own checks ran on the layouts of the mended
-RTL, and are not yet mended. The timing of
+timing at a few ports. The skew over both levels meets its limit at SS with
+3.5 ps to spare; the trunk repair, which runs after the routed timing repair,
+takes a net's double spacing away without balancing the tree again, and in
+r28 the net that it changed carries the die's latest registers. The timing of
 the macros rests on their typical view, so every slack that involves them is
 an estimate.

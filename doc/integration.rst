@@ -72,7 +72,7 @@ so the chip's own drop above the pins adds to it.
 
 The static drop is shared as 1.0% in a partition and 1.5% at the top, 2.5% per
 rail for both levels stacked. Both levels meet their shares, and the stacked
-drop meets its limit on both rails (run r25, table above).
+drop meets its limit on both rails (run r28, table above).
 
 Clocks
 ------
@@ -85,11 +85,11 @@ clock pin. ``fab_clk`` stays in the top's east end.
 
 .. include:: figures/integration_clocks.inc
 
-The limits are 600 ps of insertion and 100 ps of skew at every corner. The
-skew misses its limit at SS by 9.0 ps (run r25): inside each partition the
-output registers clocked early for their port budgets arrive about 60 ps
-before the partition's mean, and the tag SRAMs' clock pins about 40 ps after
-it. Both clocks are propagated in the hand-off SDC. In scan shift both run at
+The limits are 600 ps of insertion and 100 ps of skew at every corner, and
+both hold at every corner (run r28, table above). The skew leaves 3.5 ps at
+SS: it runs from the partitions' output registers, which the tree clocks early
+for their port budgets, to the top's registers of ports 4 and 7, below a net
+of the top's tree that is routed without double spacing. Both clocks are propagated in the hand-off SDC. In scan shift both run at
 100 MHz.
 
 Port budgets
@@ -236,8 +236,8 @@ Two effects remain that these views do not carry.
   for CCS tables (``ccs_ceff``), which finds none to read. On a long
   top wire the slew at the far end can differ from flat timing by up to
   8.5 ps, and setup after a partition output can then read up to 1.4 ps
-  optimistic at FF (run r16), and hold up to 1.1 ps at SS (run r25, table
-  above). Add 1.5 ps to the setup and hold requirements of paths that start
+  optimistic at FF (run r16; 1.2 ps in run r28, table above), and hold up
+  to 1.1 ps at SS (run r25). Add 1.5 ps to the setup and hold requirements of paths that start
   at a partition output, or time those paths flat.
 - The top's port budgets count from the register nearest the mean clock
   arrival. A session with the partitions as views picks it among the top's
@@ -245,7 +245,7 @@ Two effects remain that these views do not carry.
   allows for the difference with its hold margin of 20 ps at the top.
 
 The flat timing of both levels meets setup and hold at SS and FF (own check,
-run r25). No port of the block is timed through a partition's view alone,
+run r28). No port of the block is timed through a partition's view alone,
 since every fetch port and the fill port meet a register of the top first.
 
 ``make check-top-model`` times the block's own views at SS and FF in a harness
