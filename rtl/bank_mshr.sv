@@ -145,7 +145,6 @@ module bank_mshr #(
   logic [6:0]  victim_index;
   logic        send_found;
   logic [4:0]  send_index;
-  logic        relock;
   logic        queue_full;
   logic        unlocked;
   logic [MSHR_ENTRIES-1:0] same_slot [MSHR_ENTRIES];
@@ -221,8 +220,8 @@ module bank_mshr #(
   assign alloc_grant = shared_found ? shared_grant : port_select;
 
   // way choice
-  // A way that a waiting entry keeps for its line is taken only when no other way is free, since the entry
-  // would write that way invalid again before its own fill.
+  // A way that a waiting entry keeps for its line is taken only when no other way is free, since a line
+  // filled there would be written invalid again before the entry's own fill.
   assign available = ~held;
   assign choice = (available & ~kept) != 4'b0000 ? available & ~kept : available;
   assign fresh = choice & ~lookup_way_valid;
@@ -299,7 +298,6 @@ module bank_mshr #(
   end
 
   assign send_found = send_wait != '0;
-  assign relock = relock_wait != '0;
 
   always_comb begin
     send_index = '0;
@@ -456,15 +454,15 @@ module bank_mshr #(
                         || (beat_done && op_select[e] && entry_error[e]);
     assign unlocking[e] = command_here && xlat_kind != XLAT_PARKED && entry_locked[e];
 
-    // Another entry that takes this entry's way while it is unlocked fills a line there, which has to be
-    // written invalid before this entry's own beats. The mark lands a cycle later, and the entry cannot lock
-    // before then, since the taker holds the way locked from the next cycle.
+    // A line that another entry writes valid into this entry's way while it is unlocked has to be written
+    // invalid again before this entry's own beats. Until then the way stays invalid, so a lock alone costs no
+    // victim write. The mark lands a cycle later, and the entry cannot lock before then, since the writer
+    // holds the way locked until it frees.
     always_ff @(posedge gpu_clk) begin
       if (rst)
         displace_pending <= 1'b0;
       else
-        displace_pending <= (alloc && !alloc_grant[e] && same_set[e] && alloc_way == entry_way[e])
-                            || (relock && !relock_grant[e] && (relock_grant & same_slot[e]) != '0);
+        displace_pending <= tag_issue && !tag_stale && !tag_grant[e] && (tag_grant & same_slot[e]) != '0;
     end
 
     assign displace_here = displace_pending && busy[e] && !entry_locked[e];

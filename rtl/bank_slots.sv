@@ -74,14 +74,16 @@ module bank_slots (
   end
 
   // own operation in priority order
+  // The invalidation sweep goes ahead of victim writes, since it ends after 32 reads, while waiting line
+  // entries can ask for victim writes again and again.
   assign beat_issue = slot_own && beat_pending;
   assign tag_issue = slot_own && !beat_pending && tag_pending;
-  assign victim_issue = slot_own && !beat_pending && !tag_pending && victim_pending;
-  assign sweep_write_issue = slot_own && !beat_pending && !tag_pending && !victim_pending && sweep_write_pending;
-  assign sweep_read_issue = slot_own && !beat_pending && !tag_pending && !victim_pending && !sweep_write_pending
-                            && sweep_read_ready;
-  assign init_issue = slot_own && !beat_pending && !tag_pending && !victim_pending && !sweep_write_pending
-                      && !sweep_read_ready && init_pending;
+  assign sweep_write_issue = slot_own && !beat_pending && !tag_pending && sweep_write_pending;
+  assign sweep_read_issue = slot_own && !beat_pending && !tag_pending && !sweep_write_pending && sweep_read_ready;
+  assign victim_issue = slot_own && !beat_pending && !tag_pending && !sweep_write_pending && !sweep_read_ready
+                        && victim_pending;
+  assign init_issue = slot_own && !beat_pending && !tag_pending && !sweep_write_pending && !sweep_read_ready
+                      && !victim_pending && init_pending;
 
   assign own_valid = beat_issue || tag_issue || victim_issue || sweep_write_issue || sweep_read_issue || init_issue;
   assign own_beat = beat_issue;
@@ -109,10 +111,6 @@ module bank_slots (
       own_tag_valid = 1'b1;
       own_tag_enable = tag_stale ? 4'b0000 : 4'(1 << tag_way);
       own_tag_write_mask = own_tag_enable;
-    end else if (victim_issue) begin
-      own_set = victim_set;
-      own_tag_enable = 4'(1 << victim_way);
-      own_tag_write_mask = own_tag_enable;
     end else if (sweep_write_issue) begin
       own_set = sweep_write_set;
       own_tag_enable = sweep_write_mask;
@@ -120,6 +118,10 @@ module bank_slots (
     end else if (sweep_read_issue) begin
       own_set = sweep_read_set;
       own_tag_enable = 4'b1111;
+    end else if (victim_issue) begin
+      own_set = victim_set;
+      own_tag_enable = 4'(1 << victim_way);
+      own_tag_write_mask = own_tag_enable;
     end else if (init_issue) begin
       own_tag_enable = 4'b1111;
       own_tag_write_mask = 4'b1111;
