@@ -361,8 +361,8 @@ A new request that misses takes a free target, which always exists because the
 pool holds every fetch the ports can have outstanding. A retry keeps its
 target.
 
-The bank's own operations (fill beats first, then tag writes, victim
-invalidations and sweep words) take a slot by raising ``slot_busy`` two cycles
+The bank's own operations (fill beats first, then tag writes, sweep words and
+victim invalidations) take a slot by raising ``slot_busy`` two cycles
 before S0. Fill beats are queued in the bank, eight deep, because
 ``l2_rsp_ready`` is never lowered for a busy bank. An entry frees three cycles
 after its tag write at the earliest, so a fetch that read the tag word before
@@ -386,9 +386,13 @@ while the entry waits in ``WALK``, ``RETRY_WAIT`` or ``FAULT_WAIT``. A
 the way. An unlocked entry that is ready to send again (``MISS`` after a wake,
 or ``FAULT_WAIT`` once the queue has space) claims its way, so no allocation
 takes it, and locks it again once no other entry of the set holds it locked.
-One entry locks again in a cycle. An allocation or a lock of the same set and
-way by another entry while the entry is unlocked sets its displaced bit, and a
-displaced entry goes through ``VICTIM`` again before ``MISS``. Only a locked
+One entry locks again in a cycle. While an entry is unlocked its way stays
+invalid until another entry that has locked the same set and way writes its
+line's tag there. That tag write sets the entry's displaced bit, and a
+displaced entry goes through ``VICTIM`` again before ``MISS``. An allocation or
+a lock alone, or a fill that went stale and writes no tag, sets no displaced
+bit, so entries that wait and lock again without a fill in between issue no
+victim writes. Only a locked
 entry in ``MISS`` sends its miss. The misses to send and the entries to lock
 again are each chosen oldest first, by an age matrix that orders the entries
 by allocation.
@@ -405,21 +409,19 @@ because it would otherwise miss the only wake. Tokens are chosen round robin
 from the last target pushed.
 
 The bank's own operations are chosen in the order fill beats, tag writes,
-victim writes, sweep writes, sweep reads and reset writes. A sweep read is
-issued only while at most one other sweep read or write is outstanding, and a
-set with ways to clear waits in a single held write until its slot, so a
-sweep takes about 2.5 slots per set. The reservation counts queued beats
-exactly and the other kinds as one or two slots, so up to two reserved slots
-can go unused at the end of a burst.
+sweep writes, sweep reads, victim writes and reset writes. The sweep goes
+ahead of victim writes because an invalidation waits for it and it ends after
+32 reads, while victim writes go on with the fills and allocations of other
+lines during the invalidation. A sweep read is issued only once the previous read has returned its
+result, two cycles after its slot, and a set with ways to clear waits in a
+single held write, which goes ahead of the next read. A sweep therefore takes
+one or two slots per set, and the invalidation windows of the partition's unit
+bench (``make unit``) last 131 to 164 cycles, less than the walk-cache sweep.
+The reservation counts queued beats exactly and the other kinds as one or two
+slots, so up to two reserved slots can go unused at the end of a burst.
 
-One held write is enough because the work the reservation counts never falls
-by more than the own slot just taken, except when the reset sweep ends.
-Outside the reset sweep a sweep read is issued only when nothing else is
-pending, so the reservation grants no own slot in the next two cycles, and
-the read's result arrives before another sweep read can issue. The spare slots at the end of the reset
-sweep can issue two reads close together, but the sets they read have already
-been written zero and no fill arrives before the fetch ports open, so neither
-finds a way to clear.
+One held write is enough because a read is issued only with no read in flight
+and no write held, so its result always finds the held write free.
 
 After reset the bank writes every tag word to zero, one set per slot in all
 four macros, with ``slot_init`` high.

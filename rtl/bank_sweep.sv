@@ -34,8 +34,9 @@ module bank_sweep (
   assign writes_held = 3'(write_valid);
   assign result_push = result_valid && result_mask != 4'b0000;
 
-  // a read may only start while at most one other sweep operation is in flight
-  assign sweep_read_ready = sweep_active && reads_in_flight + writes_held < 3'd2;
+  // A read starts only once the one before has returned its result. A held write goes ahead of the next
+  // read, so every result finds the held write free, whatever the bank's other own operations.
+  assign sweep_read_ready = sweep_active && reads_in_flight == 3'd0;
   assign sweep_read_set = sweep_set;
   assign sweep_write_pending = write_valid;
   assign sweep_write_set = write_set;
@@ -121,9 +122,6 @@ module bank_sweep (
   a_read_result: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !result_valid || reads_in_flight != 3'd0);
 
-  // After a sweep read takes an own slot, the reservation grants none in the next two cycles, so its result
-  // arrives before another read can issue. Only the end of the reset sweep leaves spare slots, and the sets
-  // read there are already zero, so one held write is enough.
   a_write_room: assert property (@(posedge gpu_clk) disable iff (checks_off)
       !result_push || !write_valid || sweep_write_issue);
   a_write_order: assert property (@(posedge gpu_clk) disable iff (checks_off)
