@@ -11,9 +11,10 @@ module icache_bank_tb #(
   localparam int KIND_ABORT = 4;
   localparam int KIND_WALK = 5;
   localparam int WALK_CYCLES = 5;
+  localparam int TABLE_WALK_CYCLES = 24;
 
   typedef enum int {ACT_OK, ACT_HOLD, ACT_RETRY_LATER, ACT_RETRY_SAME, ACT_PARK, ACT_FAULT_WAIT, ACT_ERROR,
-                    ACT_WALK} action_e;
+                    ACT_WALK, ACT_TRANSLATE} action_e;
 
   typedef struct {
     logic [7:0]  asid;
@@ -160,7 +161,12 @@ module icache_bank_tb #(
   bit          inv_request = 1'b0;
   logic [7:0]  inv_request_asid = '0;
   bit          window_hold = 1'b0;
+  int          walked_asid = -1;
   int          inv_start_cycle = 0;
+  int          inv_end_cycle = 0;
+  int          walker_end [2] = '{0, 0};
+  int          stale_walk_cycles = 2;
+  bit          tlb_lines [logic [39:0]];
   int          responses = 0;
   int          replays = 0;
   int          last_wake_cycle = -1;
@@ -256,6 +262,8 @@ module icache_bank_tb #(
     else
       miss_count[key] = 1;
     policy = take_policy(key);
+    if (key[39:32] == walked_asid)
+      policy.action = ACT_TRANSLATE;
     case (policy.action)
       ACT_OK: schedule_fill(entry, key, cycle + 4, -1, memory_version[key[39:32]]);
       ACT_HOLD: held_list.push_back('{key: key, entry: entry, version: memory_version[key[39:32]]});
@@ -277,6 +285,28 @@ module icache_bank_tb #(
         walk_list.push_back('{key: key, entry: entry, version: memory_version[key[39:32]]});
       end
       ACT_ERROR: schedule_fill(entry, key, cycle + 4, policy.argument, memory_version[key[39:32]]);
+
+      // Two walkers, and a TLB that holds a walked line until its next miss. A lookup that finds both walkers
+      // busy gets RETRY alone and waits for a walk to end, so a walker counts as busy only if its wake comes
+      // after that RETRY. While the window is open a walk of the ASID is stale from its start, ends with RETRY
+      // and the wake before any table read, and writes no TLB entry.
+      ACT_TRANSLATE: begin
+        int walker;
+        bit stale;
+        stale = inv_window && key[39:32] == inv_asid;
+        walker = walker_end[0] <= cycle + 3 ? 0 : walker_end[1] <= cycle + 3 ? 1 : -1;
+        if (!stale && tlb_lines.exists(key) && tlb_lines[key]) begin
+          tlb_lines.delete(key);
+          schedule_fill(entry, key, cycle + 4, -1, memory_version[key[39:32]]);
+        end else if (walker < 0) begin
+          schedule_command(cycle + 3, KIND_RETRY, entry, 0, 1'b0);
+        end else begin
+          walker_end[walker] = cycle + 3 + (stale ? stale_walk_cycles : TABLE_WALK_CYCLES);
+          schedule_command(cycle + 3, KIND_WALK, entry, 0, 1'b0);
+          schedule_command(walker_end[walker], KIND_RETRY, entry, 0, 1'b1);
+          tlb_lines[key] = !stale;
+        end
+      end
       default: fail("unknown policy");
     endcase
   endtask
@@ -430,8 +460,12 @@ module icache_bank_tb #(
       inv_window <= 1'b1;
       inv_start_cycle = cycle;
       inv_request = 1'b0;
+      foreach (tlb_lines[key])
+        if (key[39:32] == inv_request_asid)
+          tlb_lines[key] = 1'b0;
     end else if (inv_window && cycle >= inv_start_cycle + 4 && !inv_sweep_busy && !window_hold) begin
       inv_window <= 1'b0;
+      inv_end_cycle = cycle;
     end
   end
 
