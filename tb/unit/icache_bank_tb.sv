@@ -1105,6 +1105,117 @@ module icache_bank_tb #(
       fail("swept line still hit");
   endtask
 
+  // each port keeps its fetches topped up, going round its own eight lines
+  task automatic top_up(ref line_t lines [64], ref int issued [8], input int depth);
+    for (int p = 0; p < 8; p++) begin
+      int count = 0;
+      for (int i = 0; i < 8; i++)
+        if (outstanding[p][i].valid)
+          count++;
+      for (int i = 0; i < 8 && count < depth; i++) begin
+        if (!outstanding[p][i].valid) begin
+          fetch(p, i, lines[8 * p + issued[p] % 8], issued[p] % 4);
+          issued[p]++;
+          count++;
+        end
+      end
+    end
+  endtask
+
+  // Line entries of one ASID crowd sets 4 and 20 while the ASID is invalidated again and again. In each
+  // window every walk of the ASID is stale and no line is filled, so the entries go round relock, victim write,
+  // send and unlock, and the tag sweep must still get its own slots.
+  task automatic test_crowded_invalidation();
+    // The sweep reads 32 sets and needs at most five cycles a set (the read, two cycles to its result, the
+    // held write and one spare), 160 cycles. Only fill beats and tag writes may go ahead of it, because waiting
+    // entries can ask for victim writes without end. In the window only the fills sent before the start are
+    // left, four beats and a tag write for each of at most 20 entries. With the four-cycle minimum that is 264
+    // cycles, so the bound is 300.
+    localparam int WINDOW_BOUND = 300;
+    localparam int WINDOW_LIMIT = 20000;
+    localparam int SET = 4;
+    localparam int DEPTH = 4;
+    localparam int INVALIDATIONS = 8;
+    logic [7:0] asid;
+    line_t residents [8];
+    line_t lines [64];
+    int issued [8];
+    int start;
+    int length;
+    int shortest;
+    int longest;
+    int crowd;
+    int senders [int];
+
+    asid = 8'h5C;
+
+    // both sets full of valid lines
+    for (int i = 0; i < 8; i++) begin
+      residents[i] = make_line(asid, 27'hCC0_0000 + i, SET + 16 * (i % 2));
+      fetch(i, 0, residents[i], 0);
+    end
+    wait_idle("crowded sets, setup");
+    for (int w = 0; w < 4; w++)
+      if (!tag_word(w, SET)[35] || !tag_word(w, SET + 16)[35])
+        fail("crowded sets: setup left a way invalid");
+
+    // 64 lines of the two sets, translated by the walkers
+    for (int i = 0; i < 64; i++)
+      lines[i] = make_line(asid, 27'hCC1_0000 + i, SET + 16 * (i % 2));
+    for (int p = 0; p < 8; p++)
+      issued[p] = 0;
+    walked_asid = asid;
+    start = cycle;
+    while (cycle < start + 100) begin
+      top_up(lines, issued, DEPTH);
+      cycles(1);
+    end
+
+    // How long a stale walk takes at the top is not fixed, so each invalidation uses another length.
+    shortest = WINDOW_LIMIT;
+    longest = 0;
+    crowd = 0;
+    for (int k = 0; k < INVALIDATIONS; k++) begin
+      stale_walk_cycles = 2 + 2 * k;
+      invalidate(asid);
+      while (inv_window && cycle - inv_start_cycle < WINDOW_LIMIT) begin
+        top_up(lines, issued, DEPTH);
+        cycles(1);
+      end
+      if (inv_window)
+        fail($sformatf("crowded sets: invalidation %0d still open after %0d cycles, bound %0d", k, WINDOW_LIMIT,
+                       WINDOW_BOUND));
+      length = inv_end_cycle - inv_start_cycle;
+      if (length > WINDOW_BOUND)
+        fail($sformatf("crowded sets: invalidation %0d lasted %0d cycles, bound %0d", k, length, WINDOW_BOUND));
+      if (valid_words(asid) != 0)
+        fail($sformatf("crowded sets: %0d lines of the ASID valid after invalidation %0d", valid_words(asid), k));
+      shortest = length < shortest ? length : shortest;
+      longest = length > longest ? length : longest;
+
+      senders.delete();
+      foreach (transfer_log[i])
+        if (transfer_log[i].cycle > inv_start_cycle && transfer_log[i].key[39:32] == asid)
+          senders[transfer_log[i].entry] = 1;
+      crowd = senders.num() > crowd ? senders.num() : crowd;
+
+      // fills again between the windows
+      start = cycle;
+      while (cycle < start + 100) begin
+        top_up(lines, issued, DEPTH);
+        cycles(1);
+      end
+    end
+    if (crowd <= 8)
+      fail($sformatf("crowded sets: at most %0d line entries sent misses in a window, no more than the ways",
+                     crowd));
+    $display("crowded sets: %0d windows of %0d to %0d cycles (bound %0d), up to %0d entries sending, MSHR_ENTRIES %0d",
+             INVALIDATIONS, shortest, longest, WINDOW_BOUND, crowd, MSHR_ENTRIES);
+
+    wait_idle("crowded sets");
+    walked_asid = -1;
+  endtask
+
   initial begin
     for (int a = 0; a < 256; a++)
       memory_version[a] = 0;
@@ -1129,6 +1240,7 @@ module icache_bank_tb #(
     test_stale_fill();
     test_sweep();
     test_merge_at_park();
+    test_crowded_invalidation();
 
     if (busy_cycles_during_init == 0)
       fail("no reserved slots seen during the reset sweep");
