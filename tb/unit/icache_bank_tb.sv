@@ -11,9 +11,10 @@ module icache_bank_tb #(
   localparam int KIND_ABORT = 4;
   localparam int KIND_WALK = 5;
   localparam int WALK_CYCLES = 5;
+  localparam int TABLE_WALK_CYCLES = 24;
 
   typedef enum int {ACT_OK, ACT_HOLD, ACT_RETRY_LATER, ACT_RETRY_SAME, ACT_PARK, ACT_FAULT_WAIT, ACT_ERROR,
-                    ACT_WALK} action_e;
+                    ACT_WALK, ACT_TRANSLATE} action_e;
 
   typedef struct {
     logic [7:0]  asid;
@@ -160,7 +161,12 @@ module icache_bank_tb #(
   bit          inv_request = 1'b0;
   logic [7:0]  inv_request_asid = '0;
   bit          window_hold = 1'b0;
+  int          walked_asid = -1;
   int          inv_start_cycle = 0;
+  int          inv_end_cycle = 0;
+  int          walker_end [2] = '{0, 0};
+  int          stale_walk_cycles = 2;
+  bit          tlb_lines [logic [39:0]];
   int          responses = 0;
   int          replays = 0;
   int          last_wake_cycle = -1;
@@ -256,6 +262,8 @@ module icache_bank_tb #(
     else
       miss_count[key] = 1;
     policy = take_policy(key);
+    if (key[39:32] == walked_asid)
+      policy.action = ACT_TRANSLATE;
     case (policy.action)
       ACT_OK: schedule_fill(entry, key, cycle + 4, -1, memory_version[key[39:32]]);
       ACT_HOLD: held_list.push_back('{key: key, entry: entry, version: memory_version[key[39:32]]});
@@ -277,6 +285,28 @@ module icache_bank_tb #(
         walk_list.push_back('{key: key, entry: entry, version: memory_version[key[39:32]]});
       end
       ACT_ERROR: schedule_fill(entry, key, cycle + 4, policy.argument, memory_version[key[39:32]]);
+
+      // Two walkers, and a TLB that holds a walked line until its next miss. A lookup that finds both walkers
+      // busy gets RETRY alone and waits for a walk to end, so a walker counts as busy only if its wake comes
+      // after that RETRY. While the window is open a walk of the ASID is stale from its start, ends with RETRY
+      // and the wake before any table read, and writes no TLB entry.
+      ACT_TRANSLATE: begin
+        int walker;
+        bit stale;
+        stale = inv_window && key[39:32] == inv_asid;
+        walker = walker_end[0] <= cycle + 3 ? 0 : walker_end[1] <= cycle + 3 ? 1 : -1;
+        if (!stale && tlb_lines.exists(key) && tlb_lines[key]) begin
+          tlb_lines.delete(key);
+          schedule_fill(entry, key, cycle + 4, -1, memory_version[key[39:32]]);
+        end else if (walker < 0) begin
+          schedule_command(cycle + 3, KIND_RETRY, entry, 0, 1'b0);
+        end else begin
+          walker_end[walker] = cycle + 3 + (stale ? stale_walk_cycles : TABLE_WALK_CYCLES);
+          schedule_command(cycle + 3, KIND_WALK, entry, 0, 1'b0);
+          schedule_command(walker_end[walker], KIND_RETRY, entry, 0, 1'b1);
+          tlb_lines[key] = !stale;
+        end
+      end
       default: fail("unknown policy");
     endcase
   endtask
@@ -430,8 +460,12 @@ module icache_bank_tb #(
       inv_window <= 1'b1;
       inv_start_cycle = cycle;
       inv_request = 1'b0;
+      foreach (tlb_lines[key])
+        if (key[39:32] == inv_request_asid)
+          tlb_lines[key] = 1'b0;
     end else if (inv_window && cycle >= inv_start_cycle + 4 && !inv_sweep_busy && !window_hold) begin
       inv_window <= 1'b0;
+      inv_end_cycle = cycle;
     end
   end
 
@@ -1071,6 +1105,117 @@ module icache_bank_tb #(
       fail("swept line still hit");
   endtask
 
+  // each port keeps its fetches topped up, going round its own eight lines
+  task automatic top_up(ref line_t lines [64], ref int issued [8], input int depth);
+    for (int p = 0; p < 8; p++) begin
+      int count = 0;
+      for (int i = 0; i < 8; i++)
+        if (outstanding[p][i].valid)
+          count++;
+      for (int i = 0; i < 8 && count < depth; i++) begin
+        if (!outstanding[p][i].valid) begin
+          fetch(p, i, lines[8 * p + issued[p] % 8], issued[p] % 4);
+          issued[p]++;
+          count++;
+        end
+      end
+    end
+  endtask
+
+  // Line entries of one ASID crowd sets 4 and 20 while the ASID is invalidated again and again. In each
+  // window every walk of the ASID is stale and no line is filled, so the entries go round relock, victim write,
+  // send and unlock, and the tag sweep must still get its own slots.
+  task automatic test_crowded_invalidation();
+    // The sweep reads 32 sets and needs at most five cycles a set (the read, two cycles to its result, the
+    // held write and one spare), 160 cycles. Only fill beats and tag writes may go ahead of it, because waiting
+    // entries can ask for victim writes without end. In the window only the fills sent before the start are
+    // left, four beats and a tag write for each of at most 20 entries. With the four-cycle minimum that is 264
+    // cycles, so the bound is 300.
+    localparam int WINDOW_BOUND = 300;
+    localparam int WINDOW_LIMIT = 20000;
+    localparam int SET = 4;
+    localparam int DEPTH = 4;
+    localparam int INVALIDATIONS = 8;
+    logic [7:0] asid;
+    line_t residents [8];
+    line_t lines [64];
+    int issued [8];
+    int start;
+    int length;
+    int shortest;
+    int longest;
+    int crowd;
+    int senders [int];
+
+    asid = 8'h5C;
+
+    // both sets full of valid lines
+    for (int i = 0; i < 8; i++) begin
+      residents[i] = make_line(asid, 27'hCC0_0000 + i, SET + 16 * (i % 2));
+      fetch(i, 0, residents[i], 0);
+    end
+    wait_idle("crowded sets, setup");
+    for (int w = 0; w < 4; w++)
+      if (!tag_word(w, SET)[35] || !tag_word(w, SET + 16)[35])
+        fail("crowded sets: setup left a way invalid");
+
+    // 64 lines of the two sets, translated by the walkers
+    for (int i = 0; i < 64; i++)
+      lines[i] = make_line(asid, 27'hCC1_0000 + i, SET + 16 * (i % 2));
+    for (int p = 0; p < 8; p++)
+      issued[p] = 0;
+    walked_asid = asid;
+    start = cycle;
+    while (cycle < start + 100) begin
+      top_up(lines, issued, DEPTH);
+      cycles(1);
+    end
+
+    // How long a stale walk takes at the top is not fixed, so each invalidation uses another length.
+    shortest = WINDOW_LIMIT;
+    longest = 0;
+    crowd = 0;
+    for (int k = 0; k < INVALIDATIONS; k++) begin
+      stale_walk_cycles = 2 + 2 * k;
+      invalidate(asid);
+      while (inv_window && cycle - inv_start_cycle < WINDOW_LIMIT) begin
+        top_up(lines, issued, DEPTH);
+        cycles(1);
+      end
+      if (inv_window)
+        fail($sformatf("crowded sets: invalidation %0d still open after %0d cycles, bound %0d", k, WINDOW_LIMIT,
+                       WINDOW_BOUND));
+      length = inv_end_cycle - inv_start_cycle;
+      if (length > WINDOW_BOUND)
+        fail($sformatf("crowded sets: invalidation %0d lasted %0d cycles, bound %0d", k, length, WINDOW_BOUND));
+      if (valid_words(asid) != 0)
+        fail($sformatf("crowded sets: %0d lines of the ASID valid after invalidation %0d", valid_words(asid), k));
+      shortest = length < shortest ? length : shortest;
+      longest = length > longest ? length : longest;
+
+      senders.delete();
+      foreach (transfer_log[i])
+        if (transfer_log[i].cycle > inv_start_cycle && transfer_log[i].key[39:32] == asid)
+          senders[transfer_log[i].entry] = 1;
+      crowd = senders.num() > crowd ? senders.num() : crowd;
+
+      // fills again between the windows
+      start = cycle;
+      while (cycle < start + 100) begin
+        top_up(lines, issued, DEPTH);
+        cycles(1);
+      end
+    end
+    if (crowd <= 8)
+      fail($sformatf("crowded sets: at most %0d line entries sent misses in a window, no more than the ways",
+                     crowd));
+    $display("crowded sets: %0d windows of %0d to %0d cycles (bound %0d), up to %0d entries sending, MSHR_ENTRIES %0d",
+             INVALIDATIONS, shortest, longest, WINDOW_BOUND, crowd, MSHR_ENTRIES);
+
+    wait_idle("crowded sets");
+    walked_asid = -1;
+  endtask
+
   initial begin
     for (int a = 0; a < 256; a++)
       memory_version[a] = 0;
@@ -1095,6 +1240,7 @@ module icache_bank_tb #(
     test_stale_fill();
     test_sweep();
     test_merge_at_park();
+    test_crowded_invalidation();
 
     if (busy_cycles_during_init == 0)
       fail("no reserved slots seen during the reset sweep");
