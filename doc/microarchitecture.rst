@@ -416,7 +416,7 @@ lines during the invalidation. A sweep read is issued only once the previous rea
 result, two cycles after its slot, and a set with ways to clear waits in a
 single held write, which goes ahead of the next read. A sweep therefore takes
 one or two slots per set, and the invalidation windows of the partition's unit
-bench (``make unit``) last 131 to 164 cycles, less than the walk-cache sweep.
+bench (``make unit``) last 131 to 171 cycles, less than the walk-cache sweep.
 The reservation counts queued beats exactly and the other kinds as one or two
 slots, so up to two reserved slots can go unused at the end of a burst.
 
