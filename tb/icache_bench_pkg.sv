@@ -881,6 +881,7 @@ package icache_bench_pkg;
         port_entries_with_victims(root, bank);
       replay_after_wrap(root);
       set_beside_stalled(root);
+      way_taken_during_walk(root);
     endtask
 
     task automatic timed_fetch(int port, bit [7:0] asid, bit [39:0] va, int limit, output longint latency);
@@ -1023,6 +1024,104 @@ package icache_bench_pkg;
       if (beside_unlock < 0 || beside_unlock > stall + bound)
         fail($sformatf("miss of core 1 %s beside misses of core 0 that unlocked their ways at the start of their walks",
                        cycles_text(beside_unlock, 3000)));
+    endtask
+
+    // Nine held misses take bank 0's shared line entries, three of them locking ways of set s. Core 7's miss
+    // into the set then takes its own entry and the fourth way, and unlocks the way while its walk is held.
+    // Core 0's miss of another line takes that way and is filled, and its line is fetched without a break
+    // while core 7's walk ends and its entry refills the way. The entry must write the way invalid before
+    // its own beats, or those fetches hit on the old tag and read the new line's data.
+    task automatic way_taken_during_walk(bit [26:0] root);
+      bit [39:0] regions [6];
+      bit [39:0] holders [$];
+      bit [39:0] walked;
+      bit [39:0] taker;
+      int        set;
+      int        waited;
+      int        tables;
+      int        streamed = 0;
+
+      // pages in the TLB: those of set s in the first four regions, and those of the other held lines
+      set_traffic(8, 0);
+      set_l2(100, 0, 4, 4, 4, 4);
+      foreach (regions[i]) begin
+        regions[i] = fresh_region();
+        map_region(root, regions[i]);
+        send(1 + i, 8'hA6, line_va(regions[i], i < 4 ? 16 : 0, 1));
+      end
+      wait_idle();
+
+      for (int attempt = 0; attempt < 5; attempt++) begin
+        set = 20 + attempt;
+        holders.delete();
+        for (int way = 0; way < 3; way++)
+          holders.push_back(line_va(regions[way], set, 0));
+        for (int index = 6 * attempt; index < 6 * attempt + 6; index++)
+          holders.push_back(line_va(regions[4 + index / 16], index % 16, 0));
+        taker = line_va(regions[3], set, 0);
+        walked = fresh_region();
+        map_region(root, walked);
+        walked = line_va(walked, set, 0);
+
+        l2_in_order = 1'b1;
+        foreach (holders[i]) begin
+          l2_held_lines[physical_line(8'hA6, holders[i])] = 1'b1;
+          send(1 + i % 6, 8'hA6, holders[i]);
+        end
+        wait_line_reads(8'hA6, holders, 400);
+
+        l2_hold_walks = 1'b1;
+        tables = table_read_count();
+        send(7, 8'hA6, walked);
+        waited = 0;
+        while (table_read_count() == tables && waited < 200) begin
+          @(negedge vif.gpu_clk);
+          waited++;
+        end
+        wait_edges(10);
+
+        // One held line is let go 3 to 7 cycles after the L2 takes core 0's read, and the L2 returns it ahead
+        // of core 0's later beats. The two fills end a different number of beats apart in each try, so that in
+        // one of them core 0's tag write takes a slot reserved for the other fill's and issues at once.
+        send(0, 8'hA6, taker);
+        waited = 0;
+        do begin
+          @(posedge vif.gpu_clk);
+          waited++;
+        end while (reads_of_line(8'hA6, taker) == 0 && waited < 400);
+        repeat (3 + attempt) @(posedge vif.gpu_clk);
+        #0.1;
+        l2_held_lines.delete(physical_line(8'hA6, holders[3]));
+        while (waiting_fetches(8'hA6, taker[39:6]) != 0 && waited < 600) begin
+          @(negedge vif.gpu_clk);
+          waited++;
+        end
+        protocol_checks++;
+        if (waited >= 600)
+          fail($sformatf("set %0d: line of core 0 not filled into the way of a walking entry", set));
+        else if (waiting_fetches(8'hA6, walked[39:6]) == 0)
+          fail($sformatf("set %0d: miss of core 7 answered while its walk was held", set));
+
+        // core 0's line fetched until core 7's refill has ended
+        l2_hold_walks = 1'b0;
+        waited = 0;
+        while (waiting_fetches(8'hA6, walked[39:6]) != 0 && waited < 600) begin
+          for (int port = 2; port < 6; port++)
+            if (commands[port].size() < 2) begin
+              send(port, 8'hA6, taker + any_block());
+              streamed++;
+            end
+          @(negedge vif.gpu_clk);
+          waited++;
+        end
+        if (waited >= 600)
+          fail($sformatf("set %0d: miss of core 7 not answered after its walk", set));
+        l2_held_lines.delete();
+        l2_in_order = 1'b0;
+        wait_idle();
+      end
+      $display("misses: a line filled into the way of core 7's walking entry, 5 times, fetched %0d times during the refills",
+               streamed);
     endtask
 
     // Targets 54 and 55 of bank 0 become ready after every other target has been replayed or parked, so the
