@@ -84,3 +84,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# the top bench must catch a line entry that misses its displacement when another line's tag write issues at once
+[[fault]]
+name = "mshr_displace_mark"
+patch = "tests/faults/mshr_displace_mark.patch"
+fails = "bench"
