@@ -2103,6 +2103,136 @@ package icache_bench_pkg;
                            reads_of_line(8'hE5, other_lines[i])));
         end
       end
+
+      crowded_invalidations();
+    endtask
+
+    // crowded sets
+    localparam bit [39:0] CROWD_BASE = 40'h00_1E00_0000;
+    localparam int        CROWD_PAGES = 64;
+
+    // INV_BUSY must fall within 3,000 cycles of the INV_CMD write. The sweeps end within about 512 cycles, and
+    // every walk of the ASID until then is stale. Each of the bank's 17 line entries can then still be stale and
+    // walk again on one of the two walkers, at worst nine walks in a row of three table reads of up to 80
+    // cycles each (2,160 cycles), before its own line read of up to 80 cycles and four beats. A cache that
+    // hangs here issues no L2 read after the write.
+    localparam int CROWD_BOUND = 3000;
+    localparam int CROWD_DRAIN = 4000;
+    localparam int CROWD_ROUNDS = 2;
+
+    function automatic bit [39:0] crowd_va(int page, int bank, int set, int block);
+      return CROWD_BASE + 40'(page) * 40'h1000 + 40'(set) * 40'h100 + 40'(bank) * 40'h40 + 40'(block) * 40'h10;
+    endfunction
+
+    // A hung cache answers nothing more, so its fetches are dropped and the run ends with its summary rather
+    // than at the watchdog.
+    function automatic void abandon_fetches();
+      for (int port = 0; port < PORTS; port++) begin
+        commands[port].delete();
+        in_hand[port] = 1'b0;
+        for (int id = 0; id < IDS; id++)
+          outstanding[port][id] = null;
+      end
+    endfunction
+
+    // Every port keeps four fetches in flight to sets s and s + 16 of one bank, s for even pages and s + 16 for
+    // odd ones, so the bank's line entries outnumber the eight ways, and the ASID is invalidated lead cycles into
+    // the traffic while the cores go on fetching. Each round starts from an idle cache, because rounds started
+    // while the round before was still being answered were seen to hide the hang.
+    task automatic crowded_round(int round, bit [7:0] asid, bit [26:0] root, int bank, int set, int lead, bit remap,
+                                 output bit hung);
+      bit [31:0] status;
+      bit [39:0] remapped [$];
+      longint    write_edge;
+      longint    reads_before;
+      longint    fall_edge;
+      longint    cycles;
+      int        page;
+      bit        feeding;
+
+      // Two pages are cached in the next pair of sets, which the traffic leaves alone, so that only the sweep of
+      // the crowded bank can clear them once they are remapped.
+      if (remap) begin
+        page = 2 * $urandom_range(0, CROWD_PAGES / 2 - 1);
+        for (int odd = 0; odd < 2; odd++)
+          for (int block = 0; block < 4; block++)
+            remapped.push_back(crowd_va(page + odd, bank, (set + 1) % 16, block));
+        foreach (remapped[index])
+          send(index % PORTS, asid, remapped[index]);
+        wait_idle();
+      end
+
+      feeding = 1'b1;
+      fork
+        while (feeding) begin
+          for (int port = 0; port < PORTS; port++)
+            if (port_load(port) < 5)
+              send(port, asid, crowd_va($urandom_range(0, CROWD_PAGES - 1), bank, set, $urandom_range(0, 3)));
+          @(negedge vif.gpu_clk);
+        end
+        begin
+          wait_edges(lead);
+          if (remap) begin
+            open_window();
+            for (int odd = 0; odd < 2; odd++)
+              model.memory.map_page(root, crowd_va(page + odd, 0, 0, 0), model.memory.new_page());
+            widen_outstanding();
+          end
+          ahb.write(REG_INV_CMD, {24'd0, asid});
+          write_edge = gpu_edge;
+          reads_before = l2_reads;
+          do begin
+            ahb.read(REG_STATUS, status);
+            cycles = gpu_edge - write_edge;
+          end while (status[STATUS_INV_BUSY] && cycles <= CROWD_BOUND);
+          feeding = 1'b0;
+        end
+      join
+      register_checks++;
+
+      hung = status[STATUS_INV_BUSY];
+      if (hung) begin
+        fail({$sformatf("crowded round %0d, sets %0d and %0d of bank %0d: INV_BUSY still high %0d cycles after the ",
+                        round, set, set + 16, bank, cycles),
+              $sformatf("INV_CMD write, with %0d L2 reads since and %0d fetches waiting", l2_reads - reads_before,
+                        outstanding_count())});
+        report_outstanding();
+        abandon_fetches();
+        return;
+      end
+      close_window();
+
+      // remapped lines seen new
+      foreach (remapped[index])
+        send(index % PORTS, asid, remapped[index]);
+      fall_edge = gpu_edge;
+      wait_idle(CROWD_DRAIN);
+      if (pending_count() != 0) begin
+        abandon_fetches();
+        hung = 1'b1;
+        return;
+      end
+      $display("invalidate: crowded round %0d, sets %0d and %0d of bank %0d: INV_BUSY fell after %0d cycles, the last fetch %0d later",
+               round, set, set + 16, bank, cycles, gpu_edge - fall_edge);
+    endtask
+
+    // The first round, on sets 4 and 20 of bank 0 with the command 319 cycles into the traffic, is the sequence
+    // that kept an earlier RTL busy for good. The next draws the bank, the sets and the lead, and remaps two
+    // cached pages before the command.
+    task automatic crowded_invalidations();
+      bit [26:0] root;
+      bit        hung;
+
+      setup_asid(12, 8'h48, root);
+      for (int page = 0; page < CROWD_PAGES; page++)
+        model.memory.map_page(root, crowd_va(page, 0, 0, 0), model.memory.new_page());
+      set_l2(100, 0, 20, 80, 20, 80);
+      set_traffic(4, 0);
+
+      crowded_round(0, 8'h48, root, 0, 4, 319, 1'b0, hung);
+      for (int round = 1; round < CROWD_ROUNDS && !hung; round++)
+        crowded_round(round, 8'h48, root, $urandom_range(0, BANKS - 1), $urandom_range(0, 15), $urandom_range(200, 400),
+                      1'b1, hung);
     endtask
 
     // gpu_clk reset
