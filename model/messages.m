@@ -63,6 +63,10 @@ type
     sent : boolean;
     beats : beat_count_t;
     l2_error : boolean;
+
+    -- not in the RTL: another entry's beats reached the way while this entry
+    -- was unlocked, for the victim write check
+    way_filled : boolean;
   end;
 
   target_state_t : enum { T_FREE, T_ATTACHED, T_WAITING, T_PARKED, T_READY };
@@ -313,7 +317,7 @@ begin
   end;
 end;
 
--- another entry takes the way of every unlocked entry that has it
+-- another entry writes a valid line into the way of unlocked entries
 procedure displace(e : entry_t);
 begin
   for f : entry_t do
@@ -352,6 +356,7 @@ begin
   entries[e].way := w;
   entries[e].locked := true;
   entries[e].displaced := false;
+  entries[e].way_filled := false;
   entries[e].stale := inv.window;
   entries[e].sent := false;
   entries[e].beats := 0;
@@ -360,7 +365,6 @@ begin
     older[e][f] := f != e & entries[f].state != E_FREE;
     older[f][e] := false;
   end;
-  displace(e);
   attach(t, e);
 end;
 
@@ -609,13 +613,15 @@ rule "bank locks a way again"
 ==>
 begin
   entries[e].locked := true;
-  displace(e);
   if entries[e].displaced & DISPLACED_VICTIM then
     entries[e].state := E_VICTIM;
   else
     entries[e].state := E_XLAT;
   end;
+  assert entries[e].state = E_XLAT | entries[e].way_filled
+         "a lock again with no fill in between makes no victim write";
   entries[e].displaced := false;
+  entries[e].way_filled := false;
 end;
 
 rule "bank sends a miss"
@@ -635,6 +641,7 @@ begin
   if !entries[e].stale & !entries[e].l2_error then
     tag[w].valid := true;
     tag[w].line := entries[e].line;
+    displace(e);
   elsif !VICTIM_BEFORE_MISS then
     undefine tag[w];
     tag[w].valid := false;
@@ -746,6 +753,12 @@ begin
     undefine store[entries[e].way][entries[e].beats];
   else
     store[entries[e].way][entries[e].beats] := lreads[e].data;
+  end;
+  for f : entry_t do
+    if f != e & entries[f].state != E_FREE & !entries[f].locked
+       & entries[f].way = entries[e].way then
+      entries[f].way_filled := true;
+    end;
   end;
 
   last := (lreads[e].next = BEATS - 1);
@@ -954,7 +967,7 @@ invariant "an attached target waits on a live entry"
 
 cover "a walk waits while its way is filled for another line"
   exists e : entry_t do exists f : entry_t do
-    entries[e].state = E_WALK & entries[e].displaced
+    entries[e].state = E_WALK
     & (entries[f].state = E_FILL | entries[f].state = E_TAG)
     & entries[f].way = entries[e].way
   end end;

@@ -83,7 +83,7 @@ model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_ou
 	$(call model_fault,messages,STALE_WALK_IN_WINDOW,TLB holds an old mapping)
 	$(call model_fault,messages,FAULT_WAIT_EXEMPT,deadlock)
 	$(call model_fault,messages,RELOCK_ALONE,a locked way belongs to one entry)
-	$(call model_fault,messages,DISPLACED_VICTIM,another line's data)
+	$(call model_fault,messages,DISPLACED_VICTIM,another line's data\|block that holds no line)
 	$(call model_fault,messages,UNLOCKED_WAY_FREE,no entry or way to take)
 	$(call model_fault,messages,WAKE_WITH_UNLOCK,no entry or way to take)
 	$(call model_fault,bank_pipeline,MSHR_SEES_AHEAD,one entry per line)
@@ -119,6 +119,12 @@ model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_ou
 	sed 's/^  return entries\[e\].state = E_XLAT & !entries\[e\].sent & entries\[e\].locked;/  return entries[e].state = E_XLAT \& !entries[e].sent;/' \
 	  $(model_out)/messages.m > $(model_out)/faults/messages_send_unlocked.m
 	$(call model_expect,messages_send_unlocked,no entry or way to take)
+	sed '/^    displace(e);$$/d' \
+	  $(model_out)/messages.m > $(model_out)/faults/messages_tag_keeps.m
+	$(call model_expect,messages_tag_keeps,another line's data\|block that holds no line)
+	sed '/^rule "bank locks a way again"/,/^end;/s/^  entries\[e\].locked := true;/&\n  displace(e);/' \
+	  $(model_out)/messages.m > $(model_out)/faults/messages_relock_marks.m
+	$(call model_expect,messages_relock_marks,no fill in between)
 	sed 's/^       & !entries\[i\].stale then/       \& false then/' \
 	  $(model_out)/messages_two_way.m > $(model_out)/faults/messages_no_merge.m
 	$(call model_expect,messages_no_merge,one live entry per line)
