@@ -63,6 +63,10 @@ type
     arrived : beat_count_t;
     written : beat_count_t;
     age : age_t;
+
+    -- not in the RTL: another entry's beats reached the way while this entry
+    -- was unlocked, for the victim write check
+    way_filled : boolean;
   end;
 
   target_state_t : enum { T_FREE, T_PIPE, T_ATTACHED, T_WAITING, T_READY, T_REPLAY };
@@ -85,6 +89,7 @@ var
   lru : way_t;
   entries : array [entry_t] of entry_rec_t;
   older : array [entry_t] of array [entry_t] of boolean;
+  marks : array [entry_t] of boolean;
   walks_left : 0..WALKS;
   targets : array [target_t] of target_rec_t;
   beats : array [beat_index_t] of entry_t;
@@ -198,12 +203,12 @@ begin
   return exists f : entry_t do older[e][f] & relock_wait(f) end;
 end;
 
-procedure displace(e : entry_t);
+-- the tag write of e marks the other entries of its way in the next cycle
+procedure mark_way(e : entry_t);
 begin
   for f : entry_t do
-    if f != e & entries[f].state != E_FREE & !entries[f].locked
-       & entries[f].way = entries[e].way then
-      entries[f].displaced := true;
+    if f != e & entries[f].state != E_FREE & entries[f].way = entries[e].way then
+      marks[f] := true;
     end;
   end;
 end;
@@ -265,6 +270,7 @@ begin
     entries[e].way := w;
     entries[e].locked := true;
     entries[e].displaced := false;
+    entries[e].way_filled := false;
     entries[e].visible := false;
     entries[e].arrived := 0;
     entries[e].written := 0;
@@ -278,7 +284,6 @@ begin
       older[e][f] := f != e & entries[f].state != E_FREE;
       older[f][e] := false;
     end;
-    displace(e);
     touch(w);
     targets[t].state := T_ATTACHED;
     targets[t].entry := e;
@@ -297,6 +302,7 @@ var freeing : array [entry_t] of boolean;
     live : array [entry_t] of boolean;
     relocking : array [entry_t] of boolean;
     relock_victim : array [entry_t] of boolean;
+    marked : array [entry_t] of boolean;
     attached : array [target_t] of boolean;
     waiting : array [target_t] of boolean;
     unlocking : boolean;
@@ -315,6 +321,8 @@ begin
     -- one entry locks again in a cycle, the oldest
     relocking[e] := relock_wait(e) & !older_relock(e);
     relock_victim[e] := entries[e].state != E_FREE & entries[e].displaced;
+    marked[e] := marks[e] & entries[e].state != E_FREE & !entries[e].locked;
+    marks[e] := false;
   end;
   unlocking := xlat < ENTRIES & entries[xlat].state = E_FILL;
   if unlocking then woke := true; end;
@@ -326,6 +334,12 @@ begin
   -- S2: data access, MSHR match and allocation
   if s2.kind = OP_BEAT then
     store[entries[s2.entry].way][s2.beat] := entries[s2.entry].line;
+    for e : entry_t do
+      if e != s2.entry & entries[e].state != E_FREE & !entries[e].locked
+         & entries[e].way = entries[s2.entry].way then
+        entries[e].way_filled := true;
+      end;
+    end;
     entries[s2.entry].written := entries[s2.entry].written + 1;
     if entries[s2.entry].written = BEATS then
       entries[s2.entry].state := E_TAG;
@@ -373,18 +387,25 @@ begin
     entries[xlat].state := E_MISS;
   end;
 
-  -- lock again, through the victim write if another entry took the way
+  -- displace, then lock again through the victim write if displaced
+  for e : entry_t do
+    if marked[e] then
+      entries[e].displaced := true;
+    end;
+  end;
   for e : entry_t do
     if relocking[e] then
       entries[e].locked := true;
-      displace(e);
       if relock_victim[e] & DISPLACED_VICTIM then
         entries[e].state := E_VICTIM;
         entries[e].victim_pending := true;
       else
         entries[e].state := E_FILL;
       end;
+      assert entries[e].state = E_FILL | entries[e].way_filled
+             "a lock again with no fill in between makes no victim write";
       entries[e].displaced := false;
+      entries[e].way_filled := false;
     end;
   end;
 
@@ -440,6 +461,7 @@ begin
   elsif s0.kind = OP_TAG then
     tag[entries[s0.entry].way].valid := true;
     tag[entries[s0.entry].way].line := entries[s0.entry].line;
+    mark_way(s0.entry);
     entries[s0.entry].state := E_DONE;
 
     -- the write edge counts as the first of the FREE_DELAY cycles
@@ -514,6 +536,7 @@ begin
     for f : entry_t do
       older[e][f] := false;
     end;
+    marks[e] := false;
   end;
   walks_left := WALKS;
   for t : target_t do
@@ -631,7 +654,7 @@ cover "a miss meets its line's tag write"
 
 cover "a walk waits while its way is filled for another line"
   exists e : entry_t do exists f : entry_t do
-    entries[e].state = E_WALK & entries[e].displaced
+    entries[e].state = E_WALK
     & entries[f].state = E_FILL & entries[f].way = entries[e].way
   end end;
 

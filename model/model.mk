@@ -131,6 +131,9 @@ model-faults: $(model_out)/messages.m $(model_out)/messages_two_way.m $(model_ou
 	sed 's/^  targets\[t\].state := T_REPLAY;/  targets[t].state := T_READY;/' \
 	  $(model_out)/bank_pipeline.m > $(model_out)/faults/bank_pipeline_regrant.m
 	$(call model_expect,bank_pipeline_regrant,not in the pipeline)
-	sed '/lock again, through the victim write/,/^  end;/s/^      displace(e);/      entries[e].displaced := false;/' \
-	  $(model_out)/bank_pipeline_walks.m > $(model_out)/faults/bank_pipeline_relock_keeps.m
-	$(call model_expect,bank_pipeline_relock_keeps,a way being filled is not valid)
+	sed '/^    mark_way(s0.entry);$$/d' \
+	  $(model_out)/bank_pipeline.m > $(model_out)/faults/bank_pipeline_tag_keeps.m
+	$(call model_expect,bank_pipeline_tag_keeps,a way being filled is not valid)
+	sed 's/^    touch(w);$$/    mark_way(e);\n    touch(w);/' \
+	  $(model_out)/bank_pipeline_walks.m > $(model_out)/faults/bank_pipeline_alloc_marks.m
+	$(call model_expect,bank_pipeline_alloc_marks,no fill in between)
