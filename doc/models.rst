@@ -62,9 +62,12 @@ A lookup that misses the TLB answers ``WALK`` if the walker is free and
 only a TLB hit issues a line read. A line entry locks its way at allocation and
 unlocks it on ``RETRY``, ``WALK`` or ``FAULT_WAIT``. Once it is ready to send
 again it claims the way, which then counts as held, and locks it as soon as no
-other entry has it locked. An entry whose way another entry allocated or locked
-in the meantime writes the way invalid again before it sends. Entries lock
-again and send their misses oldest first, by allocation.
+other entry has it locked. While an entry is unlocked its way is invalid until
+another entry writes a valid tag there. That tag write marks the unlocked
+entries of the way displaced, and a displaced entry writes the way invalid again
+before it sends. A fill that went stale or ended in an L2 error writes no tag
+and marks nobody, and an allocation or a lock alone marks nobody either. Entries
+lock again and send their misses oldest first, by allocation.
 
 Each run starts from four reset states: page 1 valid or not, and a driver that
 may replay or abort at any time or one that does neither while an invalidation
@@ -95,7 +98,8 @@ The one-way run covers faults, errors and parking, and a walking entry whose
 way is taken by the other entry. The two-way run is needed for a stale entry
 and a live entry of one line to exist together, and gives up the error to stay
 inside the time limit. The model can also mend a parked fault (``MENDS``), but
-both runs leave it at zero, because the one-way run with a mend takes 365 s.
+both runs leave it at zero. One run of the one-way copy with a mend found no
+error in 15,034,205 states, but took 436 s.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -113,6 +117,10 @@ both runs leave it at zero, because the one-way run with a mend takes 365 s.
      - No two valid ways hold one line.
    * - Locked way
      - No two line entries hold one way locked.
+   * - Victim write on a lock again
+     - An entry that locks its way again goes through ``VICTIM`` only if
+       another entry's fill beats reached the way since the entry unlocked
+       it.
    * - Translation waits
      - A line entry in ``WALK``, ``RETRY_WAIT`` or ``FAULT_WAIT`` holds no
        locked way.
@@ -161,7 +169,8 @@ from the values of the cycle, as in the RTL.
    * - S0
      - A request reads the tags. A reserved slot takes the oldest fill beat,
        else a tag write, else a victim invalidation, and writes the tag word
-       at the end of the cycle.
+       at the end of the cycle. A tag write marks the other entries of its
+       way for displacement in the next cycle.
    * - S1
      - Tag compare.
    * - S2
@@ -175,9 +184,15 @@ translation latency. Until its first beat the entry may instead start a walk,
 which unlocks its way and wakes the waiting targets. A later result ends the
 walk, and the entry claims its way. In each cycle the oldest claiming entry
 whose way no other entry has locked locks it again, and goes back through its
-victim invalidation if another entry allocated or locked the way meanwhile. The entry goes to ``TAG`` when its last beat is written in
-S2 and to ``DONE`` at its tag write. It frees when no target refers to it and
-``FREE_DELAY`` (3) cycles have passed after the tag write.
+victim invalidation if it is displaced. The entry goes to ``TAG`` when its last
+beat is written in S2 and to ``DONE`` at its tag write. It frees when no target
+refers to it and ``FREE_DELAY`` (3) cycles have passed after the tag write.
+
+As in the RTL, the mark of a tag write is registered and lands in the next
+cycle on the entries of the way that are then busy and unlocked. A lock again in
+the cycle the mark lands would clear it. The writer holds the way locked until
+it frees, and the model checks that the mark still lands before the waiting
+entry locks again.
 
 .. list-table:: Size
    :header-rows: 1
@@ -205,7 +220,8 @@ S2 and to ``DONE`` at its tag write. It frees when no target refers to it and
 
 Three lines in two ways make misses wait for a way. Two walks let two unlocked
 entries meet at one way, and the runs with two walks give up the third fetch of
-each port to stay inside the time limit (the shared run takes 444 s with it).
+each port to stay inside the time limit. One run of the shared copy with the
+third fetch found no error in 2,188,999 states, but took 410 s.
 The faults below are found in the runs without a shared entry, since a later
 free of the shared entry hides a lost wake-up.
 
@@ -227,6 +243,8 @@ free of the shared entry hides a lost wake-up.
      - A way whose fill has started is not valid.
    * - Locked way
      - No two line entries hold one way locked.
+   * - Victim write on a lock again
+     - As in the message model.
    * - Translation waits
      - A walking line entry holds no locked way.
    * - Waiting
@@ -242,13 +260,29 @@ free of the shared entry hides a lost wake-up.
 The model leaves out the translation unit itself (a result may come in any
 cycle), faults, parking, stale entries and the invalidation sweep (all in the
 message model), L2 errors, the replay token credits, the depth of the beat
-queue and the response path to the ports.
+queue and the response path to the ports. Every tag write in the model
+therefore writes a valid line, and only the message model holds fills that
+mark nobody.
 
-Both models wake the waiting targets in the cycle of an unlock and mark a
-displaced entry in the cycle of the allocation or lock that takes its way. The
-RTL does both a cycle later, which the taker's lock makes safe, and its
-allocation prefers a way that no waiting entry keeps. Neither model holds those
-three timings or that preference.
+Both models wake the waiting targets in the cycle of an unlock, while the RTL
+wakes them a cycle later, when the way is free. The message model marks a
+displaced entry in the step of the tag write, while the RTL and the pipeline
+model mark it a cycle later. Neither model holds the RTL's preference for a way
+that no waiting entry keeps.
+
+The bank's own operations are issued in the order fill beats, tag writes, sweep
+writes, sweep reads, victim writes and reset writes. The pipeline model holds
+the order of the beats, tag writes and victim writes, and leaves out the sweep,
+while the message model runs the sweep as steps that take no slot. Neither
+model can show that the sweep must go ahead of victim writes. If the sweep
+came behind them, entries of the invalidated ASID could go round a lock again,
+a victim write, a miss answered ``RETRY`` by a stale walk and an unlock, and
+keep victim writes pending at every own slot, so the invalidation would never
+end. The progress property only asks that the end can be reached, so it does
+not see such a loop. The victim write property checks its cause instead. If an
+allocation or a lock again marked the unlocked entries of its way, each lock
+again in that loop would make a victim write with no fill in between, and the
+property would fail.
 
 Results
 -------
@@ -261,29 +295,32 @@ Results
      - Rules fired
      - Time (s)
    * - ``messages``
-     - 6,670,216
-     - 19,722,510
-     - 181
+     - 7,459,696
+     - 21,685,096
+     - 222
    * - ``messages_two_way``
-     - 7,076,406
-     - 20,143,204
-     - 167
+     - 7,058,015
+     - 19,990,244
+     - 181
    * - ``bank_pipeline``
      - 1,176,289
      - 2,108,557
-     - 148
+     - 159
    * - ``bank_pipeline_walks``
-     - 474,175
-     - 853,123
-     - 52
+     - 473,887
+     - 852,475
+     - 58
    * - ``bank_pipeline_shared``
-     - 543,154
-     - 979,069
-     - 91
+     - 542,866
+     - 978,421
+     - 98
 
-Times are wall-clock times of one run with four threads. Most of the time is
-taken by the progress property, which Rumur proves in one thread after the
-search.
+The figures are those printed by one ``make model`` run, with four threads on
+a machine that other jobs were loading, and the times are wall-clock times.
+Most of the time is taken by the progress property, which Rumur proves in one
+thread after the search. The victim write property adds about 5 % to the
+states of the ``messages`` run. A copy without the property and its bit
+explored 7,108,440 states in 213 s in one run.
 
 Design rules found
 ------------------
@@ -368,7 +405,17 @@ so that each can be cleared.
    * - messages, ``DISPLACED_VICTIM`` cleared
      - an entry locks again over the other entry's filled line without the
        victim write
-     - response with another line's data
+     - response with another line's data, or from a block that holds no
+       line
+   * - messages, a valid tag write marks nobody
+     - as with ``DISPLACED_VICTIM`` cleared
+     - response with another line's data, or from a block that holds no
+       line
+   * - messages, a lock again marks the other unlocked entries of its way
+     - a walk made stale by an invalidation answers ``RETRY``, the first
+       entry locks again and walks, and the second entry locks again with no
+       fill in between
+     - a lock again with no fill in between makes no victim write
    * - messages, ``UNLOCKED_WAY_FREE`` cleared (a walking entry still holds
        its way)
      - a miss waits for the way of a walking entry
@@ -424,16 +471,23 @@ so that each can be cleared.
    * - bank_pipeline, ``DISPLACED_VICTIM`` cleared
      - an entry locks again over a line filled meanwhile
      - a way being filled is not valid
+   * - bank_pipeline, a tag write marks nobody
+     - an entry walks, the other entry allocates its way, fills it and frees,
+       and the first entry locks again over that line
+     - a way being filled is not valid
    * - bank_pipeline, replay token granted twice
      - duplicate response
      - response to a fetch that is not in the pipeline
-   * - bank_pipeline_walks, a lock does not displace the other unlocked
-       entries of its way
-     - the second entry locks again over the first entry's line
-     - a way being filled is not valid
+   * - bank_pipeline_walks, an allocation marks the unlocked entries of its
+       way
+     - an entry walks, the other entry allocates its way and walks too, and
+       the first entry locks again with no fill in between
+     - a lock again with no fill in between makes no victim write
 
 In the run where every walk is stale no line is read, so the cover is
-removed from that copy.
+removed from that copy. When the message model loses a displacement, the first
+wrong response that a thread finds may read the other line or a beat that an
+L2 error left unwritten, so those cases accept either check.
 
 The rule that a stale entry is never joined cannot be shown by these models. A
 fetch that joins a stale entry is transferred before ``INV_BUSY`` falls and may
