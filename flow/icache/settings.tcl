@@ -114,12 +114,12 @@ set clock_trunk_branch_height 12.0
 # The last buffer above a partition's clock pin stands 6 um up, so that its net climbs to M7 on the way.
 # From 2 um the router took the short way down on M3 and M5.
 set clock_trunk_leaf_height 6.0
-# With 80 ps the routed partitions' registers arrived 74 ps after the top's (medians 525 and 450 ps at SS).
-# With 25 ps, which one BUFx4 made 32.4 ps, and the trunk's nets spaced, they arrived 12 ps before the top's
-# at SS, which put the skew over both levels at 105 ps and left hold at the top's inputs 0.8 ps. One BUFx2
-# makes 34.2 ps, after which the medians were 456.7 and 462.7 ps at SS, the skew 97.6 ps and that hold
-# 13.9 ps. A second buffer would add another 34 ps.
-set clock_partition_delay 45
+# The tree builder balances the top's registers against the partitions' maximum clock tree path, so a
+# partition whose tree has a late tail draws the top's registers later than the partitions' own median. Two
+# BUFx2 (about 68 ps) bring the partitions' median back to the top's. With one (34 ps), after a tail of 30 ps
+# in the partition's tree, the medians were 449.5 and 487.3 ps at SS and the skew over both levels 116.4 ps,
+# from the partitions' early port registers to the top's latest. Each buffer adds about 34 ps.
+set clock_partition_delay 70
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 # The port budgets count from the register nearest the mean clock arrival, which the flow picks among the top's
 # registers and sign-off among those of both levels, and the router's extraction reads more capacitance than

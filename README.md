@@ -14,13 +14,21 @@ two levels: the partition `icache_bank`, placed four times, and the top
 ## The design laid out again (run r28)
 
 The RTL holds the invalidation-done interrupt of release 1.1 and the mends of
-four defects found by tests at the ports:
+five defects found by tests at the ports:
 
 - A line entry holds its way locked only from allocation until its miss's
   translation answers, and again from before its miss is sent once more, so
   misses that wait for a walk, a walker or replay-queue space never keep
   another core's miss out of a set. A lookup that starts a walk answers
   `WALK`, and a finished walk fills the TLB and sends its entry's miss again.
+- An invalidation ends while line entries of its ASID crowd two sets of a
+  bank. A waiting entry is marked displaced, and writes its way invalid again
+  before it is sent once more, only when another entry has written a valid
+  line into that way, so entries that lock their ways again after a retry
+  make no victim writes. The bank's own slots go to fill beats, tag writes,
+  sweep writes, sweep reads and victim writes in that order, and a sweep read
+  waits for the one before it, so the tag sweep that an invalidation waits for
+  is never held off by waiting entries.
 - Retried misses are sent, and waiting entries lock their ways again, oldest
   first.
 - `IRQ_STATUS` bit 0 stays set while the replay queue holds an entry, so a fault
@@ -265,7 +273,11 @@ also makes the replay decode compare only the two state bits that can differ
 and the invalidation sweep hold one write. Its message does not give their
 reason, which is that the logic they replace could serve no function
 (assertions `a_replay_token` and `a_one_write`, from the partition's surviving
-mutants).
+mutants). The interrupt of release 1.1 and the five mends at the head of this
+file came later, each from a test at the ports that failed before it and is
+named in its commits. The tests of the last mend are the crowded rounds of the
+top bench's `invalidate` run and the crowded-sets case of the partition's unit
+bench.
 
 ## Documents
 
