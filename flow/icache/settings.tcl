@@ -115,11 +115,13 @@ set clock_trunk_branch_height 12.0
 # From 2 um the router took the short way down on M3 and M5.
 set clock_trunk_leaf_height 6.0
 # The tree builder balances the top's registers against the partitions' maximum clock tree path, so a
-# partition whose tree has a late tail draws the top's registers later than the partitions' own median. Two
-# BUFx2 (about 68 ps) bring the partitions' median back to the top's. With one (34 ps), after a tail of 30 ps
-# in the partition's tree, the medians were 449.5 and 487.3 ps at SS and the skew over both levels 116.4 ps,
-# from the partitions' early port registers to the top's latest. Each buffer adds about 34 ps.
-set clock_partition_delay 70
+# partition whose tree has a late tail draws the top's registers later than the partitions' own median. With
+# one BUFx2 (33.4 ps) and a tail of 30 ps in the partition's tree, the medians were 449.5 and 487.3 ps at SS
+# and the skew over both levels 116.4 ps, from the partitions' early port registers to the top's latest. With
+# three (70.6 ps) the skew was 90.3 ps, but the top's inputs lost their setup in flat timing (-3.7 ps at
+# l2_req_ready), whose port budgets count from the mean clock arrival over both levels. Two buffers, about
+# 52 ps, sit between the two.
+set clock_partition_delay 55
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 # The port budgets count from the register nearest the mean clock arrival, which the flow picks among the top's
 # registers and sign-off among those of both levels, and the router's extraction reads more capacitance than
