@@ -275,6 +275,42 @@ the standard-cell area reported by the layout tool, without macros.
      - none
      - 0
      - 4,920.6 (sign-off's cell area of the partition)
+   * - r29
+     - both levels, the RTL with the crowded-invalidation mend
+     - routed, filled; SIGNOFF PASS at both levels; own checks of the skew over both levels (116.4 ps at SS) and both views miss
+     - +14.5 (partition sign-off, SS); +11.1 (top sign-off, SS)
+     - 0
+     - +12.3 (partition sign-off, FF); +22.3 (top sign-off, FF)
+     - none
+     - 0
+     - 4,883.9 (sign-off's cell area of the partition)
+   * - r30
+     - both levels, the layouts of r29 with the new bench cases and the planted displacement fault
+     - partition SIGNOFF PASS (29 checks); stopped during the top's sign-off
+     - +14.5 (partition sign-off, SS)
+     - 0
+     - +12.3 (partition sign-off, FF)
+     - none
+     - 0
+     - 4,883.9 (sign-off's cell area of the partition)
+   * - r31
+     - top, three delay buffers ahead of each partition clock pin, on r29's partition
+     - routed, filled; skew 90.3 ps at SS; own flat timing misses setup by 3.7 ps; stopped during the top's sign-off
+     - +19.2 (top, flow)
+     - 0
+     - +20.1 (top, flow, FF)
+     - none
+     - 0
+     - 4,883.9 (sign-off's cell area of the partition)
+   * - r32
+     - top, two delay buffers ahead of each partition clock pin, on r29's partition
+     - routed, filled; partition SIGNOFF PASS; top SIGNOFF FAIL on one item (no buffer behind gpu_rst_n); own checks of both views miss
+     - +14.5 (partition sign-off, SS); +16.2 (top sign-off, SS)
+     - 0
+     - +12.3 (partition sign-off, FF); +21.8 (top sign-off, FF)
+     - none
+     - 0
+     - 4,883.9 (sign-off's cell area of the partition)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -308,3 +344,4 @@ something.
    r25_relayout_record
    r26_r27_clock_trials
    r28_clock_trunk_record
+   r29_r32_crowded_invalidation
