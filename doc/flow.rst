@@ -1051,11 +1051,14 @@ the trunk's nets left out, and balances the registers against the trunk and the 
 as their timing views give it. Built as one tree with the registers, the partitions hung five levels down
 and their clock pins were reached after 285 ps.
 
-A BUFx2 cell after each leaf of the trunk delays each partition by 34.2 ps (``clock_partition_delay``),
-which centres the partitions' registers on the top's (medians 456.7 and 462.7 ps at the slow corner, run
-r16). With 80 ps the partitions' registers arrived 74 ps after the top's, and with one BUFx4 (32.4 ps) and
-the trunk spaced they arrived 12 ps before. The delay is added after the tree is built and before timing
-repair, which then sees the responses lose as much as the requests gain. The SRAM clock pins hang on the
+Two BUFx2 cells after each leaf of the trunk delay each partition by 52.0 ps (``clock_partition_delay``,
+run r32). The tree builder balances the top's registers against the partitions' maximum clock tree path,
+so a late tail in the partition's own tree draws the top's registers later than the partitions' median.
+With one BUFx2 (33.4 ps, run r29) and a partition tree whose tail had grown by 30 ps, the medians were 449.5
+and 487.3 ps at the slow corner and the skew over both levels 116.4 ps. With three (70.6 ps, run r31) the
+skew was 90.3 ps, but own flat timing, whose port budgets count from the mean arrival over both levels,
+missed setup by 3.7 ps at the top's input ``l2_req_ready``. The delay is added after the tree is built and
+before timing repair, which then sees the responses lose as much as the requests gain. The SRAM clock pins hang on the
 register tree as in the partition, and ``fab_clk`` has its own tree.
 
 The tree builder's root buffer, which drives the trunk's root and the registers' tree, is put after the
@@ -1545,13 +1548,17 @@ filled top of release 1.0.1.
 Not yet covered
 ---------------
 
-Both levels are routed, filled and streamed to GDS, and both passed the
-sign-off tool's whole run in one ``make signoff`` from a clean clone (r28).
-Two own checks fail and stand in ``signoff/pending`` with their figures: the
-partition's and the top's timing views, which are optimistic against flat
-timing at a few ports. The skew over both levels meets its limit at SS with
-3.5 ps to spare; the trunk repair, which runs after the routed timing repair,
-takes a net's double spacing away without balancing the tree again, and in
-r28 the net that it changed carries the die's latest registers. The timing of
+Both levels are routed, filled and streamed to GDS in one ``make signoff``
+from a clean clone (r32). The partition passes the sign-off tool's whole run.
+The top fails one item of it: the timing repair of its clock-tree stage
+removed the only buffer behind ``gpu_rst_n``, and no step keeps or restores a
+buffer behind an input port after a repair. Two own checks fail and stand in
+``signoff/pending`` with their figures: the partition's and the top's timing
+views, which are optimistic against flat timing at a few ports. The skew over
+both levels meets its limit at SS with 9.1 ps to spare, with the partitions'
+clocks delayed by two buffers to make up for a late tail in the partition's
+own tree, whose cause was not traced. The trunk repair, which runs after the
+routed timing repair, takes a net's double spacing away without balancing the
+tree again. The timing of
 the macros rests on their typical view, so every slack that involves them is
 an estimate.

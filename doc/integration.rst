@@ -72,7 +72,7 @@ so the chip's own drop above the pins adds to it.
 
 The static drop is shared as 1.0% in a partition and 1.5% at the top, 2.5% per
 rail for both levels stacked. Both levels meet their shares, and the stacked
-drop meets its limit on both rails (run r28, table above).
+drop meets its limit on both rails (run r32, table above).
 
 Clocks
 ------
@@ -86,10 +86,10 @@ clock pin. ``fab_clk`` stays in the top's east end.
 .. include:: figures/integration_clocks.inc
 
 The limits are 600 ps of insertion and 100 ps of skew at every corner, and
-both hold at every corner (run r28, table above). The skew leaves 3.5 ps at
+both hold at every corner (run r32, table above). The skew leaves 9.1 ps at
 SS: it runs from the partitions' output registers, which the tree clocks early
-for their port budgets, to the top's registers of ports 4 and 7, below a net
-of the top's tree that is routed without double spacing. Both clocks are propagated in the hand-off SDC. In scan shift both run at
+for their port budgets, to the partitions' latest registers, since the top
+delays each partition's clock pin by two buffers (52.0 ps). Both clocks are propagated in the hand-off SDC. In scan shift both run at
 100 MHz.
 
 Port budgets
@@ -149,7 +149,10 @@ Resets
 ``gpu_rst_n`` and ``fab_rst_n`` are asserted asynchronously and must be held
 low for at least eight cycles of their clock, with the clock running. The
 block releases each synchronously in its own domain. Either reset may be
-asserted alone. The interface specification gives the full outcome.
+asserted alone. The interface specification gives the full outcome. In the
+routed top of run r32, ``gpu_rst_n`` drives an inverter and the two flops of
+its synchronizer with no buffer behind the port, against the sign-off rule of
+a buffer behind every port, which stays open for this run.
 
 .. list-table:: One reset alone, as seen at the ports
    :header-rows: 1
@@ -235,17 +238,17 @@ Two effects remain that these views do not carry.
   here. OpenSTA, the timer of the flow and of sign-off, has a delay calculator
   for CCS tables (``ccs_ceff``), which finds none to read. On a long
   top wire the slew at the far end can differ from flat timing by up to
-  8.5 ps, and setup after a partition output can then read up to 1.4 ps
-  optimistic at FF (run r16; 1.2 ps in run r28, table above), and hold up
-  to 1.1 ps at SS (run r25). Add 1.5 ps to the setup and hold requirements of paths that start
-  at a partition output, or time those paths flat.
+  8.5 ps, and setup after a partition output can then read up to 2.8 ps
+  optimistic at SS (run r32, table above), and hold up to 1.1 ps at SS (run
+  r25). Add 3 ps to the setup and 1.5 ps to the hold requirements of paths
+  that start at a partition output, or time those paths flat.
 - The top's port budgets count from the register nearest the mean clock
   arrival. A session with the partitions as views picks it among the top's
   registers alone, and flat timing among those of both levels. The flow
   allows for the difference with its hold margin of 20 ps at the top.
 
 The flat timing of both levels meets setup and hold at SS and FF (own check,
-run r28). No port of the block is timed through a partition's view alone,
+run r32). No port of the block is timed through a partition's view alone,
 since every fetch port and the fill port meet a register of the top first.
 
 ``make check-top-model`` times the block's own views at SS and FF in a harness

@@ -9,9 +9,9 @@ replays them over an AHB-Lite slave. The block is built in ASAP7 at 850 MHz in
 two levels: the partition `icache_bank`, placed four times, and the top
 `icache`, with 26 SRAM macros in all.
 
-![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r28)](runs/images/r28_icache_overview.png)
+![The routed top: cells, the four partitions, the walk-cache and replay-queue macros at the east end, and the clock nets, without the supply grid (run r32)](runs/images/r32_icache_overview.png)
 
-## The design laid out again (run r28)
+## The design laid out again (run r32)
 
 The RTL holds the invalidation-done interrupt of release 1.1 and the mends of
 five defects found by tests at the ports:
@@ -36,24 +36,22 @@ five defects found by tests at the ports:
 - The assertion `a_merge_kept` allows a merge in the cycle of a `PARKED` free,
   which takes the merging target with it.
 
-Both levels were laid out again from this RTL by the flow and signed off by
-the sign-off tool in run r28 ([runs/r28_clock_trunk_record.rst](runs/r28_clock_trunk_record.rst)):
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone at commit `0dd7a85`
-with an empty `build/`. Both whole runs end SIGNOFF PASS, the partition with
-28 checks passed and the top with 30, and the record in `runs/signoff.csv`
-was renewed by that run. The skew over both levels (96.5 ps at SS) and the
-clock trunk layers (no net off them in either level) meet their limits, as in
-release 1.1. The two checks of timing views fail, as in release 1.1, and
-stand in `signoff/pending` (see Targets and results). The flow behind r28
-feeds the partition's SRAM clock buffers two tree levels above their leaf
-buffer, stands the top's tree root buffer under the clock port, and repairs
-off-layer trunk nets after routing without moving the tree's branches, and
-stops if one stays off ([doc/flow.rst](doc/flow.rst), Clock tree and Clock
-tree of the top). The runs before it are r23 to r25
-([runs/r23_relayout_first.rst](runs/r23_relayout_first.rst),
-[runs/r24_relayout_signoff.rst](runs/r24_relayout_signoff.rst),
-[runs/r25_relayout_record.rst](runs/r25_relayout_record.rst)), and r26 and
-r27 on commits that did not land ([runs/r26_r27_clock_trials.rst](runs/r26_r27_clock_trials.rst)). The interrupt's
+Both levels were laid out again from this RTL and signed off by the sign-off
+tool in run r32 ([runs/r29_r32_crowded_invalidation.rst](runs/r29_r32_crowded_invalidation.rst)):
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone at commit `5b16248`,
+on a build folder that held the partition of run r29 and the top laid out at
+that commit. A clean clone at `5b16248` with an empty `build/` gave the same
+DEF files of both levels (`c7abeda9`, `cc4c10e9`). The partition's whole run
+ends SIGNOFF PASS with 29 checks passed. The top's ends SIGNOFF FAIL with 29
+passed and one failed item, a reset port without a buffer, which stands in
+`signoff/pending` (see Targets and results). The record in
+`runs/signoff.csv` was renewed by that run. The skew over both levels
+(90.9 ps at SS) and the clock trunk layers meet their limits. The two checks
+of timing views fail, as before, and stand in `signoff/pending`. The top now delays each
+partition's clock by two buffers, since the mended partition's tree has a
+late tail that drew the top's registers later ([doc/flow.rst](doc/flow.rst),
+Clock tree of the top). The runs before it are r29 to r31, in the same
+record, and r28 ([runs/r28_clock_trunk_record.rst](runs/r28_clock_trunk_record.rst)). The interrupt's
 ECO of release 1.1 is no longer built: its files stay in `eco/inv_done_irq/`
 and run at commit `3469137`.
 
@@ -150,67 +148,76 @@ release changes that commit.
 
 ## Targets and results
 
-The figures come from run r28 ([runs/r28_clock_trunk_record.rst](runs/r28_clock_trunk_record.rst)):
+The figures come from run r32 ([runs/r29_r32_crowded_invalidation.rst](runs/r29_r32_crowded_invalidation.rst)):
 the sign-off tool's whole runs of both levels, made by `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone with an empty `build/`, and the
-project's own checks on the netlists and parasitics of that run. Macro timing
-and power rest on the kits' typical-only SRAM views, so every slack and drop
-is an estimate.
+SIGNOFF_FLAGS=--record` in a clean clone, and the project's own checks on the
+netlists and parasitics of that run. Macro timing and power rest on the kits'
+typical-only SRAM views, so every slack and drop is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `gpu_clk` setup, partition, SS | 1.176 ns | +17.2 ps (at an output port; +26.9 ps register to register) | sign-off, r28 | met |
-| hold, partition, FF | 8 ps uncertainty | +13.3 ps | sign-off, r28 | met |
-| setup, top with partition views, SS | 1.176 ns | +65.6 ps | sign-off, r28 | met |
-| hold, top with partition views, FF | 8 ps uncertainty | +19.0 ps | sign-off, r28 | met |
-| setup, both levels flat, SS, func | 1.176 ns | +50.2 ps | own flat timing, r28 | met |
-| hold, both levels flat, FF | 8 ps uncertainty | +11.5 ps | own flat timing, r28 | met |
-| hit latency, idle cache | at most 9 cycles | 8 | bench, `+test=latency`, r28 | met |
-| sustained rate, eight cores | at least 3.2 blocks/cycle | 3.505 | bench, `+test=workload`, r28 | met |
-| partition utilization | 52% | 56.3% placed (59.2% routed, with tree and hold buffers) | own check, r28 | over the target by 4.3 points, inside the check's band of 50% to 60%; the outline is frozen and the mended RTL has 5.8% more cell area |
-| outline | partition at most 12,287 um2, top at most 138,599 um2 | 12,286.8 and 138,598.2 um2 | sign-off, r28 | met |
-| channels between partitions | at most 12 um | 8.96 um | own check, r28 | met |
-| SLVT share | at most 32% | partition 15.3%, top 10.6% | own check, r28 | met |
-| `gpu_clk` skew over both levels | 100 ps | 96.5 ps SS, 71.3 ps TT, 60.8 ps FF | own check, r28 | met, 3.5 ps under the limit at SS |
-| `gpu_clk` insertion over both levels | 600 ps | 495.5 ps SS | own check, r28 | met |
-| static IR drop, partition | 1.0% | 0.63% VDD, 0.55% VSS | sign-off, r28 | met |
-| static IR drop, top | 1.5% | 0.55% VDD, 0.58% VSS at `u_bank0` | sign-off, r28 | met |
-| static IR drop, levels stacked | 2.5% | 1.23% VDD, 1.12% VSS at each partition | own check, r28 | met |
-| reserved tracks | none used | 0 in both levels and the die | own DFM report, r28 | met |
-| partition timing views against flat | no pin more than 1 ps optimistic | 1 of 8,928 pin checks: setup at FF at `u_bank0/miss_tag[4]`, +1.2 ps | own check, r28 | **missed** |
-| top timing views against flat | no port more than 1 ps optimistic | 3 of 1,784 ports: setup at `gpu_rst_n` and `fab_rst_n`, which a view cannot bound without clock latency, and hold at `fetch_req_vaddr[127]`, 2.2 ps at SS and 1.7 ps at FF | own check, r28 | **missed** |
-| clock trunk layers | M5-M6 in partition, M6-M7 at top | 0 in both levels and the die | own DFM report, r28 | met |
-| padding of cells with five or more signal pins | every cell | 0 misses in both levels and the die | own DFM report, r28 | met |
-| line and branch coverage | 90% | partition 100% lines, 99.2% branches; top 99.5% and 98.5% | sign-off, r28 | met |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, r28 | met |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off, r28 | met |
-| gate-level simulation | every run from four starts | passes at both levels | sign-off, r28 | met |
-| scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,489 flops) | own check, r28 | met |
-| cells | about 23,000 per partition, 18,000 top | 24,620 per partition (17 line entries, 64 targets), 22,713 top, at synthesis, macros aside | sign-off, r28 | both over the plan, under the ceilings of 46,000 and 36,000 |
+| `gpu_clk` setup, partition, SS | 1.176 ns | +14.5 ps (register to register; +35.4 ps at an output port) | sign-off, r32 | met |
+| hold, partition, FF | 8 ps uncertainty | +12.3 ps | sign-off, r32 | met |
+| setup, top with partition views, SS | 1.176 ns | +16.2 ps | sign-off, r32 | met |
+| hold, top with partition views, FF | 8 ps uncertainty | +21.8 ps | sign-off, r32 | met |
+| setup, both levels flat, SS, func | 1.176 ns | +11.3 ps | own flat timing, r32 | met |
+| hold, both levels flat, FF | 8 ps uncertainty | +12.3 ps | own flat timing, r32 | met |
+| hit latency, idle cache | at most 9 cycles | 8 | bench, `+test=latency`, r32 | met |
+| sustained rate, eight cores | at least 3.2 blocks/cycle | 3.505 | bench, `+test=workload`, r32 | met |
+| invalidation with one ASID crowding two sets of a bank | `INV_BUSY` falls, every fetch answered | falls 1,242 and 1,292 cycles after the write (bound 3,000); the partition's windows last 160 to 171 cycles (bound 300) | bench, `+test=invalidate`, r32; unit bench, `make unit` at `5b16248` | met |
+| partition utilization | 52% | 56.1% placed (58.8% routed, with tree and hold buffers) | own check, r32 | over the target by 4.1 points, inside the check's band of 50% to 60%; the outline is frozen and the mended RTL has more cell area than planned |
+| outline | partition at most 12,287 um2, top at most 138,599 um2 | 12,286.8 and 138,598.2 um2 | sign-off, r32 | met |
+| channels between partitions | at most 12 um | 8.96 um | own check, r32 | met |
+| SLVT share | at most 32% | partition 10.8%, top 10.3% | own check, r32 | met |
+| `gpu_clk` skew over both levels | 100 ps | 90.9 ps SS, 70.3 ps TT, 65.2 ps FF | own check, r32 | met |
+| `gpu_clk` insertion over both levels | 600 ps | 509.3 ps SS | own check, r32 | met |
+| static IR drop, partition | 1.0% | 0.63% VDD, 0.55% VSS | sign-off, r32 | met |
+| static IR drop, top | 1.5% | 0.55% VDD, 0.57% VSS at `u_bank0` | sign-off, r32 | met |
+| static IR drop, levels stacked | 2.5% | 1.08% VDD, 1.12% VSS at each partition | own check, r32 | met |
+| buffer behind every port | every port | the top's `gpu_rst_n` meets logic with no buffer | sign-off, r32 | **missed** |
+| reserved tracks | none used | 0 in both levels and the die | own DFM report, r32 | met |
+| partition timing views against flat | no pin more than 1 ps optimistic | 17 of 8,928 pin checks, setup up to 2.8 ps at SS (`u_bank0/miss_tag[22]`) | own check, r32 | **missed** |
+| top timing views against flat | no port more than 1 ps optimistic | 3 of 1,784 ports: setup at `gpu_rst_n` and `fab_rst_n`, which a view cannot bound without clock latency, and hold at `fetch_req_valid[0]`, 1.3 ps at FF | own check, r32 | **missed** |
+| clock trunk layers | M5-M6 in partition, M6-M7 at top | 0 in both levels and the die | own DFM report, r32 | met |
+| padding of cells with five or more signal pins | every cell | 0 misses in both levels and the die | own DFM report, r32 | met |
+| line and branch coverage | 90% | partition 100% lines, 99.2% branches; top 99.5% and 98.7% | sign-off, r32 | met |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, r32 | met |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off, r32 | met |
+| gate-level simulation | every run from four starts | passes at both levels | sign-off, r32 | met |
+| scan shift through every chain | every chain | all 11 chains (2 in the partition, 9 at the top, up to 4,489 flops) | own check, r32 | met |
+| cells | about 23,000 per partition, 18,000 top | 24,385 per partition (17 line entries, 64 targets), 22,713 top, at synthesis, macros aside | sign-off, r32 | both over the plan, under the ceilings of 46,000 and 36,000 |
 
-Both whole runs of r28 end SIGNOFF PASS. Of the project's own checks, scan
-shift, flat timing, clock tree, SLVT share, stacked drop, floorplan and DFM
-pass, and the two checks of timing views fail and stand in `signoff/pending`
-with their causes.
+The partition's whole run of r32 ends SIGNOFF PASS with 29 checks passed. The
+top's ends SIGNOFF FAIL with 29 checks passed and one failed: its
+`electrical` check finds `gpu_rst_n` driving an inverter and the two reset
+synchronizer flops with no buffer behind the port. The timing repair of the
+top's clock-tree stage removed that buffer, and nothing put it back; the row
+stands in `signoff/pending`, so the top's run now reads SIGNOFF OPEN, and the
+fix (a buffer kept or restored behind every input port, or an ECO on the
+routed top) and a new whole run of the top remain to be done. Of the
+project's own checks, scan shift, flat timing, clock tree, SLVT share, stacked
+drop, floorplan and DFM pass, and the two checks of timing views fail and
+stand in `signoff/pending` with their causes.
 
-The skew over both levels is 96.5 ps at SS, 3.5 ps under its limit. It runs
-from the partitions' output registers that the tree clocks early for their
-port budgets (399.0 ps) to the top's registers of port 7 (495.5 ps). Those lie
-below one of two inner nets of the top's tree that changed track through M4
-and M5 and that the flow's trunk repair therefore routed again without double
-spacing; the top's registers now spread over 83 ps (40 ps in r25). The
-partition's SRAMs are clocked from two levels above their leaf buffer, and its
-sinks spread over 71 ps (109 ps in r25).
+The skew over both levels is 90.9 ps at SS. It runs from the partitions'
+output registers that the tree clocks early for their port budgets to the
+partitions' latest registers of the sweep unit, since the top now delays each
+partition's clock pin by two BUFx2 (52.0 ps). The mended partition's tree
+has a late tail, and the top's tree builder, which balances the top's
+registers against the partition views' maximum clock tree path, drew the
+top's registers 50 ps later in r29, where the skew was 116.4 ps. The
+partition's route stage routed two inner nets of its tree again without
+double spacing, after they had changed track off M5-M6.
 
-The partition's views are more than 1 ps optimistic at one boundary pin, by
-1.2 ps, because the views are written as NLDM tables, which give an output's
-delay and slew against a lumped load, and the top's timer rebuilds the
+The partition's views are more than 1 ps optimistic at 17 boundary pins, by
+up to 2.8 ps, because the views are written as NLDM tables, which give an
+output's delay and slew against a lumped load, and the top's timer rebuilds the
 driver's waveform from them. Liberty's current-source (CCS) models could carry
 the waveform, but the kit's libraries and the timing model writer give NLDM
 only; the timer (OpenSTA) reads CCS tables where a library has them. The top's
 own views are optimistic at two reset ports, which the constraints bound
-without clock latency and a view cannot, and by 2.2 ps on hold at one fetch
-address bit, which was not traced. The integration notes give the margin for
+without clock latency and a view cannot, and by 1.3 ps on hold at one fetch
+valid input, which was not traced. The integration notes give the margin for
 each.
 
 The partition's pool holds 64 targets, one for each fetch that the ports can
@@ -227,7 +234,7 @@ target's state, which is set for every replayed target (`a_replay_token`), and
 the invalidation sweep holds one write in place of a two-place buffer whose
 second place was never filled (`a_write_room`).
 
-Each partition draws 34.1 mW (run r28), and sign-off's solver draws the current of each
+Each partition draws 34.1 mW (run r32), and sign-off's solver draws the current of each
 of its supply pins at the middle of the pin, so the top feeds the middle of
 every partition on every free M7 track under a mesh of M8 straps (run r08,
 derived in [doc/plan.rst](doc/plan.rst)).
@@ -242,10 +249,10 @@ that the top has needed since r16, it holds 8,518 (r16 and r17), because the
 flow picks the port budgets' reference register among the top's registers and
 sign-off among both levels'.
 
-Cell counts are the sign-off tool's (run r28). Both levels together hold
-121,193 standard cells at synthesis (22,713 at the top and 24,620 in each
-partition, macros aside). The routed netlists hold 47,371 cells at the top and
-29,553 in each partition with the tree, hold and repair buffers (fill, taps
+Cell counts are the sign-off tool's (run r32). Both levels together hold
+120,253 standard cells at synthesis (22,713 at the top and 24,385 in each
+partition, macros aside). The routed netlists hold 48,909 cells at the top and
+29,187 in each partition with the tree, hold and repair buffers (fill, taps
 and decaps aside; own SLVT check). The top's own logic has about 4,700 cells
 more than the 18,000 planned; about 1,100 of them are the port-stage response
 registers, which give each response a cycle of its own across the strip.
